@@ -72,8 +72,8 @@ is sampled high when the counter would not have wrapped to 0 anyway
 the counter.
 
 The reset sequence is: assert ``rst_n``, pulse ``div_sync`` for one clk_core
-cycle at least two clk_core cycles later, keep ``rst_n`` low for at least four
-more clk_q cycles, release it. The clocks keep running through reset.
+cycle at least 16 clk_core cycles later (all three domains are then in reset),
+keep ``rst_n`` low for at least four more clk_q cycles, release it. The clocks keep running through reset.
 
 Resets
 ------
@@ -143,6 +143,9 @@ Bit  Block bit positions
 7    9, 17, 25, 33, 41, 49, 57, 65
 ===  ===================================
 
+A block that arrives with sync header 00 or 11 on a lane that keeps block
+lock is carried on as a control block.
+
 Block lock, per physical lane, follows the usual rule: 64 valid sync headers
 in a row give lock; without lock, one invalid header slips the block boundary
 by one bit; with lock, 65 invalid headers among 1024 drop it.
@@ -191,7 +194,8 @@ set, or a FIFO fault is being recovered. The replacement signal is a stream of
 Local Fault blocks (control block, payload bytes 4B 00 00 01 00 00 00 00),
 which pass through the same scrambler and packer as client blocks. While
 replacing, client blocks are discarded whole, and a group of Local Fault
-blocks is packed in each clk_h cycle in which the FIFO fill is below 128. So
+blocks (``ADAPT_BLOCKS`` of them) is packed in each clk_h cycle in which the
+FIFO fill is below 128. So
 the FIFO is centred, and the far end, which descrambles the whole payload,
 decodes Local Fault. The switch between the two sources happens between
 blocks. After the client returns, the first group read from deskew only
@@ -261,9 +265,14 @@ frame word 900 is taken. From it the loop computes
 
 with an arithmetic shift, and announces it in the next frame's JC bytes, so
 it is used in the frame after that. Until the first sample the announced Cm
-is ``CM_BASE``. At the same sample the loop asks for idle deletion while
-``fill > 128 + FILL_WINDOW`` and for idle insertion while
-``fill < 128 - FILL_WINDOW``, until the next sample.
+is ``CM_BASE``. At the same sample the loop arms idle deletion if
+``fill > 128 + FILL_WINDOW``, or idle insertion if ``fill < 128 - FILL_WINDOW``.
+An armed deletion acts while the live fill is above 128, an armed insertion
+while it is below 128, and both are disarmed at the next sample. So one
+frame of idle blocks cannot swing the fill past the centre.
+
+The limits must satisfy ``CM_MIN <= CM_BASE <= CM_MAX <= 950``. The clamp gives
+CM_MIN below CM_MIN and CM_MAX above CM_MAX.
 
 Register port
 -------------
@@ -289,7 +298,7 @@ Meetings with reset:
   early. ``cfg_rdata`` is not cleared by a core reset, so a read that was
   acknowledged completes with its data.
 * ``rst_cfg_n`` drops ``cfg_ack``. A request still high after the release is
-  served (again, if it had been served).
+  served (again, if it had been served). Neither reset clears ``cfg_rdata``.
 
 Registers
 ---------
@@ -317,7 +326,8 @@ Address   Name                   Access  Reset        Fields
 0x000B    FILL                   RO      0            [8:0] fill at the last sample
 0x000C    IDLES                  RO      0            [15:0] idles deleted; [31:16] idles inserted
 0x0010+p  LANE p (p = 0 to 19)   RO      0            [0] block lock; [1] marker lock;
-                                                      [12:8] logical lane; [31:16] BIP errors
+                                                      [12:8] logical lane, 0 without marker lock;
+                                                      [31:16] BIP errors
 ========  =====================  ======  ===========  ================================================
 
 Writing 1 to CLEAR_COUNTERS sets the BIP and idle counts to 0 within one

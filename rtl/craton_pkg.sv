@@ -33,12 +33,13 @@ package craton_pkg;
   localparam logic [7:0] FILL_WINDOW_RESET = 8'd40;
   localparam logic [8:0] FILL_CENTRE = 9'd128;
 
-  // Alignment marker bytes M0, M1, M2 by logical lane (IEEE 802.3 clause 82, table 82-2)
-  localparam logic [23:0] MARKER_BYTES [PCS_LANES] = '{
-    24'hC16821, 24'h9D718E, 24'h594BE8, 24'h4D957B, 24'hF50709,
-    24'hDD14C2, 24'h9A4A26, 24'h7B4566, 24'hA02476, 24'h68C9FB,
-    24'hFD6C99, 24'hB99155, 24'h5CB9B2, 24'h1AF8BD, 24'h83C7CA,
-    24'h3536CD, 24'hC4314C, 24'hADD6B7, 24'h5F662A, 24'hC0F0E5
+  // Alignment marker bytes M0, M1, M2 by logical lane (IEEE 802.3 clause 82,
+  // table 82-2); lane L is MARKER_TABLE[24*L +: 24]
+  localparam logic [24*PCS_LANES-1:0] MARKER_TABLE = {
+    24'hC0F0E5, 24'h5F662A, 24'hADD6B7, 24'hC4314C, 24'h3536CD,
+    24'h83C7CA, 24'h1AF8BD, 24'h5CB9B2, 24'hB99155, 24'hFD6C99,
+    24'h68C9FB, 24'hA02476, 24'h7B4566, 24'h9A4A26, 24'hDD14C2,
+    24'hF50709, 24'h4D957B, 24'h594BE8, 24'h9D718E, 24'hC16821
   };
 
   // Sync headers, bit 0 first on the wire

@@ -1,0 +1,44 @@
+# Craton-GMP build: bench, models, implementation, views and sign-off
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+CONFIG := signoff/craton_gmp.toml
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+
+.PHONY: all ci bench function early model cases model-test xcheck signoff clean
+
+all: flow-final
+
+# Bench, coverage and mutants on the RTL
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed database
+early: flow-gp
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_OUT)/3_3_place_gp.odb --out build/signoff/early
+
+# Murphi models of the deskew and the register handshake (outside CI)
+model:
+	bash model/murphi/run.sh
+
+# Reference model self-test and the bench's directed cases
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 tests/cases/gen_cases.py
+
+# Every landing: bench with mutants, flow through global placement, early sign-off
+ci: function flow-ci early
+
+# Whole sign-off from a clean checkout
+signoff: flow-final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+clean: flow-clean
+	rm -rf build/signoff

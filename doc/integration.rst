@@ -1,0 +1,164 @@
+Craton-GMP integration notes
+============================
+
+The chip top places four copies of ``craton_gmp``, one per client. Each copy
+is a hard block of about 142 x 142 um (the final outline is in the LEF)
+with its client pins on the west edge, its line pins on the east edge, the
+register port, clocks and resets on the north edge and the test ports on the
+south edge. Signals use M1 to M7 inside, and the supplies come up to M9. This
+page lists what the chip top must provide and what it gets. The port
+behaviour is in "Craton-GMP interface".
+
+Pin order
+---------
+
+Pins are placed in the order below, with the first pin at the start of the
+direction given. The exact positions are those of the LEF.
+
+=====  ===============  ==============================================================
+Edge   Direction        Order
+=====  ===============  ==============================================================
+West   south to north   Four bands of equal height, CAUI lane 0 at the south. In each
+                        band ``cl_data{c}[0]`` to ``cl_data{c}[159]``, then
+                        ``cl_valid[c]``. M4 and M6 alternate.
+East   south to north   Over the middle half of the edge: ``ln_data[0]`` to
+                        ``ln_data[127]``, ``ln_valid``, ``ln_ready``, ``ln_req``,
+                        ``ln_sof``. M4 and M6 alternate.
+North  west to east     Centred on the edge, eight M5 tracks apart:
+                        ``cfg_wdata[0..31]``, ``cfg_addr[0..15]``, ``cfg_we``,
+                        ``cfg_req``, ``rst_cfg_n``, ``clk_cfg``, ``scan_clk``,
+                        ``clk_core``, ``rst_n``, ``div_sync``, ``div_phase``,
+                        ``cfg_ack``, ``cfg_rdata[0..31]``. M5.
+South  west to east     Across the core: ``scan_in[i]`` and ``scan_out[i]`` for
+                        i = 0 to 15, with ``test_mode`` and ``scan_en`` between
+                        chains 7 and 8. M5.
+=====  ===============  ==============================================================
+
+The west edge carries 644 pins, so the PHY's CAUI buses should approach it in
+the same order, lane 0 at the south.
+
+Clocks and phase
+----------------
+
+clk_core comes from the chip PLL at 1.125 GHz and is the only functional
+clock for the datapath. clk_h and clk_q are made inside the block by clock
+gates, so they exist only inside it. The PHY divides the same PLL output to
+make its own clk_q. The chip top must drive ``div_sync`` of every copy and the
+sync of the PHY's dividers from one clk_core register, so that each copy's
+clk_q rises with the PHY's. ``div_phase`` is high in the clk_core cycle that
+ends on the block's clk_q edge, and the chip top can compare it with the PHY's
+clk_q to check the alignment.
+
+clk_cfg (100 MHz) is asynchronous to clk_core. scan_clk (100 MHz) is used
+only in shift, where ``test_mode`` and ``scan_en`` are both 1.
+
+Constraints
+-----------
+
+In the Liberty model the client pins are related to the ``clk_core`` pin,
+since clk_q is internal. The block samples ``cl_*`` only at the clk_core edge
+that ends a ``div_phase`` cycle, four clk_core cycles after the PHY's clk_q
+edge that launched the data. The chip top therefore times the client ports
+with a multicycle path of 4 and a hold of 3, both counted in clk_core
+cycles at the capture end. The hold multiplier must carry ``-end``, because
+the default for hold counts cycles of the launching clock, the PHY's clk_q,
+and would move the check by 12 clk_core cycles.
+
+.. code-block:: tcl
+
+   # Client ports of each copy: captured on the block's clk_q edge, which is
+   # the clk_core edge that ends a div_phase cycle, so four clk_core cycles
+   # are allowed from the PHY's clk_q launch. Qualifying enable: div_phase.
+   set gmp_client_pins [get_pins -hierarchical */cl_*]
+   set_multicycle_path 4 -setup -end -to $gmp_client_pins
+   set_multicycle_path 3 -hold -end -to $gmp_client_pins
+
+The pattern assumes that no other instance has pins named ``cl_*``. If one
+has, the chip top lists the four copies by name instead.
+
+The block was closed with the budgets below, so the chip top's share of each
+path is the external delay given.
+
+=====================================  ==========  ==============================
+Ports                                  Clock       Chip top's share
+=====================================  ==========  ==============================
+``cl_*``                               clk_q       1600 ps from the clk_q edge
+``ln_req``, ``ln_sof``, ``div_sync``   clk_core    400 ps input delay
+``ln_data``, ``ln_valid``,             clk_core    450 ps output delay
+``ln_ready``, ``div_phase``
+``cfg_*``                              clk_cfg     4 ns each way
+``scan_in``, ``scan_out``,             scan_clk    4 ns each way, shift only
+``scan_en``, ``test_mode``
+=====================================  ==========  ==============================
+
+``rst_n`` and ``rst_cfg_n`` go only to two-flop synchronizers inside the
+block, so the chip top treats them as asynchronous inputs with no hold check.
+Inside, the path to the first synchronizer stage is bounded to one period of
+clk_core and of clk_cfg. No other exception is needed at the boundary.
+Paths between clk_core and clk_cfg at the register port are crossed inside the
+block. The chip top should define no clock group between clk_core and the
+PHY's clk_q, because the client path between them is timed.
+
+Reset sequence
+--------------
+
+The chip top resets a copy in this order:
+
+1. Assert ``rst_n``. The clocks keep running.
+2. After at least 16 clk_core cycles (four clk_q cycles), when every domain
+   of the block is in reset, pulse ``div_sync`` for one clk_core cycle,
+   together with the PHY's divider sync.
+3. Keep ``rst_n`` low for at least four more clk_q cycles, then release it.
+
+``ln_ready`` rises at release, and the block sends frames of Local Fault
+until the client has locked and aligned, about 420 us at the standard marker
+spacing. ``rst_cfg_n`` is independent of ``rst_n`` and may be asserted at any
+time. It affects only the register port.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with its pins on M9 straps. The
+chip top connects its own grid to these pins, either by continuing its M9
+straps over the block at the same pitch and offset or by vias from the layer
+above. M8 and M9 inside the outline are the block's, apart from those pins.
+
+The static IR drop inside the block is held to 3% per rail from ideal
+supplies at its M9 pins, counting 5 mW per SRAM and the logic's power at the
+workload activity. The drop in the chip top's grid up to those pins adds to
+it, so the chip's total budget per rail is the block's 3% plus the chip
+top's share. For example, a chip budget of 5% leaves the chip top 2% from its
+bumps to the block's pins. The chip top should use the block's power from the
+power analysis of the routed database when it sizes that grid.
+
+Reserved tracks
+---------------
+
+Every third M7 track over the block belongs to the chip top, for its own
+north-south buses. Counted from the block's origin they are at
+x = 0.016 + 0.192 m um (the M7 pitch is 0.064 um), and the block has no metal
+of any kind on them. The LEF's M7 obstruction leaves these tracks open. The
+chip top must place each copy at an x offset that keeps these tracks on its
+own M7 grid, which is a multiple of 0.192 um when the chip top's grid has the
+same offset. Wires on the reserved tracks must not connect into the block.
+
+Views delivered
+---------------
+
+The Makefile builds every view from the routed database.
+
+=========  ====================================================================
+View       Contents
+=========  ====================================================================
+GDS        The block's layout, with the standard cells and SRAMs merged
+LEF        Outline, pins with their layers, obstructions by layer, with the
+           reserved M7 tracks open
+Liberty    Timing model at the slow and fast corners, func mode, arcs related
+           to ``clk_core``, ``clk_cfg`` and ``scan_clk``
+Netlist    Verilog of the routed block, for simulation and equivalence
+SPEF       Extracted parasitics of the routed block, one per corner
+SDC        Constraints for ``func`` and for ``shift``
+=========  ====================================================================
+
+The SRAM model of the kit has only a typical corner, so timing through the
+SRAMs in the Liberty model is an estimate at the other corners.

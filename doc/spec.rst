@@ -1,0 +1,630 @@
+Craton-GMP specification
+========================
+
+Craton-GMP maps one 100GBASE-R client into ODU4 with GMP. It takes the client
+from the PHY as four CAUI-4 lanes, recovers and deskews the twenty PCS lanes,
+adapts the 66-bit block stream to the line rate and hands the ODU4 frame to
+the framer as 128-bit words, one per request. The chip has four copies, one
+per client. The block is one flat level, ``craton_gmp``, in ASAP7 at
+1.125 GHz (SS, 0.63 V, 100 C).
+
+The ports, registers, bit orders, frame format and the outcome of every reset
+are specified in "Craton-GMP interface". This document gives the design
+behind them and derives its sizes once.
+
+Data flow
+---------
+
+Client words arrive on clk_q. Each CAUI lane word is split bit by bit into
+five 32-bit PCS lane words, a gearbox on each PCS lane finds the 66-bit block
+boundary, and marker lock gives each lane its logical number and checks BIP.
+The deskew store, four SRAMs on clk_h, keeps each logical lane from its
+marker on and reads the lanes back in logical order, ``ADAPT_BLOCKS`` blocks
+per clk_h cycle, without the markers. Adaptation descrambles the blocks,
+deletes or inserts idles when the rate loop asks, scrambles them again and
+packs them into 128-bit GMP words. Up to two words per clk_h cycle go into a
+256-word FIFO. The mapper on clk_core reads the FIFO at the data positions
+that Cm gives, adds the JC overhead and answers each framer request three
+cycles after it. Once per frame the rate loop samples the FIFO fill and sets
+Cm for the frame after next.
+
+=========================  ========  =======================================
+Stage                      Clock     Per cycle
+=========================  ========  =======================================
+Client input               clk_q     4 x 160 bits, each with a valid
+PCS lanes                  clk_q     20 x 32 bits
+Block lock, marker lock    clk_q     at most one block per PCS lane
+Deskew read to packer      clk_h     ``ADAPT_BLOCKS`` blocks, plus one idle
+                                     when one is inserted
+FIFO write                 clk_h     at most 2 words
+FIFO read, line output     clk_core  at most 1 word
+=========================  ========  =======================================
+
+Rates
+-----
+
+Every rate below follows from the client's 103.125 Gb/s and the 1.125 GHz
+clk_core. The ODU4 rate is 239/227 x 99.5328 Gb/s = 104.794 Gb/s.
+
+==============================  ========================  ========================================
+Quantity                        Value                     Derivation
+==============================  ========================  ========================================
+clk_core, clk_h, clk_q          888.9, 1777.8,            1/1.125 GHz, x2, x4
+                                3555.6 ps
+Client blocks                   1.5625 G/s                103.125 Gb/s / 66
+Blocks per clk_h cycle          2.778                     1.5625 G/s x 1777.8 ps
+CAUI lane                       25.781 Gb/s               103.125 / 4
+CAUI valid density              55/96 = 0.5729            25.781 Gb/s / 160 bits / 281.25 MHz
+Valid bound                     5 in 8 = 0.625            1.091 times the nominal density
+PCS lane block period           12.8 ns                   66 bits / 5.156 Gb/s
+Blocks per PCS lane, clk_q      0.278 nominal,            32 / 66 x 0.5729, 32 / 66 x 0.625
+                                0.303 at the bound
+Adaptation, ADAPT_BLOCKS = 4    1.44 x client             4 / 2.778
+Adaptation, ADAPT_BLOCKS = 3    1.08 x client             3 / 2.778
+FIFO write, mean                1.432 words / clk_h       2.778 x 66 / 128
+                                0.716 words / clk_core
+FIFO write, most                2 words / clk_h           one write port per bank
+Write ceiling                   3.88 blocks / clk_h       256 / 66, 1.40 x client
+ODU4 frame                      1313.66 clk_core          122,368 bits / 104.794 Gb/s x 1.125 GHz
+Framer requests                 0.7277 / clk_core         956 / 1313.66
+Cm, markers kept                940.77                    0.7161 x 1313.66
+Cm, markers removed             940.71                    x 16383 / 16384 at AM_SPACING 16383
+==============================  ========================  ========================================
+
+Cm is the number of client words that arrive in one frame, so the loop holds
+the mean Cm at 940.71 with the standard marker spacing. A client at +100 ppm
+moves it by 0.094 words and an ODU4 at 20 ppm by 0.019, both far inside the
+Cm range of 935 to 947. With a marker spacing of 2048, as the workload run
+uses, the mean Cm is 940.31 and the client bits carried are
+103.125 x 2048 / 2049 = 103.075 Gb/s.
+
+Adaptation width
+~~~~~~~~~~~~~~~~
+
+``ADAPT_BLOCKS`` is the number of blocks per clk_h cycle from the deskew read
+through the packer. We plan for 4 (1.44 times the client) and accept 3
+(1.08 times). It is set once, after the first synthesis, to the value that
+comes nearest the planned size. The headroom above 1.0 lets the deskew read
+catch up after a marker row and after a stall, and it carries the inserted
+idles.
+
+Packer spill and stall
+~~~~~~~~~~~~~~~~~~~~~~
+
+Four blocks are 264 bits, more than the 256 bits of two FIFO words. With a
+packer residue of 120 bits or more, a group of four completes three words,
+and with an inserted idle (330 bits) a residue of 54 bits is enough. Words
+``w``, ``w + 1`` and ``w + 2`` fall in banks ``b``, ``b xor 1`` and ``b``,
+so the third must wait a cycle. The packer keeps such words in a spill of two
+words. While both spill words are full, the packer asserts ``stall``, which
+freezes every stage from the deskew read to the packer in the same cycle, and
+the packer writes the two spill words. The stages hold their groups through
+the stall, so no block in flight is lost and none is read twice.
+
+A stall cycle still writes two words, so the spill costs no write slot and the
+sustained ceiling is the write port's, 3.88 blocks per clk_h cycle or 1.40
+times the client. A spill of one word would waste a slot in every stall. The
+table compares the two for the group sizes the packer sees.
+
+=============================  ===========================  ===========================
+Groups into the packer         One-word spill               Two-word spill
+=============================  ===========================  ===========================
+4 blocks every cycle           3.76 blocks / clk_h (1.36x)  3.88 blocks / clk_h (1.40x)
+4 blocks and an inserted idle  3.17 blocks / clk_h, so the  3.88 blocks / clk_h, deskew
+                               deskew read falls to 2.54,   read 3.10
+                               below the client's 2.78
+3 blocks every cycle           never stalls                 never stalls
+=============================  ===========================  ===========================
+
+With one word, an idle-only client under insertion would fill the deskew
+store until it reported a fault, so the spill holds two words. At
+``ADAPT_BLOCKS`` = 3 only a group with an inserted idle can complete three
+words, and the same spill covers it.
+
+Units
+-----
+
+``caui_rx`` (four, clk_q) registers a 160-bit lane word when its valid is high
+and splits it into five 32-bit PCS lane words. Bit ``j`` goes to PCS lane
+``j mod 5`` of the CAUI lane as bit ``j div 5``.
+
+``pcs_gearbox`` (twenty, clk_q) turns 32-bit words into 66-bit blocks and
+keeps block lock by the rule in the interface. A block completes every two or
+three valid words, so at most one block per lane leaves in a clk_q cycle.
+
+``am_lock`` (twenty, clk_q) finds the alignment marker, takes the logical lane
+number from it, counts the expected marker positions from ``AM_SPACING``,
+checks BIP3 and counts BIP errors. It flags each marker to the deskew.
+
+``deskew`` (clk_h) has a write side and a read side. The write side holds up
+to two completed blocks per physical lane, maps each to its logical lane
+through the lane map, and writes one block per SRAM per clk_h cycle. The read
+side aligns the lanes on their markers and reads ``ADAPT_BLOCKS`` ordered
+blocks per clk_h cycle unless ``stall`` is high.
+
+``descrambler`` (clk_h) descrambles the payloads of a group as one stream
+behind the last 58 bits of the previous group. Markers never reach it, so its
+state runs exactly as the transmitter's scrambler did. It holds through a
+stall.
+
+``block_filter`` (clk_h) deletes or inserts idles while the rate loop asks,
+switches between client blocks and Local Fault blocks at a block boundary,
+and handles the FIFO faults. It passes up to ``ADAPT_BLOCKS + 1`` blocks and
+their count.
+
+``scrambler`` (clk_h) scrambles the counted blocks of a group as one stream
+and keeps the last 58 output bits of the last counted block.
+
+``gmp_packer`` (clk_h) packs blocks back to back into 128-bit words, writes at
+most two per cycle into the FIFO, keeps the two-word spill and drives
+``stall``.
+
+``gmp_fifo`` (written on clk_h, read on clk_core) holds 256 words in four
+SRAMs and reports its fill. The read pointer never passes the write pointer.
+
+``gmp_mapper`` (clk_core) takes requests, counts frame positions, decides data
+and stuff positions, prefetches FIFO words, builds the line word with the
+overhead and drives ``ln_ready``, ``ln_valid`` and ``ln_data``. The decision
+for GMP word ``g`` keeps an accumulator ``a = (a + Cm) mod 950`` and marks a
+data word when ``a < Cm``, which is the interface's rule taken one word at a
+time, one 10-bit add and compare per word.
+
+``rate_loop`` (clk_core) samples the fill at frame word 900, computes the
+next Cm and asks for idle deletion or insertion.
+
+``cfg_bridge`` (clk_cfg and clk_q) carries the four-phase handshake across
+with a two-flop synchronizer each way and holds ``cfg_rdata``. The address
+and data cross as held data under the synchronized request, in the
+valid/accept form described in "Obtaining consistent global state dumps to
+interactively debug systems on chip with multiple clocks", section 2.2. The
+number of cycles an access takes varies by one with the clock phases (same
+paper, section 2.3), so the testbench checks register accesses by order and
+outcome, never by cycle.
+
+``csr`` (clk_q) is the register file.
+
+``clock_reset`` holds the scan clock muxes, the phase counter, the three
+clock gates that make clk_core, clk_h and clk_q, the reset synchronizers that
+order the resets, ``div_phase`` and the ``DIV_SLIP`` event.
+
+The wrappers ``sram_2p_128x64``, ``clock_gate``, ``clock_mux`` and
+``sync_2ff`` are the only places where kit cells or macros appear.
+
+Deskew store
+------------
+
+The store must absorb 180 ns of skew between the lanes, which is 14.1 blocks
+of 12.8 ns. Each SRAM has 128 rows and takes five logical lanes, so each lane
+gets 25 entries (320 ns) and 125 rows are used. The 10.9 entries beyond the
+skew cover the wait in the hold buffers, the read's lag of one row, and the
+clk_q bursts of the valid.
+
+=======================  =============================================
+Item                     Value
+=======================  =============================================
+Skew absorbed            180 ns = 14.1 blocks
+Entries per lane         25 (320 ns)
+Logical lane ``L``       SRAM ``L mod 4``, rows ``25 (L div 4)`` to
+                         ``25 (L div 4) + 24``
+SRAM row                 64-bit block payload
+Sync header              one bit (data or control) in a 20 x 25 flop
+                         array beside the SRAMs
+Hold buffer              2 blocks per physical lane
+Write demand per SRAM    1.52 blocks per clk_q cycle at the valid
+                         bound (1.39 nominal), against 2 slots
+Read                     ``ADAPT_BLOCKS`` consecutive logical lanes,
+                         one row from each of as many SRAMs
+=======================  =============================================
+
+Each SRAM serves five logical lanes with one write per clk_h cycle, two per
+clk_q cycle. At the valid bound a lane completes 5/8 x 32/66 = 0.303 blocks
+per clk_q cycle, so the demand is 1.52 against 2. A lane holds at most two
+completed blocks while it waits, because its next block takes at least two
+clk_q cycles to complete while its SRAM serves all five lanes within three.
+The write mux of each SRAM selects one of twenty lanes, 65 bits wide, under
+the lane map.
+
+Markers are not written. The write side checks that every lane's marker
+arrives at the same entry, and the read side never sees a marker, so the
+markers are gone before the descrambler. Any four consecutive logical lanes
+(mod 20) lie in four different SRAMs, so a read of 3 or 4 ordered blocks
+touches each SRAM once. A row of twenty blocks is five reads at
+``ADAPT_BLOCKS`` = 4. At 3, reads cross row boundaries, which is still
+conflict-free because 20 is a multiple of 4.
+
+A read of a row is never issued in the cycle that writes the same row. The
+simulation model of ``sram_2p_128x64`` returns X for such a read, so the
+testbench catches one. The SRAM inputs sit behind hold buffers, because the
+macro's hold time is 50 ps in its model at every corner.
+
+FIFO and fill
+-------------
+
+The FIFO holds 256 words. Word ``w`` goes to bank ``w mod 2`` (F0 and F1 hold
+its two halves, or F2 and F3) at row ``(w div 2) mod 128``. The two words of
+one clk_h write are consecutive, so they always fall in different banks.
+
+==============================  ============  ==================================
+Item                            Words         Derivation
+==============================  ============  ==================================
+Depth                           256           four 128 x 64 SRAMs
+Fill centre                     128           half the depth
+Swing within a frame            27.9          39.0 idle cycles x 0.716
+Fill window (reset value)       88 to 168     128 +/- 40
+Overflow threshold              240           below 256 by the words in flight
+Words in flight at overflow     at most 10    two groups, spill, one compare
+==============================  ============  ==================================
+
+The framer sends 956 requests per 1313.66 cycles and at most 3 in any 4
+cycles. At that bound the 956 requests take 1274.7 cycles, so a framer can
+stop for 39.0 cycles in one stretch each frame. The FIFO gains 27.9 words in
+the gap and loses them during the requests, so the fill at a given frame
+position differs from the frame's mean by at most 28 words. A framer repeats
+its pattern every frame, so this is a fixed offset of the sample and not noise
+in the loop. The window of 40 words covers the swing and the write side's
+bursts: two words per clk_h cycle, the spill, and the 10.3 words of the
+twenty markers that a marker row removes at once.
+
+When the fill reaches 240, the block filter discards client blocks. What is
+already past it is still written: one group in the filter's output and one in
+the scrambler's (5 blocks each, 660 bits), the two spill words and the
+residue, 8 words in all, plus at most 2 words written in the cycle that the
+compare takes. The fill therefore stays at or below 250 and the FIFO never
+overflows. The RTL must keep to this count of stages, and the ``framer_pause``
+run and the pointer assertion check it.
+
+Line path and request latency
+-----------------------------
+
+A request taken at edge ``k`` is answered with the word launched at edge
+``k + 3``, which the framer samples at ``k + 4``. The latency is fixed, so the
+framer needs no tag. The requirement allows the word 4 cycles after its
+request, and the framer sees it 4 edges after the one that took the request.
+
+=====  ==================================================================
+Edge   Register loaded
+=====  ==================================================================
+k      request and ``ln_sof``, frame position advanced
+k + 1  decoded position: row, column, overhead or payload, JC byte,
+       data or stuff for each half
+k + 2  the two GMP words the line word needs, from the prefetch queue
+k + 3  line word after the half-word select and the overhead mux,
+       ``ln_valid`` high
+=====  ==================================================================
+
+The SRAM is kept out of this path. The mapper knows the data positions of
+the current frame from its Cm, and of the next frame from the announced Cm,
+so it reads the FIFO ahead and keeps the next GMP words in a small queue of
+registers: the two words the next line word can need, plus the reads in
+flight. The last stage is register, half-word select, overhead mux, register,
+the path that sets the stage count. The select in rows 1 and 3 takes the second half of one word
+and the first half of the next.
+
+``ln_ready`` is low only in reset. The first request taken after release
+that carries ``ln_sof`` starts a start frame, whose Cm is 0. Until then
+requests are answered with zeros. The start frame reads no FIFO word, and its
+JC announces the loop's Cm, so the frame after it carries data. The FIFO is
+held at its centre by the replacement signal meanwhile, so the start frame
+changes no fill. A later ``ln_sof`` that restarts the frame also gives a start
+frame. If the client is locked then, the fill rises by about 940 words during
+it, so a ``SOF_SLIP`` with the client running is followed by an overflow and a
+re-centring.
+
+Rate loop
+---------
+
+The rate loop samples the FIFO fill when the request for frame word 900 is
+taken and computes
+
+``Cm = clamp(CM_BASE + ((fill - 128) >>> LOOP_SHIFT), CM_MIN, CM_MAX)``
+
+with the reset values 941, 3, 935 and 947. The result is announced in the next
+frame's JC bytes and used in the frame after that. Word 900 is late enough to
+see nearly a whole frame of reads, and it leaves 56 requests, at least 74
+cycles at the framer's bound, to compute Cm and its CRC before JC1 is
+requested. The mean Cm must equal the client words per frame, 940.71, so the
+loop settles where Cm is 941 in five frames of seven and 940 in two, with the
+sampled fill at 127 or 128.
+
+The loop is a gain of 1/8 word per frame and word of fill error, behind a
+delay of two frames. Linearised, the fill error follows
+``e(n+1) = e(n) - e(n-2)/8``, whose roots are 0.81, 0.50 and -0.31, so an
+error shrinks by 0.81 per frame, with a time constant of 4.7 frames
+(5.5 us) and no overshoot. Large errors saturate Cm at 935 or 947, which moves
+the fill by 6 words per frame. The reference model's frame-level loop gives
+these settling times for the nominal client:
+
+==============  ===================  ===================
+Fill at start   Within 8 words       Within 2 words
+==============  ===================  ===================
+200             17 frames (20 us)    30 frames (35 us)
+168             12 frames            24 frames
+88              11 frames            18 frames
+60              16 frames            22 frames
+==============  ===================  ===================
+
+At the same sample the loop asks for idle deletion if the fill is above
+``128 + FILL_WINDOW`` and for insertion if it is below ``128 -
+FILL_WINDOW``. The request lasts until the next sample but only while the live
+fill stays outside the window. Deletion and insertion each move at most one
+block per clk_h cycle, 0.52 words, so an idle-only client could move the fill
+by up to 339 words in a frame, more than the FIFO's room. Stopping at the
+window edge keeps the fill clear of the overflow and underrun limits. The Cm
+range covers 6 words per frame either way, while a legal client needs 0.12,
+so idles are touched only after a disturbance such as a framer pause.
+
+Client failure and FIFO faults
+------------------------------
+
+The replacement signal is a stream of Local Fault blocks that pass through
+the same scrambler and packer as client blocks. It must be scrambled because
+the far end descrambles the whole payload. A plain Local Fault block repeated
+and descrambled gives the type 0x4A, which is invalid. While replacing, the
+block filter packs a group of Local Fault blocks in every clk_h cycle in which
+the fill is below 128, so the fill rises to the centre and stays there, and
+client blocks are discarded whole. The switch between the sources happens
+between blocks.
+
+Replacement runs while the lane map is not valid, deskew is not aligned,
+``FORCE_REPLACEMENT`` is set, or a FIFO fault is being recovered. After a
+reset the FIFO is empty, and the Local Fault groups fill it to 128 in about 64
+clk_h cycles (114 ns), so the framer gets frames of Local Fault from the first
+start frame on, whether or not a client is connected. Relock takes block lock
+(64 blocks, 0.8 us), marker lock at the next marker (up to 210 us at the
+standard spacing) and alignment at the marker after (another 210 us), about
+420 us in all. When the client returns, the first group read from deskew only
+primes the descrambler and is discarded.
+
+Overflow. When the fill reaches 240, client blocks are discarded whole,
+``OVERFLOW`` is set and replacement runs until the fill is back to 128 or
+below. A framer that pauses for 240 cycles at the centre reaches 240 after
+156 cycles.
+
+Underrun. When the mapper finds the FIFO empty at a data position, it sends a
+zero word there, sets ``UNDERRUN`` and replacement runs until the fill is back
+to 128.
+
+Resets
+------
+
+Every flop has a synchronous reset, since ASAP7 has no scan flop with an
+asynchronous one. A register group behind a clock gate takes (enable or
+reset) as the gate's enable, so its reset is seen. The clocks run through
+reset.
+
+==============  ===============================================================
+Reset alone     What it does
+==============  ===============================================================
+``rst_n``       Synchronized by two flops on clk_core. ``ln_ready`` falls on
+                the next edge. At the first clk_q edge at least six clk_core
+                cycles later, every clk_core, clk_h and clk_q flop enters reset,
+                except the phase counter and ``cfg_rdata``. Every request
+                already taken is answered before that. Release is at one
+                clk_q edge for all three domains, with ``ln_ready``. After it,
+                registers read their reset values, lanes are out of lock,
+                replacement runs and the FIFO is empty. A register access in
+                progress ends as "Craton-GMP interface", section "Register
+                port", states. The clk_cfg side does not see the reset.
+``rst_cfg_n``   Resets the clk_cfg side of the register port only.
+                ``cfg_ack`` is 0 two clk_cfg cycles after assertion and until
+                two clk_cfg cycles after release. Registers keep their values
+                and the datapath runs on.
+==============  ===============================================================
+
+The reset sequence is: assert ``rst_n``, pulse ``div_sync`` for one clk_core
+cycle at least four clk_q cycles later, when every domain is in reset, keep
+``rst_n`` low for at least four more clk_q cycles, release it. ``div_sync`` outside reset only sets ``DIV_SLIP``
+when it disagrees with the running phase, because a phase step would stretch
+one clk_h or clk_q cycle and could drop or double a crossing transfer.
+
+Clocks and modes
+----------------
+
+================  ==========================================  =========  ==============================
+Clock             Source                                      Period     Loads
+================  ==========================================  =========  ==============================
+clk_core          pin, through the scan mux and a clock gate  888.9 ps   mapper, rate loop, FIFO read,
+                  that is always open                                    phase counter
+clk_h             clk_core root through a clock gate open     1777.8 ps  deskew, adaptation, FIFO write
+                  every second cycle
+clk_q             clk_core root through a clock gate open     3555.6 ps  ingress, alignment, register
+                  every fourth cycle                                     file
+clk_cfg           pin, through a scan mux                     10 ns      register port, clk_cfg side
+scan_clk          pin                                         10 ns      every flop in shift
+================  ==========================================  =========  ==============================
+
+We divide by gating. The two-bit phase counter ``p`` on clk_core drives the
+enables of two kit ICG cells, so clk_h is a pulse of half a clk_core period on
+every second clk_core edge and clk_q the same on every fourth. They are
+declared as generated clocks at the gate outputs with master clk_core and
+``-edges {1 2 5}`` (clk_h) and ``-edges {1 2 9}`` (clk_q). clk_core passes
+through an ICG of the same cell whose enable is a register held at 1. The
+register, not a tie, keeps synthesis from removing the gate, and the gate
+gives clk_core the same cell delay as the other two. The three trees start
+alike from one root, so they can be built to one latency in either mode.
+
+``div_phase`` is ``p == 3``, high in the clk_core cycle that ends on a clk_q
+edge. Inside, ``quarter_last_core`` and ``quarter_last_half`` mark the
+clk_core and clk_h cycles that end on a clk_q edge. Paths among clk_core,
+clk_h and clk_q are timed as synchronous, with no clock groups and no false
+paths among them. A multicycle path among them names its qualifying enable.
+clk_cfg is asynchronous to all of them and is crossed only in ``cfg_bridge``.
+The three datapath clocks come from one source and cross on timed paths, so
+the block is cycle-deterministic from its inputs apart from the register port,
+which is the condition for deterministic chip-level test set out in
+"Synchro-Tokens: Eliminating Nondeterminism to Enable Chip-Level Test of
+Globally-Asynchronous Locally-Synchronous SoCs", in its treatment of
+nondeterministic sequences.
+
+There are two modes, with no capture mode.
+
+======  ===============================  ======================================
+Mode    test_mode, scan_en               Clocks
+======  ===============================  ======================================
+func    0, 0                             clk_core, clk_h, clk_q, clk_cfg
+shift   1, 1                             scan_clk on every flop, every clock
+                                         gate open through its test enable
+======  ===============================  ======================================
+
+One ``clock_mux`` at the clk_core pin and one at the clk_cfg pin select
+scan_clk in shift, so every flop shifts through the same tree as in func.
+Sixteen chains are stitched by location after placement, kept within one
+clock domain where they can be, with a lockup latch wherever a chain passes
+from one tree to another.
+
+Registers
+---------
+
+The register file sits on clk_q behind the four-phase port. It holds the
+identity, a control word (``FORCE_REPLACEMENT``, ``CLEAR_COUNTERS``), live
+status, sticky events, the marker spacing, the loop's settings (``CM_BASE``,
+``CM_MIN``, ``CM_MAX``, ``LOOP_SHIFT``, ``FILL_WINDOW``), the announced and
+current Cm, the sampled fill, the idle counts and one status word per
+physical lane. The table with addresses, fields and reset values is in
+"Craton-GMP interface", section "Registers".
+
+Floorplan
+---------
+
+The core is a near-square at 52% starting utilization of cells and macros,
+fixed at RTL freeze. Its side is the square root of (cell area + SRAM area) /
+0.52, rounded up to whole rows. The estimate below stands until the first
+synthesis, whose cell area then sets the outline.
+
+==========================  ==================  ==================================
+Item                        Estimate            Found from
+==========================  ==================  ==================================
+SRAMs                       2,247 um2           8 x 8.36 x 33.6 um
+Standard cells              about 8,250 um2     about 50,000 instances
+Cells and SRAMs             about 10,500 um2
+Core                        about 142 x 142 um  10,500 / 0.52 = 20,200 um2
+Rows                        526                 142 um / 0.27 um
+==========================  ==================  ==================================
+
+Data flows west to east, and the regions follow it. Each is as wide as its
+synthesized area needs at the core's density.
+
+===================  ===========================================================
+Region (from west)   Holds
+===================  ===========================================================
+Ingress              Four horizontal bands, one per CAUI lane in pin order, each
+                     with its lane's input register, five gearboxes and five
+                     marker locks, about a third of the width
+Deskew group         D0 to D3 as two columns of two, centred in height, the
+                     columns facing each other (MY and R0) across a pin channel
+                     of about 9 um that holds the reorder muxes, write arbiters,
+                     read logic and hold buffers, about 26 um wide in all
+Adaptation           Descrambler to packer, with the register file and the
+                     register port at the north edge
+FIFO group           F0 to F3 in the same 2 x 2 form, the channel holding the
+                     FIFO control and the mapper's prefetch registers
+Mapper               Mapper, rate loop and line output registers by the east pins
+===================  ===========================================================
+
+Four stacked SRAMs would take 134.4 um of a 142 um core, so each group is 2 x
+2 from the start. The macros have their pins on the left edge in M4, so the
+west column is mirrored (MY) and both columns face the channel. M1 to M4 are
+blocked over the macros, so east-west traffic crosses them on M6, while M5 and
+M7 run north-south. The write masks are tied on, since every write is a whole
+row. The floorplan script finds the macros by query and places them.
+
+=====  ====  ==========================================================  ======
+Edge   Pins  Ports                                                       Layers
+=====  ====  ==========================================================  ======
+West   644   ``cl_data0`` to ``cl_data3``, ``cl_valid``                  M4, M6
+East   132   ``ln_req``, ``ln_sof``, ``ln_data``, ``ln_valid``,          M4, M6
+             ``ln_ready``
+North  90    register port, clocks, resets, ``div_sync``, ``div_phase``  M5
+South  34    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``       M5
+=====  ====  ==========================================================  ======
+
+Pins go in bus order. The clock pins sit at the north centre, near the scan
+muxes and the clock gates.
+
+Signals route on M2 to M7. Every third M7 track, from the first track at the
+block's origin, belongs to the chip top (x = 0.016 + 0.192 m um, since the M7
+pitch is 0.064 um). The floorplan puts a routing blockage over each, and no
+signal or supply metal of ours lies on them. Global routing counts M7 at two
+thirds of its capacity.
+
+=========  ==============================================================
+Layers     Power grid
+=========  ==============================================================
+M1, M2     Rails along the cell rows
+M5, M6     Straps over the whole core, also over the macros, whose own
+           supply pins on M4 connect to M5
+M7         Via landings from M6 to M8, between the reserved tracks only
+M8, M9     Straps, with the block's VDD and VSS pins on M9
+=========  ==============================================================
+
+Static IR drop must stay within 3% per rail (about 19 mV at 0.63 V). The
+analysis counts 5 mW for every SRAM, the FIFO's figure, although the deskew
+SRAMs are specified at 3 mW, because all eight are the same macro. The logic's
+power comes from the activity of the workload run. The strap widths and
+pitches are set in the power-grid script and confirmed by the static IR
+analysis of the routed database.
+
+Clock trees
+-----------
+
+===================================  =========  =============================
+Target                               Limit      Measured on
+===================================  =========  =============================
+Insertion delay, clk_core            350 ps     routed database, every corner
+Insertion delay, clk_h and clk_q     420 ps     routed database, every corner
+Skew within each domain              80 ps      routed database, every corner
+Offset between trees at crossing     80 ps      routed database, both modes
+registers
+===================================  =========  =============================
+
+Insertion delay counts from the clk_core pin through the scan mux and the
+clock gate. All three trees share that path and differ only in the loads
+behind their gate, so we build them to one target latency and the offset at
+crossing registers is the skew of one tree. A flop divider with the scan mux
+after it would have put about 180 ps of cells ahead of the divided trees only,
+and about 130 ps of offset between the trees in shift. The SRAM clock pins
+hang on the register trees, with no separate macro tree. Port budgets count
+from the mean clock arrival of their clock's registers, so the port registers
+are placed near that mean. The clock script reports each tree's insertion
+delay and the offsets at crossing registers from the routed database.
+
+Verification
+------------
+
+The reference model in ``model/`` is written from "Craton-GMP interface" in
+Python. It covers the scrambler, blocks, markers and BIP3, the CAUI
+interleave, the clause 82 transmit order, the packing, the GMP rule, the JC
+bytes, the frame builder and the loop. ``tests/cases/gen_cases.py`` writes
+the JC table and the GMP positions that the testbench reads.
+
+The self-checking testbench is written from the interface. Its runs are
+selected by plusarg.
+
+================  =============================================================
+Run               Checks
+================  =============================================================
+``workload``      Nominal rates, lossless scoreboard, ``FIGURE client_gbps``
+                  over at least 16 frames after the loop settles, marker
+                  spacing 2048
+``skew``          180 ns of skew with the lanes permuted
+``ppm_fast``      Client at +100 ppm at the valid bound
+``ppm_slow``      Client at -100 ppm
+``errors``        BIP and sync header errors
+``lane_loss``     One lane lost and relocked, Local Fault decoded after
+                  descrambling the line payload
+``fill_window``   Deletion and insertion in both directions
+``reset_core``    ``rst_n`` alone in mid-traffic and mid-transfer, access in the
+                  first cycle after release
+``reset_cfg``     ``rst_cfg_n`` alone, likewise
+``div_sync``      ``div_sync`` during traffic, ``div_phase`` against the client
+                  sampling edges
+``regmap``        Every register's reset value, access and side effect
+``framer_pause``  A framer pause that drives the fill to 240
+================  =============================================================
+
+Every run prints ``FIGURE line_latency_cycles``. The RTL carries assertions
+that no FIFO bank is written twice in a cycle, that the read pointer never
+passes the write pointer, that the framer makes at most 3 requests in 4 cycles
+and that each request is answered in exactly 3 cycles. Murphi models in
+``model/murphi/`` check the deskew protocol and its pipeline, and the register
+handshake with both resets.
