@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/gmp_model.py",
+  "model": "model/craton_model.py",
   "macros": [
     "fakeregfile_128x64"
   ],
