@@ -65,7 +65,9 @@ clk_core cycle before each clk_q edge. Each divided clock is high for half a
 clk_core period.
 
 ``div_sync`` sampled high at a clk_core edge while the core is in reset
-loads ``p`` = 0 at that edge. The PHY's dividers take the same sync, so its
+(from the second clk_core edge after ``rst_n`` is sampled low) loads ``p`` = 0
+at that edge. A load can only lengthen a clk_h or clk_q cycle, never shorten
+one. The PHY's dividers take the same sync, so its
 clk_q rises with ours. Outside reset ``div_sync`` leaves ``p`` alone. If it
 is sampled high when the counter would not have wrapped to 0 anyway
 (``p`` is not 3), the sticky bit ``DIV_SLIP`` is set. ``rst_n`` never resets
@@ -79,7 +81,7 @@ Resets
 ------
 
 ``rst_n`` resets all clk_core, clk_h and clk_q logic, except the phase
-counter and the read-data register of the register port. It is synchronized
+counter and the register port's handshake and read-data registers. It is synchronized
 by two flip-flops on clk_core. After that, the line port sees it first:
 ``ln_ready`` falls on the next clk_core edge. The rest of the core enters
 reset at the first clk_q edge at least six clk_core cycles later, so every
@@ -282,23 +284,23 @@ A transfer is four-phase. The master raises ``cfg_req`` with ``cfg_we``,
 The block synchronizes the request into clk_q, performs the access, and
 raises ``cfg_ack`` with ``cfg_rdata`` stable. The master then drops
 ``cfg_req``, and the block drops ``cfg_ack``. ``cfg_rdata`` holds its value
-until the next read completes. A transfer takes about 8 clk_cfg cycles. A
+until the next read completes. A transfer takes about 10 clk_cfg cycles. A
 write's ``cfg_rdata`` is unchanged.
 
 Meetings with reset:
 
+* Every request is performed once and acknowledged once.
 * A request raised while the core is in reset waits and is served after the
   release.
-* A core reset that lands after the access but before ``cfg_ack`` has been
-  seen cancels the acknowledge. The access is then performed again after the
-  release, if the master still holds ``cfg_req``. A repeated write leaves the
-  written value; a repeated read returns the value after reset. Every
-  register access can be repeated without other effect.
-* A core reset that lands while ``cfg_ack`` is high may drop ``cfg_ack``
-  early. ``cfg_rdata`` is not cleared by a core reset, so a read that was
-  acknowledged completes with its data.
+* A core reset never cancels an access that has been performed, and does not
+  affect ``cfg_ack``. The transfer completes as usual, and a read returns the
+  data read before the reset. A write done before the reset is undone by it,
+  like every register.
 * ``rst_cfg_n`` drops ``cfg_ack``. A request still high after the release is
-  served (again, if it had been served). Neither reset clears ``cfg_rdata``.
+  served if it had not been acknowledged. One that had been acknowledged is
+  not served again, and ``cfg_ack`` stays low until the master drops
+  ``cfg_req``.
+* Neither reset clears ``cfg_rdata``.
 
 Registers
 ---------

@@ -1,0 +1,113 @@
+// Register port crossing between clk_cfg and clk_q.
+// cfg_req is synchronized into clk_q, and the address, write flag and data
+// are read there as held data while it is high. The access level returns
+// through a synchronizer and raises cfg_ack once per request. The clk_cfg
+// side arms the clk_q side for exactly one access per request, so a reset of
+// either side never repeats an access or acknowledges one twice.
+module cfg_bridge
+(
+  input  logic cfg_clk,
+  input  logic quarter_clk,
+  input  logic rst_cfg,
+  input  logic rst_quarter,
+  input  logic rst_cfg_quarter,
+  input  logic scan_en,
+  input  logic cfg_req,
+  input  logic cfg_we,
+  input  logic [15:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic cfg_ack,
+  output logic [31:0] cfg_rdata,
+  output logic csr_request,
+  output logic csr_write,
+  output logic [15:0] csr_addr,
+  output logic [31:0] csr_wdata,
+  input  logic csr_done,
+  input  logic [31:0] csr_rdata
+);
+
+  logic armed;
+
+  // Request and arming into clk_q
+  logic request_quarter;
+  logic armed_quarter;
+
+  sync_2ff u_request_sync (
+    .clk (quarter_clk),
+    .rst (1'b0),
+    .d   (cfg_req),
+    .q   (request_quarter)
+  );
+
+  sync_2ff u_armed_sync (
+    .clk (quarter_clk),
+    .rst (1'b0),
+    .d   (armed),
+    .q   (armed_quarter)
+  );
+
+  // Access start; csr_done covers the cycle before the acknowledge is up
+  logic ack_level;
+
+  assign csr_request = request_quarter & armed_quarter & ~csr_done & ~ack_level
+                       & ~rst_quarter & ~rst_cfg_quarter;
+  assign csr_write = cfg_we;
+  assign csr_addr = cfg_addr;
+  assign csr_wdata = cfg_wdata;
+
+  // The acknowledge level is not reset. It clears once the request has
+  // fallen, and a reset that dropped it could let an access be repeated
+  // after the master has already taken its acknowledge.
+  always_ff @(posedge quarter_clk) begin
+    ack_level <= csr_done | (ack_level & request_quarter);
+  end
+
+  // Acknowledge into clk_cfg
+  logic ack_cfg;
+  logic ack_rise;
+  logic released;
+
+  sync_2ff u_ack_sync (
+    .clk (cfg_clk),
+    .rst (1'b0),
+    .d   (ack_level),
+    .q   (ack_cfg)
+  );
+
+  assign ack_rise = ~rst_cfg & cfg_req & ack_cfg & armed & ~cfg_ack;
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst_cfg) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= ack_cfg & (ack_rise | cfg_ack);
+    end
+  end
+
+  // Arming: one acknowledge per request. It is re-armed only after the
+  // master has dropped cfg_req and the clk_q side has dropped its level.
+  // Neither flop is reset, so a request that was acknowledged before
+  // rst_cfg_n and is still held is not served again.
+  always_ff @(posedge cfg_clk) begin
+    released <= ~ack_rise & (released | ~cfg_req);
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    armed <= ~ack_rise & (armed | (~ack_cfg & ~cfg_ack & (released | ~cfg_req)));
+  end
+
+  // Read data in clk_cfg, taken when the acknowledge rises
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (cfg_clk),
+    .enable      (ack_rise & ~cfg_we),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    cfg_rdata <= csr_rdata;
+  end
+
+endmodule
