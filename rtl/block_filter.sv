@@ -1,10 +1,11 @@
 // Idle deletion and insertion, and the switch to the replacement signal.
 // A client group loses its first idle that follows an idle while deletion is
-// asked for, or gains an idle after its first idle while insertion is asked
-// for, and the result is packed from slot 0. While replacing, client groups
-// are dropped and a group of Local Fault blocks is sent in each cycle with
-// the FIFO below its centre. The first client group after a replacement
-// period is dropped too, since the descrambler needs it to resynchronize.
+// armed and the FIFO is above its centre, or gains an idle after its first
+// idle while insertion is armed and the FIFO is below it, and the result is
+// packed from slot 0. While replacing, client groups are dropped and a group
+// of Local Fault blocks is sent in each cycle with the FIFO below its centre.
+// The first client group after a replacement period is dropped too, since the
+// descrambler needs it to resynchronize.
 module block_filter
   import craton_pkg::*;
 (
@@ -38,12 +39,14 @@ module block_filter
   localparam logic [8:0] FILL_HIGH = 9'd240;
 
   logic fill_below_centre;
+  logic fill_above_centre;
   logic fill_at_or_below_centre;
   logic fill_at_or_above_centre;
   logic fill_high;
 
   assign fill_below_centre = (fifo_fill < FILL_CENTRE);
   assign fill_at_or_below_centre = (fifo_fill <= FILL_CENTRE);
+  assign fill_above_centre = !fill_at_or_below_centre;
   assign fill_at_or_above_centre = !fill_below_centre;
   assign fill_high = (fifo_fill >= FILL_HIGH);
 
@@ -81,18 +84,26 @@ module block_filter
   end
 
   // Rate loop requests, retimed from clk_core
-  logic delete_enable;
-  logic insert_enable;
+  logic delete_armed;
+  logic insert_armed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      delete_enable <= 1'b0;
-      insert_enable <= 1'b0;
+      delete_armed <= 1'b0;
+      insert_armed <= 1'b0;
     end else begin
-      delete_enable <= delete_request;
-      insert_enable <= insert_request;
+      delete_armed <= delete_request;
+      insert_armed <= insert_request;
     end
   end
+
+  // An armed request acts only on its own side of the centre, so that one
+  // frame of idle blocks cannot carry the fill past it
+  logic delete_enable;
+  logic insert_enable;
+
+  assign delete_enable = delete_armed & fill_above_centre;
+  assign insert_enable = insert_armed & fill_below_centre;
 
   // Idle positions
   logic previous_idle;
@@ -113,7 +124,7 @@ module block_filter
   logic inserted;
 
   assign deleted = delete_enable & (|delete_at);
-  assign inserted = insert_enable & !delete_enable & (|idle);
+  assign inserted = insert_enable & (|idle);
 
   assign delete_shift[0] = delete_enable & delete_at[0];
   assign insert_shift[0] = 1'b0;
@@ -122,7 +133,7 @@ module block_filter
     if (j < ADAPT_BLOCKS - 1) begin : g_delete
       assign delete_shift[j] = delete_shift[j-1] | (delete_enable & delete_at[j]);
     end
-    assign insert_shift[j] = insert_shift[j-1] | (insert_enable & !delete_enable & idle[j-1]);
+    assign insert_shift[j] = insert_shift[j-1] | (insert_enable & idle[j-1]);
   end
 
   // Client group after deletion or insertion. The last slot is meaningful

@@ -1,9 +1,9 @@
 // Packs the scrambled blocks back to back into 128-bit GMP words.
 // The first stage shifts a group behind the bits left over from earlier
-// groups, and the second merges it with that residue and writes the complete
-// words. A group can complete three words, and the FIFO takes two per cycle,
-// so the third waits in a spill register. The adaptation pipeline holds while
-// the spill is occupied, and the spill word alone is written in that cycle.
+// groups, and the second merges it with that residue and writes the oldest
+// two complete words. A group can complete three words, so up to two wait in
+// a spill. While the spill holds two words the pipeline stalls and both are
+// written, so a stall costs no write slot.
 module gmp_packer
   import craton_pkg::*;
 (
@@ -122,60 +122,90 @@ module gmp_packer
     end
   end
 
-  logic [GMP_WIDTH-1:0] spill;
+  // Spill and output words. Without a stall the words on offer are the
+  // spill word, if any, then the new ones, and the oldest two are written.
+  logic [1:0][GMP_WIDTH-1:0] spill;
+  logic spill_held;
+  logic [1:0] new_words;
+  logic [2:0] offered;
   logic first_clk;
   logic second_clk;
-  logic spill_clk;
+  logic spill_low_clk;
+  logic spill_high_clk;
+
+  assign new_words = merge ? aligned_words : 2'd0;
+  assign offered = {1'b0, new_words} + {2'b00, spill_held};
 
   clock_gate u_first_gate (
     .clk        (clk),
-    .enable     (stall | (merge & (aligned_words != 2'd0))),
+    .enable     (stall | (offered != 3'd0)),
     .test_enable(scan_en),
     .gated_clk  (first_clk)
   );
 
   clock_gate u_second_gate (
     .clk        (clk),
-    .enable     (merge & aligned_words[1]),
+    .enable     (stall | (offered >= 3'd2)),
     .test_enable(scan_en),
     .gated_clk  (second_clk)
   );
 
-  clock_gate u_spill_gate (
+  clock_gate u_spill_low_gate (
     .clk        (clk),
-    .enable     (merge & (aligned_words == 2'd3)),
+    .enable     (offered >= 3'd3),
     .test_enable(scan_en),
-    .gated_clk  (spill_clk)
+    .gated_clk  (spill_low_clk)
+  );
+
+  clock_gate u_spill_high_gate (
+    .clk        (clk),
+    .enable     (offered == 3'd4),
+    .test_enable(scan_en),
+    .gated_clk  (spill_high_clk)
   );
 
   logic [GMP_WIDTH-1:0] first_word;
   logic [GMP_WIDTH-1:0] second_word;
 
   always_ff @(posedge first_clk) begin
-    first_word <= stall ? spill : complete[0];
+    first_word <= (stall | spill_held) ? spill[0] : complete[0];
   end
 
   always_ff @(posedge second_clk) begin
-    second_word <= complete[1];
+    if (stall) begin
+      second_word <= spill[1];
+    end else if (spill_held) begin
+      second_word <= complete[0];
+    end else begin
+      second_word <= complete[1];
+    end
   end
 
   assign write_word[0] = first_word;
   assign write_word[1] = second_word;
 
-  always_ff @(posedge spill_clk) begin
-    spill <= complete[2];
+  always_ff @(posedge spill_low_clk) begin
+    spill[0] <= spill_held ? complete[1] : complete[2];
   end
 
+  always_ff @(posedge spill_high_clk) begin
+    spill[1] <= complete[2];
+  end
+
+  // Spill occupancy: one word held, or two with stall raised
   always_ff @(posedge clk) begin
     if (rst) begin
       write_count <= 2'd0;
+      spill_held <= 1'b0;
       stall <= 1'b0;
     end else if (stall) begin
-      write_count <= 2'd1;
+      write_count <= 2'd2;
+      spill_held <= 1'b0;
       stall <= 1'b0;
     end else begin
-      write_count <= merge ? ((aligned_words == 2'd3) ? 2'd2 : aligned_words) : 2'd0;
-      stall <= merge & (aligned_words == 2'd3);
+      write_count <= (offered >= 3'd2) ? 2'd2 : offered[1:0];
+      spill_held <= (offered == 3'd3);
+      stall <= (offered == 3'd4);
     end
   end
 
