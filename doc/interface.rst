@@ -86,7 +86,7 @@ by two flip-flops on clk_core. After that, the line port sees it first:
 ``ln_ready`` falls on the next clk_core edge. The rest of the core enters
 reset at the first clk_q edge at least six clk_core cycles later, so every
 request already taken is answered. Release is at one clk_q edge for all three domains, and
-``ln_ready`` rises at that edge. After release:
+``ln_ready`` rises one clk_core cycle later. After release:
 
 * all registers hold their reset values, and the first read returns them,
 * every lane is out of lock and the replacement signal is sent (see Client
