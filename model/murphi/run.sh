@@ -1,21 +1,26 @@
 #!/bin/sh
-# Model-check the deskew Murphi models with rumur
+# Model-check every Murphi model here with rumur
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 out=${MURPHI_BUILD:-$here/../../build/murphi}
 mkdir -p "$out"
 
-for model in deskew_protocol deskew_pipeline; do
-  rumur --deadlock-detection stuck --output "$out/$model.c" "$here/$model.m"
-  cc -O2 -mcx16 -pthread -o "$out/$model" "$out/$model.c"
-  echo "== $model"
-  if ! "$out/$model" > "$out/$model.log" 2>&1; then
-    tail -n 40 "$out/$model.log"
-    echo "$model: FAIL"
+# Second deskew pipeline configuration: 3 blocks per read on 4 SRAMs
+sed -e 's/^  RAMS: 2;/  RAMS: 4;/' -e 's/^  ADAPT: 2;/  ADAPT: 3;/' -e 's/^  ROWS: 6;/  ROWS: 3;/' \
+  "$here/deskew_pipeline.m" > "$out/deskew_pipeline_3.m"
+
+for model in "$here"/*.m "$out/deskew_pipeline_3.m"; do
+  name=$(basename "$model" .m)
+  rumur --deadlock-detection stuck --output "$out/$name.c" "$model"
+  cc -O2 -mcx16 -pthread -o "$out/$name" "$out/$name.c"
+  echo "== $name"
+  if ! "$out/$name" > "$out/$name.log" 2>&1; then
+    tail -n 40 "$out/$name.log"
+    echo "$name: FAIL"
     exit 1
   fi
-  grep -q "No error found" "$out/$model.log" || { echo "$model: FAIL"; exit 1; }
-  grep -A2 "State Space Explored" "$out/$model.log" | tail -n 1
+  grep -q "No error found" "$out/$name.log" || { echo "$name: FAIL"; exit 1; }
+  grep -A2 "State Space Explored" "$out/$name.log" | tail -n 1
 done
 echo "models: PASS"
