@@ -145,7 +145,7 @@ module deskew
   end
 
   assert property (@(posedge half_clk) disable iff (rst)
-    stall |=> $stable(out_valid) && $stable(out_block))
+    !$past(stall) || ($stable(out_valid) && $stable(out_block)))
     else $error("deskew: output changed under stall");
 
 endmodule

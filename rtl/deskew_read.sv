@@ -259,11 +259,15 @@ module deskew_read
     end
   end
 
+  logic [ADAPT_BLOCKS-1:0][BLOCK_WIDTH-1:0] out_next;
+
+  for (genvar slot = 0; slot < ADAPT_BLOCKS; slot++) begin : g_out
+    assign out_next[slot][65:2] = read_data[2'(fetch_rotation + 2'(slot))];
+    assign out_next[slot][1:0] = read_control[2'(fetch_rotation + 2'(slot))] ? HEADER_CONTROL : HEADER_DATA;
+  end
+
   always_ff @(posedge out_clk) begin
-    for (int slot = 0; slot < ADAPT_BLOCKS; slot++) begin
-      out_block[slot][65:2] <= read_data[2'(fetch_rotation + 2'(slot))];
-      out_block[slot][1:0] <= read_control[2'(fetch_rotation + 2'(slot))] ? HEADER_CONTROL : HEADER_DATA;
-    end
+    out_block <= out_next;
   end
 
 endmodule
