@@ -1,7 +1,7 @@
 // Simulation model of the kit's two-port 128x64 register file
 // A read is registered at rclk and holds while ren_in is low. A read of the
-// row that is written at the same instant returns X, so that a bench sees
-// any such collision.
+// row that is written at the same instant is an error: it is reported and
+// the read data become X.
 module fakeregfile_128x64 (
   input  logic        wclk,
   input  logic        wen_in,
@@ -15,32 +15,50 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [128];
-  realtime write_time = -1.0;
-  realtime read_time = -1.0;
+  logic [63:0] read_word;
+  realtime write_time;
+  realtime read_time;
   logic [6:0] write_row;
   logic [6:0] read_row;
+  int unsigned read_count;
+  int unsigned write_hit_count;
+  logic read_hit;
 
+  initial begin
+    write_time = -1.0;
+    read_time = -1.0;
+    read_count = 0;
+    write_hit_count = '1;
+    read_hit = 1'b0;
+  end
+
+  // Write port
   always @(posedge wclk) begin
     if (wen_in) begin
       write_time = $realtime;
       write_row = waddr_in;
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       if (read_time == $realtime && read_row == waddr_in) begin
-        rdata_out <= 'x;
+        write_hit_count = read_count;
+        $error("fakeregfile_128x64 %m: row %0d read and written at one instant", waddr_in);
       end
     end
   end
 
+  // Read port
   always @(posedge rclk) begin
     if (ren_in) begin
+      read_count = read_count + 1;
       read_time = $realtime;
       read_row = raddr_in;
-      if (write_time == $realtime && write_row == raddr_in) begin
-        rdata_out <= 'x;
-      end else begin
-        rdata_out <= mem[raddr_in];
+      read_hit = write_time == $realtime && write_row == raddr_in;
+      if (read_hit) begin
+        $error("fakeregfile_128x64 %m: row %0d read and written at one instant", raddr_in);
       end
+      read_word <= mem[raddr_in];
     end
   end
+
+  assign rdata_out = (read_hit || write_hit_count == read_count) ? 'x : read_word;
 
 endmodule
