@@ -64,7 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=skew",
+      "+test=ppm_fast",
+      "+test=ppm_slow",
+      "+test=errors",
+      "+test=lane_loss",
+      "+test=fill_window",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=div_sync",
+      "+test=regmap",
+      "+test=framer_pause"
     ]
   },
   "spec": "doc/spec.rst",

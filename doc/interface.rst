@@ -169,7 +169,10 @@ marker on, and the stream is read in logical lane order once every lane's
 marker has arrived. Markers are removed here. If a lane's marker does not
 arrive within the deskew store (25 blocks, 320 ns of skew), or two lanes
 report markers out of step, the alignment is dropped, the sticky bit
-``DESKEW_FAULT`` is set, and deskew starts again.
+``DESKEW_FAULT`` is set, and deskew starts again. When the map becomes valid in the
+middle of a marker group, the lanes whose markers have already passed wait a
+whole marker period, so the first alignment after lock can end once in
+``DESKEW_FAULT``; the next one succeeds.
 
 Adaptation and replacement
 --------------------------
@@ -205,7 +208,9 @@ primes the descrambler and is discarded.
 
 FIFO faults. If the fill reaches 240 words, client blocks are discarded
 whole from that point, the sticky bit ``OVERFLOW`` is set and replacement
-runs until the fill is back to 128 or below. If the mapper finds the FIFO
+runs until the fill is back to 128 or below. Local Fault is packed only while
+the fill is below 128, so client blocks may resume with none between them and
+the last client block before the overflow. If the mapper finds the FIFO
 empty at a data position, it sends an all-zero word there, sets the sticky
 bit ``UNDERRUN`` and replacement runs until the fill is back to 128. The FIFO
 itself never overflows and never reads an unwritten word.
