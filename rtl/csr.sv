@@ -258,7 +258,7 @@ module csr
     lane_word = '0;
     for (int lane = 0; lane < PCS_LANES; lane++) begin
       if (lane_index == 5'(lane)) begin
-        lane_word = {bip_errors[lane], 3'd0, lane_id[lane], 6'd0, marker_lock[lane], block_lock[lane]};
+        lane_word = {bip_errors[lane], 3'd0, marker_lock[lane] ? lane_id[lane] : 5'd0, 6'd0, marker_lock[lane], block_lock[lane]};
       end
     end
   end

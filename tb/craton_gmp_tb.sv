@@ -274,6 +274,7 @@ module craton_gmp_tb;
   longint tx_count = 0;
   logic [65:0] tx_hist [HIST_SIZE];
   bit tx_wild [HIST_SIZE];
+  bit tx_hdr [HIST_SIZE];
   logic [57:0] tx_scr = 58'h2AB_CDEF_0123_4567;
   int pk_state = 0;
   int pk_left = 2;
@@ -335,6 +336,7 @@ module craton_gmp_tb;
     endcase
     tx_hist[tx_count[15:0]] = b;
     tx_wild[16'(tx_count[15:0] + 16'h8000)] = 1'b0;
+    tx_hdr[16'(tx_count[15:0] + 16'h8000)] = 1'b0;
     return b;
   endfunction
 
@@ -452,7 +454,10 @@ module craton_gmp_tb;
           b[1] = ~b[1];
           bip_delta[lane] = bip_delta[lane] ^ 8'h10;
         end
-        tx_wild[idx[15:0]] = 1'b1;
+        // a lane keeps block lock through 64 bad headers and then carries
+        // the block on as a control block; from the 65th on it may drop lock
+        if (hdr_err_done[lane] < 64) tx_hdr[idx[15:0]] = 1'b1;
+        else tx_wild[idx[15:0]] = 1'b1;
         hdr_err_done[lane]++;
         hdr_err_left[lane]--;
         hdr_err_wait[lane] = hdr_err_gap[lane];
@@ -810,6 +815,7 @@ module craton_gmp_tb;
   longint rst_release_cyc = -1000;
   realtime core_release_ns = -1.0e9;
   int ready_rises = 0;
+  bit ready_before_reset = 1'b0;
   logic [3:0] req_window = '0;
 
   // mapper model
@@ -918,6 +924,7 @@ module craton_gmp_tb;
   endfunction
 
   function automatic void track_block(input logic [65:0] b, input int kind);
+    logic [65:0] expect_b;
     if (kind == K_IDLE) begin
       if (!chk_in_idles) begin
         if (chk_exp >= tx_count) begin
@@ -954,7 +961,9 @@ module craton_gmp_tb;
       chk_state = C_RESYNC;
       return;
     end
-    if (!tx_wild[chk_exp[15:0]] && b != tx_hist[chk_exp[15:0]]) begin
+    expect_b = tx_hist[chk_exp[15:0]];
+    if (tx_hdr[chk_exp[15:0]]) expect_b[1:0] = 2'b01;
+    if (!tx_wild[chk_exp[15:0]] && b != expect_b) begin
       // after an overflow the stream goes on at a later whole block
       if (jump_allowed) begin
         chk_jumps++;
@@ -962,7 +971,8 @@ module craton_gmp_tb;
         jump_pending = 1'b1;
         return;
       end
-      fail($sformatf("block mismatch at client block %0d: line %h, client %h", chk_exp, b, tx_hist[chk_exp[15:0]]));
+      fail($sformatf("block mismatch at client block %0d: line %h, expected %h%s", chk_exp, b, expect_b,
+                     tx_hdr[chk_exp[15:0]] ? " (sent with a bad sync header on a locked lane, carried on as a control block)" : ""));
       chk_state = C_RESYNC;
       return;
     end
@@ -1261,13 +1271,18 @@ module craton_gmp_tb;
         if (rst_n == 1'b0 && cyc >= rst_assert_cyc + 3 && ln_ready !== 1'b0) begin
           fail($sformatf("ln_ready still high %0d cycles after rst_n was asserted", cyc - rst_assert_cyc));
         end
+        // two synchronizer edges, then ln_ready falls at the next edge
+        if (rst_n == 1'b0 && ready_before_reset && cyc < rst_assert_cyc + 3 && ln_ready !== 1'b1) begin
+          fail($sformatf("ln_ready fell %0d edges after rst_n was asserted, before the two synchronizer edges had passed", cyc - rst_assert_cyc));
+        end
         if (rst_n == 1'b1 && cyc > rst_release_cyc + 16 && ln_ready !== 1'b1) begin
           fail($sformatf("ln_ready low %0d cycles after the reset was released", cyc - rst_release_cyc));
         end
         if (ln_ready === 1'b1 && !ready_prev) begin
           if (rst_n == 1'b0) fail("ln_ready rose while rst_n is asserted");
-          if (!div_phase_seen) fail($sformatf("ln_ready rose at edge %0d, %0d edges after the last clk_q edge (release at edge %0d)",
-                                              cyc, p_model, rst_release_cyc));
+          // release is at a clk_q edge and ln_ready follows one clk_core cycle later
+          if (!phase_known || p_model != 1) fail($sformatf("ln_ready rose at edge %0d, %0d edges after the last clk_q edge, not 1 (release at edge %0d)",
+                                                           cyc, p_model, rst_release_cyc));
           line_epoch++;
           ready_rises++;
         end
@@ -1310,6 +1325,9 @@ module craton_gmp_tb;
   bit core_reset_window = 1'b0;
   realtime core_assert_ns = -1.0e9;
   int transfers = 0;
+  int xfer_waited = 0;
+  int max_waited = 0;
+  int ack_hold = 0;
 
   function automatic void model_reset();
     /*verilator unroll_disable*/
@@ -1351,19 +1369,32 @@ module craton_gmp_tb;
     end
   end
 
+  // A core reset does not touch the handshake, so only rst_cfg_n excuses a
+  // dropped acknowledge; neither reset may change cfg_rdata.
   initial begin : cfg_monitor
     bit req_s;
     bit ack_s;
+    bit req_acked;
     logic [31:0] rdata_s;
     bit excused;
     req_s = 1'b0;
     ack_s = 1'b0;
+    req_acked = 1'b0;
     rdata_s = '0;
     wait (clocks_on);
     forever begin
       @(negedge clk_cfg);
       core_reset_window = (rst_n == 1'b0) || ($realtime < core_release_ns + 300.0);
-      excused = core_reset_window || rst_cfg_n == 1'b0 || cfg_rel_edges < 3;
+      excused = rst_cfg_n == 1'b0 || cfg_rel_edges < 3;
+      if (cfg_ack === 1'b1 && !ack_s && cfg_req) begin
+        if (req_acked) fail($sformatf("cfg_ack rose a second time for one request to address %h", cfg_addr));
+        req_acked = 1'b1;
+      end
+      if (!cfg_req) req_acked = 1'b0;
+      if (rdata_known && !(cfg_req && !cfg_we) && cfg_rdata !== last_read) begin
+        fail($sformatf("cfg_rdata changed to %h with no read (last read %h, rst_n %b, rst_cfg_n %b)", cfg_rdata, last_read, rst_n, rst_cfg_n));
+        last_read = cfg_rdata;
+      end
       // counted from the first clk_cfg edge that samples the reset, both ways
       if (rst_cfg_n == 1'b0 && cfg_rst_edges >= 3 && cfg_ack !== 1'b0) begin
         fail($sformatf("cfg_ack is %b %0d clk_cfg edges into rst_cfg_n", cfg_ack, cfg_rst_edges));
@@ -1376,10 +1407,6 @@ module craton_gmp_tb;
         if (cfg_ack === 1'b1 && !ack_s && !req_s && cfg_rel_edges > 3) fail("cfg_ack rose with no request");
         if (cfg_ack === 1'b0 && ack_s && req_s && cfg_req && !excused) fail("cfg_ack fell while cfg_req is still high");
         if (cfg_ack === 1'b1 && ack_s && cfg_rdata !== rdata_s && !excused) fail("cfg_rdata changed while cfg_ack is high");
-        if (rdata_known && !(cfg_req && !cfg_we) && cfg_rdata !== last_read) begin
-          fail($sformatf("cfg_rdata changed to %h with no read (last read %h)", cfg_rdata, last_read));
-          last_read = cfg_rdata;
-        end
       end
       req_s = cfg_req;
       ack_s = (cfg_ack === 1'b1);
@@ -1415,6 +1442,8 @@ module craton_gmp_tb;
       end
     end
     if (waited > 24 && !slow_ok) fail($sformatf("transfer to address %h took %0d clk_cfg cycles", addr, waited));
+    if (!slow_ok && waited > max_waited) max_waited = waited;
+    xfer_waited = waited;
     rdata = cfg_rdata;
     ack_ns = $realtime;
     if (we) begin
@@ -1428,6 +1457,7 @@ module craton_gmp_tb;
       rdata_known = 1'b1;
     end
     model_at_ack = (addr < 16) ? rw_model[addr] : 32'h0;
+    repeat (ack_hold) @(posedge clk_cfg);
     @(posedge clk_cfg);
     #0.1;
     cfg_req = 1'b0;
@@ -1530,10 +1560,12 @@ module craton_gmp_tb;
     return m;
   endfunction
 
-  // rst_n at a clk_core edge, div_sync two cycles later, release after hold_q clk_q cycles
+  // rst_n at a clk_core edge, div_sync sampled div_at edges after rst_n is first
+  // sampled low, release hold_q clk_q cycles and three edges after that
   task automatic core_reset_assert();
     @(posedge clk_core);
     #0.05;
+    ready_before_reset = (ln_ready === 1'b1);
     rst_n = 1'b0;
     rst_assert_cyc = cyc;
     core_assert_ns = $realtime;
@@ -1558,12 +1590,12 @@ module craton_gmp_tb;
 
   task automatic core_reset(input int hold_q);
     core_reset_assert();
-    core_reset_finish(hold_q, 2);
+    core_reset_finish(hold_q, 16);
   endtask
 
   task automatic power_up();
     model_reset();
-    wait_core(2);
+    wait_core(16);
     div_sync = 1'b1;
     wait_core(1);
     div_sync = 1'b0;
@@ -1770,7 +1802,7 @@ module craton_gmp_tb;
                    requests_taken, words_answered, frames_total, tx_count));
     note($sformatf("checker: %0d blocks, %0d LF blocks, %0d resyncs, %0d replacements, %0d relocks, %0d jumps, %0d zero words, %0d idles deleted, %0d inserted",
                    chk_blocks, chk_lf_blocks, chk_resyncs, chk_replacements, chk_relocks, chk_jumps, chk_zero_words, chk_deleted, chk_inserted));
-    note($sformatf("%0d register transfers", transfers));
+    note($sformatf("%0d register transfers, the slowest outside reset took %0d clk_cfg cycles", transfers, max_waited));
     if (words_answered == 0) fail("no request was answered");
     note($sformatf("largest lane skew sent %0.1f ns", max_skew_ns));
     if (max_skew_ns > skew_limit_ns) fail($sformatf("bench sent %0.1f ns of lane skew, above the %0.0f ns of the specification", max_skew_ns, skew_limit_ns));
@@ -1936,6 +1968,13 @@ module craton_gmp_tb;
     status_expect(5'b11000, 5'b11001);
     wait_ns(3000.0);
     status_expect(5'b11000, 5'b11001);
+    begin
+      logic [31:0] v;
+      int p;
+      p = phys_of_logical(tl_logical[lost]);
+      reg_read(A_LANE + 16'(p), v);
+      if (v[12:0] !== 13'h0) fail($sformatf("LANE %0d of the dark lane reads %h: lock bits and logical lane must be 0 without marker lock", p, v));
+    end
     tl_prepend_random(lost, rnd_range(1, 65));
     tl_drop[lost] = 1'b0;
     note("lane restored");
@@ -1964,6 +2003,7 @@ module craton_gmp_tb;
     // low Cm fills the FIFO: deletion
     reg_write(A_FILL_WINDOW, 32'd40);
     reg_write(A_CM_MIN, 32'd925);
+    reg_write(A_CM_BASE, 32'd925);
     reg_write(A_CM_MAX, 32'd925);
     t0 = $realtime;
     do begin
@@ -1977,6 +2017,7 @@ module craton_gmp_tb;
 
     // high Cm drains it: insertion
     reg_write(A_CM_MAX, 32'd949);
+    reg_write(A_CM_BASE, 32'd949);
     reg_write(A_CM_MIN, 32'd949);
     t0 = $realtime;
     do begin
@@ -1987,11 +2028,20 @@ module craton_gmp_tb;
     wait_frames(2);
     check_loop_registers();
 
-    // stop the loop and compare counts with what the line shows
+    // stop the loop and compare counts with what the line shows; from the
+    // second sample on nothing is armed, so the counts stand still
     reg_write(A_FILL_WINDOW, 32'd255);
     reg_write(A_CM_MIN, 32'd935);
+    reg_write(A_CM_BASE, 32'd941);
     reg_write(A_CM_MAX, 32'd947);
-    wait_frames(4);
+    wait_frames(2);
+    reg_read(A_IDLES, v);
+    wait_frames(2);
+    begin
+      logic [31:0] still;
+      reg_read(A_IDLES, still);
+      if (still !== v) fail($sformatf("IDLES moved from %h to %h with FILL_WINDOW 255, where neither deletion nor insertion can be armed", v, still));
+    end
     reg_read(A_IDLES, v);
     note($sformatf("IDLES deleted %0d inserted %0d; line shows %0d deleted %0d inserted", v[15:0], v[31:16], chk_deleted, chk_inserted));
     if (longint'(v[15:0]) != chk_deleted) fail($sformatf("IDLES counts %0d deleted, the line shows %0d", v[15:0], chk_deleted));
@@ -2020,37 +2070,40 @@ module craton_gmp_tb;
     sticky_expect(6'b0, 6'b111111);
   endtask
 
-  // Outcome of a transfer that meets a core reset. The reset lands in the
-  // clk_q logic 9 to 12 clk_core cycles after rst_n falls (two synchronizer
-  // edges, ln_ready, six cycles, the next clk_q edge); the acknowledge rose
-  // within the clk_cfg cycle before the master saw it.
+  // Outcome of a transfer that meets a core reset. Every request is performed
+  // exactly once: before the reset lands (a read returns the old data, a write
+  // is undone by the reset, and the acknowledge comes as usual) or, when the
+  // request was still waiting, after the release. The reset lands in the clk_q
+  // logic 9 to 12 clk_core cycles after rst_n falls.
   task automatic judge_across_reset(input string what, input logic [31:0] got,
-                                    input logic [31:0] old_value, input logic [31:0] new_value,
-                                    input realtime ack_ns);
+                                    input logic [31:0] before_value, input logic [31:0] after_value,
+                                    input realtime ack_ns, input int waited);
     realtime land_min;
-    realtime land_max;
     bit early;
-    bit late;
-    string when;
     land_min = core_assert_ns + 8.0 * period_ns;
-    land_max = core_assert_ns + 12.0 * period_ns;
     early = ack_ns <= land_min;
-    late = ack_ns - 10.0 >= land_max;
-    if (early) when = "before the reset landed";
-    else if (late) when = "after the reset landed";
-    else when = "as the reset landed";
-    note($sformatf("%s: ack %0.1f ns after rst_n, %0.1f ns after release, %s, value %0d",
-                   what, ack_ns - core_assert_ns, ack_ns - core_release_ns, when, got));
-    if (late && ack_ns < core_release_ns) fail($sformatf("%s acknowledged while the core is in reset", what));
-    if (early && got !== old_value) fail($sformatf("%s acknowledged before the reset landed gives %0d, expected %0d", what, got, old_value));
-    if (late && got !== new_value) fail($sformatf("%s acknowledged after the reset landed gives %0d, expected %0d (interface, Register port: the access is repeated after the release)", what, got, new_value));
-    if (!early && !late && got !== old_value && got !== new_value) fail($sformatf("%s gives %0d, expected %0d or %0d", what, got, old_value, new_value));
+    note($sformatf("%s: ack %0.1f ns after rst_n, %0.1f ns after release, %0d clk_cfg cycles, value %0d",
+                   what, ack_ns - core_assert_ns, ack_ns - core_release_ns, waited, got));
+    if (got !== before_value && got !== after_value) begin
+      fail($sformatf("%s gives %0d, expected %0d (performed before the reset) or %0d (performed after the release)",
+                     what, got, before_value, after_value));
+    end else if (got === before_value) begin
+      if (waited > 24) fail($sformatf("%s was performed before the reset but took %0d clk_cfg cycles; a core reset does not affect cfg_ack", what, waited));
+    end else begin
+      if (early) fail($sformatf("%s acknowledged before the reset landed gives %0d, expected %0d", what, got, before_value));
+      if (ack_ns < core_release_ns) fail($sformatf("%s was performed after the release but acknowledged %0.1f ns before it", what, core_release_ns - ack_ns));
+    end
+  endtask
+
+  task automatic rdata_hold_check(input string where);
+    if (cfg_rdata !== last_read) fail($sformatf("cfg_rdata is %h after %s, the last read returned %h", cfg_rdata, where, last_read));
   endtask
 
   task automatic run_reset_core();
     logic [31:0] v;
     logic [31:0] m;
     realtime t;
+    int latency;
     run_start();
     wait_client(60.0);
     settle_sticky();
@@ -2060,44 +2113,70 @@ module craton_gmp_tb;
 
     // mid-traffic, no transfer; access in the first clk_cfg cycle after release
     note("core reset 1: mid-traffic");
+    reg_expect(A_CM_BASE, 32'd939, 32'hFFFF_FFFF);
     core_reset(6);
+    rdata_hold_check("a core reset");
     reset_values(1'b1, 1'b0);
     after_core_reset_checks();
     write_settings();
+    reg_read(A_AM_SPACING, v);
+    latency = xfer_waited;
+    note($sformatf("a read takes %0d clk_cfg cycles", latency));
 
-    // mid-read at several phases of the transfer
+    // mid-read at several phases of the transfer, the last two just before the acknowledge
     fr_restart = 1'b1;
     /*verilator unroll_disable*/
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 6; k++) begin
       int delay_cycles;
       realtime t_req;
-      delay_cycles = 4 + 14 * k;
+      int waited;
+      delay_cycles = (k < 4) ? 4 + 14 * k : int'(10.0 * (latency - k + 2) / period_ns);
       note($sformatf("core reset %0d: %0d cycles into a read of AM_SPACING", k + 2, delay_cycles));
       fork
         begin
           cfg_xfer(1'b0, A_AM_SPACING, '0, v, m, t);
+          waited = xfer_waited;
         end
         begin
           wait (cfg_req == 1'b1);
           t_req = $realtime;
           wait_core(delay_cycles);
           core_reset_assert();
-          core_reset_finish(5 + k, 2 + k);
+          core_reset_finish(5 + k % 4, 16 + k % 4);
         end
       join
       judge_across_reset($sformatf("read of AM_SPACING raised %0.1f ns before rst_n", core_assert_ns - t_req),
-                         v, am_spacing_tx, 32'd16383, t);
+                         v, am_spacing_tx, 32'd16383, t, waited);
+      rdata_hold_check("the read across a core reset");
       reset_values(1'b0, 1'b0);
       after_core_reset_checks();
       write_settings();
     end
 
+    // a read acknowledged before the reset, cfg_req held through it
+    note("core reset 8: rst_n while a read of AM_SPACING is acknowledged");
+    ack_hold = 12;
+    fork
+      cfg_xfer(1'b0, A_AM_SPACING, '0, v, m, t);
+      begin
+        wait (cfg_ack === 1'b1);
+        core_reset_assert();
+        core_reset_finish(6, 16);
+      end
+    join
+    ack_hold = 0;
+    if (v !== 32'(am_spacing_tx)) fail($sformatf("read acknowledged before a core reset returned %0d, expected %0d", v, am_spacing_tx));
+    rdata_hold_check("a core reset during an acknowledged read");
+    reset_values(1'b1, 1'b0);
+    after_core_reset_checks();
+    write_settings();
+
     // request raised while the core is in reset
-    note("core reset 6: read raised during the reset");
+    note("core reset 9: read raised during the reset");
     fork
       begin
         core_reset_assert();
-        core_reset_finish(8, 2);
+        core_reset_finish(8, 16);
       end
       begin
         wait (rst_n == 1'b0);
@@ -2116,27 +2195,55 @@ module craton_gmp_tb;
     /*verilator unroll_disable*/
     for (int k = 0; k < 2; k++) begin
       int delay_cycles;
+      int waited;
       delay_cycles = (k == 0) ? 10 : 40;
-      note($sformatf("core reset %0d: %0d cycles into a write of CM_BASE", k + 7, delay_cycles));
+      note($sformatf("core reset %0d: %0d cycles into a write of CM_BASE", k + 10, delay_cycles));
       fork
         begin
           cfg_xfer(1'b1, A_CM_BASE, 32'd937, v, m, t);
+          waited = xfer_waited;
         end
         begin
           wait (cfg_req == 1'b1);
           wait_core(delay_cycles);
           core_reset_assert();
-          core_reset_finish(6, 3);
+          core_reset_finish(6, 17);
         end
       join
       reg_write(A_AM_SPACING, am_spacing_tx);
       reg_read(A_CM_BASE, v);
       // a write done before the reset is undone by it
-      judge_across_reset($sformatf("write of CM_BASE raised %0d cycles before rst_n", delay_cycles), v, 32'd941, 32'd937, t);
+      judge_across_reset($sformatf("write of CM_BASE raised %0d cycles before rst_n", delay_cycles), v, 32'd941, 32'd937, t, waited);
       rw_model[A_CM_BASE] = v;
       after_core_reset_checks();
       write_settings();
     end
+
+    // a write acknowledged before the reset, cfg_req held through it
+    note("core reset 12: rst_n while a write of CM_BASE is acknowledged");
+    ack_hold = 12;
+    fork
+      cfg_xfer(1'b1, A_CM_BASE, 32'd937, v, m, t);
+      begin
+        wait (cfg_ack === 1'b1);
+        core_reset_assert();
+        core_reset_finish(6, 16);
+      end
+    join
+    ack_hold = 0;
+    reg_write(A_AM_SPACING, am_spacing_tx);
+    reg_expect(A_CM_BASE, 32'd941, 32'hFFFF_FFFF);
+    after_core_reset_checks();
+  endtask
+
+  // rst_cfg_n for a few clk_cfg cycles from the next clk_cfg edge
+  task automatic cfg_reset_pulse(input int cycles);
+    @(posedge clk_cfg);
+    #0.1;
+    rst_cfg_n = 1'b0;
+    repeat (cycles) @(posedge clk_cfg);
+    #0.1;
+    rst_cfg_n = 1'b1;
   endtask
 
   task automatic run_reset_cfg();
@@ -2150,7 +2257,7 @@ module craton_gmp_tb;
     bip_count_on = 1'b1;
     write_settings();
 
-    // during a write, before the acknowledge
+    // during a write, before the acknowledge: served once after the release
     fork
       cfg_xfer(1'b1, A_FILL_WINDOW, 32'd45, v, m, t);
       begin
@@ -2159,7 +2266,6 @@ module craton_gmp_tb;
         @(posedge clk_cfg);
         #0.1;
         rst_cfg_n = 1'b0;
-        rdata_known = 1'b0;
         repeat (6) @(posedge clk_cfg);
         #0.1;
         rst_cfg_n = 1'b1;
@@ -2177,7 +2283,6 @@ module craton_gmp_tb;
           repeat (k) @(posedge clk_cfg);
           #0.1;
           rst_cfg_n = 1'b0;
-          rdata_known = 1'b0;
           repeat (4) @(posedge clk_cfg);
           #0.1;
           rst_cfg_n = 1'b1;
@@ -2186,14 +2291,50 @@ module craton_gmp_tb;
       if (v !== m) fail($sformatf("read across rst_cfg_n returned %h, expected %h", v, m));
     end
 
+    // an acknowledged read held through rst_cfg_n is not served again, and
+    // cfg_ack stays low until cfg_req drops
+    ack_hold = 40;
+    fork
+      cfg_xfer(1'b0, A_LOOP_SHIFT, '0, v, m, t);
+      begin
+        wait (cfg_ack === 1'b1);
+        cfg_reset_pulse(4);
+        repeat (30) begin
+          @(negedge clk_cfg);
+          if (cfg_ack !== 1'b0) fail("cfg_ack high again after rst_cfg_n for a request already acknowledged");
+        end
+      end
+    join
+    ack_hold = 0;
+    if (v !== m) fail($sformatf("held read of LOOP_SHIFT returned %h, expected %h", v, m));
+    rdata_hold_check("rst_cfg_n during an acknowledged read");
+
+    // the same with a RW1C write: a repeat would clear a bit set after the first
+    ack_hold = 40;
+    fork
+      cfg_xfer(1'b1, A_STICKY, 32'h1, v, m, t);
+      begin
+        wait (cfg_ack === 1'b1);
+        do wait_core(1); while (p_model != 1);
+        div_sync = 1'b1;
+        wait_core(1);
+        div_sync = 1'b0;
+        cfg_reset_pulse(4);
+        repeat (30) begin
+          @(negedge clk_cfg);
+          if (cfg_ack !== 1'b0) fail("cfg_ack high again after rst_cfg_n for a write already acknowledged");
+        end
+      end
+    join
+    ack_hold = 0;
+    sticky_expect(6'b000001, 6'b111111);
+    reg_write(A_STICKY, 32'h1);
+    sticky_expect(6'b0, 6'b111111);
+
     // idle port: access in the first clk_cfg cycle after release
-    @(posedge clk_cfg);
-    #0.1;
-    rst_cfg_n = 1'b0;
-    rdata_known = 1'b0;
-    repeat (5) @(posedge clk_cfg);
-    #0.1;
-    rst_cfg_n = 1'b1;
+    reg_read(A_CM_MAX, v);
+    cfg_reset_pulse(5);
+    rdata_hold_check("rst_cfg_n");
     reg_expect_model(A_CM_BASE);
     reg_expect_model(A_CM_MIN);
     reg_expect_model(A_CM_MAX);
@@ -2210,7 +2351,6 @@ module craton_gmp_tb;
     @(posedge clk_cfg);
     #0.1;
     rst_cfg_n = 1'b0;
-    rdata_known = 1'b0;
     fork
       cfg_xfer(1'b1, A_CONTROL, 32'h1, v, m, t);
       begin
@@ -2268,6 +2408,33 @@ module craton_gmp_tb;
     sticky_expect(6'b000001, 6'b111111);
     wait_frames(2);
     check_steady();
+
+    // in a core reset div_sync is ignored at the first edge after rst_n is
+    // sampled low; the counter is at 1 there, so a load would show on div_phase
+    lf_allowed = 1'b1;
+    bip_count_on = 1'b0;
+    do wait_core(1); while (p_model != 3);
+    note("core reset with div_sync at the first edge after rst_n is sampled low");
+    core_reset_assert();
+    wait_core(1);
+    div_sync = 1'b1;
+    wait_core(1);
+    div_sync = 1'b0;
+    core_reset_finish(5, 14);
+    reset_values(1'b0, 1'b0);
+    after_core_reset_checks();
+
+    // and honoured from the second, where the counter is at 2
+    do wait_core(1); while (p_model != 3);
+    note("core reset with div_sync at the second edge after rst_n is sampled low");
+    core_reset_assert();
+    wait_core(2);
+    div_sync = 1'b1;
+    wait_core(1);
+    div_sync = 1'b0;
+    core_reset_finish(5, 13);
+    reset_values(1'b0, 1'b0);
+    after_core_reset_checks();
   endtask
 
   task automatic run_regmap();
@@ -2413,14 +2580,16 @@ module craton_gmp_tb;
     relock_allowed = 1'b1;
     underrun_allowed = 1'b1;
     reg_write(A_FILL_WINDOW, 32'd255);
-    reg_write(A_CM_MIN, 32'd950);
     reg_write(A_CM_MAX, 32'd950);
+    reg_write(A_CM_BASE, 32'd950);
+    reg_write(A_CM_MIN, 32'd950);
     fr_burst = 1'b1;
     t0 = $realtime;
     while (chk_zero_words == 0 && $realtime - t0 < 30000.0) wait_ns(200.0);
     if (chk_zero_words == 0) fail("no all-zero word on the line with the FIFO run empty");
     fr_burst = 1'b0;
     reg_write(A_CM_MIN, 32'd935);
+    reg_write(A_CM_BASE, 32'd941);
     reg_write(A_CM_MAX, 32'd947);
     reg_write(A_FILL_WINDOW, 32'd40);
     sticky_expect(6'b000100, 6'b111111);
@@ -2455,7 +2624,10 @@ module craton_gmp_tb;
     void'(rnd());
     model_reset();
     /*verilator unroll_disable*/
-    for (int i = 0; i < HIST_SIZE; i++) tx_wild[i] = 1'b0;
+    for (int i = 0; i < HIST_SIZE; i++) begin
+      tx_wild[i] = 1'b0;
+      tx_hdr[i] = 1'b0;
+    end
     /*verilator unroll_disable*/
     for (int c = 0; c < 4; c++) begin
       va_credit[c] = real'(rnd() % 1000) / 1000.0;
@@ -2512,7 +2684,7 @@ module craton_gmp_tb;
       "reset_core": begin
         lane_skew_ns = 10.0;
         lane_odd_phase = 1'b1;
-        watchdog_us = 250.0;
+        watchdog_us = 400.0;
       end
       "reset_cfg": begin
         lane_skew_ns = 10.0;
@@ -2522,7 +2694,7 @@ module craton_gmp_tb;
       "div_sync": begin
         lane_skew_ns = 10.0;
         lane_odd_phase = 1'b0;
-        watchdog_us = 100.0;
+        watchdog_us = 150.0;
       end
       "regmap": begin
         lane_skew_ns = 10.0;
@@ -2536,6 +2708,7 @@ module craton_gmp_tb;
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
+        $display("FIGURE line_latency_cycles %0d", 99);
         $display("BENCH FAIL");
         $finish;
       end
