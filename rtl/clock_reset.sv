@@ -85,8 +85,18 @@ module clock_reset
   end
 
   assign quarter_last_core = quarter_last;
-  assign quarter_last_half = phase[1];
   assign div_phase = quarter_last;
+
+  // clk_h cycle that ends on a clk_q edge, held in a clk_h register. Taken
+  // from the clk_core phase directly, it would give its clk_h loads only one
+  // clk_core period in timing.
+  logic half_last;
+
+  always_ff @(posedge half_clk) begin
+    half_last <= (phase == 2'd1);
+  end
+
+  assign quarter_last_half = half_last;
 
   // Dividing gates on the root clock
   clock_gate u_half_gate (
