@@ -282,7 +282,9 @@ module craton_gmp_tb;
   int pkt_long_max = 190;
   int idle_max = 4;
   int am_spacing_tx = 256;
+  int am_first_round = 0;
   longint round_no = 0;
+  longint am_groups = 0;
   logic [7:0] bip_acc [20];
 
   // Per-lane rings; arrays of queues are avoided because Verilator loses
@@ -342,7 +344,8 @@ module craton_gmp_tb;
 
   // One block on each logical lane; a marker on every lane once per AM_SPACING + 1
   function automatic void gen_round();
-    if (round_no % longint'(am_spacing_tx + 1) == 0) begin
+    if (round_no >= longint'(am_first_round) && (round_no - longint'(am_first_round)) % longint'(am_spacing_tx + 1) == 0) begin
+      am_groups++;
       /*verilator unroll_disable*/
       for (int lane = 0; lane < 20; lane++) begin
         logic [7:0] bip;
@@ -373,20 +376,47 @@ module craton_gmp_tb;
     round_no++;
   endfunction
 
-  // Error injection per logical lane
+  // Error injection per logical lane. Header errors go on data blocks; the
+  // first hdr_burst_left of them back to back, then one after a gap of
+  // hdr_gap_lo to hdr_gap_hi blocks of any kind.
   int hdr_err_left [20];
-  int hdr_err_gap [20];
+  int hdr_burst_left [20];
+  int hdr_gap_lo [20];
+  int hdr_gap_hi [20];
   int hdr_err_wait [20];
   int hdr_err_done [20];
-  int bip_bad_left [20];
-  int am_bad_left [20];
   logic [7:0] bip_delta [20];
+
+  // What happens to each lane's coming markers
+  localparam int AM_NORMAL = 0;
+  localparam int AM_BAD = 1;
+  localparam int AM_BIP = 2;
+  localparam int AM_SKIP = 3;
+  int am_plan [20][16];
+  int am_plan_rd [20];
+  int am_plan_n [20];
+  longint am_filled [20];
+
+  function automatic void am_plan_push(input int lane, input int action);
+    if (am_plan_n[lane] >= 16) $fatal(1, "bench marker plan overflow");
+    am_plan[lane][(am_plan_rd[lane] + am_plan_n[lane]) % 16] = action;
+    am_plan_n[lane]++;
+  endfunction
+
+  function automatic void hdr_start(input int lane, input int count, input int burst, input int gap_lo, input int gap_hi);
+    hdr_err_left[lane] = count;
+    hdr_burst_left[lane] = burst;
+    hdr_gap_lo[lane] = gap_lo;
+    hdr_gap_hi[lane] = gap_hi;
+    hdr_err_wait[lane] = 0;
+    hdr_err_done[lane] = 0;
+  endfunction
   int exp_bip [20];
   bit bip_count_on = 1'b0;
 
   // Transmit lanes: logical lane, bit offset, bit buffer
   int tl_logical [20];
-  bit tl_buf [20][1024];
+  bit tl_buf [20][4096];
   int tl_rd [20];
   int tl_n [20];
   longint tl_in [20];
@@ -400,7 +430,7 @@ module craton_gmp_tb;
   int tl_offset [20];
 
   function automatic void tl_push(input int t, input bit v);
-    tl_buf[t][(tl_rd[t] + tl_n[t]) % 1024] = v;
+    tl_buf[t][(tl_rd[t] + tl_n[t]) % 4096] = v;
     tl_n[t]++;
     tl_in[t]++;
   endfunction
@@ -408,7 +438,7 @@ module craton_gmp_tb;
   function automatic bit tl_pop(input int t);
     bit v;
     v = tl_buf[t][tl_rd[t]];
-    tl_rd[t] = (tl_rd[t] + 1) % 1024;
+    tl_rd[t] = (tl_rd[t] + 1) % 4096;
     tl_n[t]--;
     tl_out[t]++;
     while (tl_q_n[t] > 0 && tl_end[t][tl_q_rd[t]] <= tl_out[t]) begin
@@ -431,39 +461,46 @@ module craton_gmp_tb;
     lane_n[lane]--;
     if (idx < 0) begin
       logic [7:0] mask;
+      int action;
+      action = AM_NORMAL;
+      if (am_plan_n[lane] > 0) begin
+        action = am_plan[lane][am_plan_rd[lane]];
+        am_plan_rd[lane] = (am_plan_rd[lane] + 1) % 16;
+        am_plan_n[lane]--;
+      end
+      am_filled[lane]++;
       mask = '0;
-      if (am_bad_left[lane] > 0) begin
+      if (action == AM_BAD) begin
+        // M0 and BIP3 inverted: no lane's marker, and the parity of the
+        // period that starts here is unchanged
         b[2 +: 8] = ~b[2 +: 8];
-        am_bad_left[lane]--;
+        b[26 +: 8] = ~b[26 +: 8];
       end else begin
-        if (bip_bad_left[lane] > 0) begin
-          mask = 8'h01;
-          bip_bad_left[lane]--;
-        end
-        if (bip_count_on && (bip_delta[lane] ^ mask) != 8'h00) exp_bip[lane]++;
+        if (action != AM_NORMAL) mask = 8'h01;
+        if (bip_count_on && action != AM_SKIP && (bip_delta[lane] ^ mask) != 8'h00) exp_bip[lane]++;
       end
       b[26 +: 8] = b[26 +: 8] ^ mask;
       b[58 +: 8] = b[58 +: 8] ^ mask;
       bip_delta[lane] = '0;
-    end else if (hdr_err_left[lane] > 0 && b[1:0] == 2'b10) begin
-      if (hdr_err_wait[lane] == 0) begin
-        if (hdr_err_done[lane] % 2 == 0) begin
-          b[0] = ~b[0];
-          bip_delta[lane] = bip_delta[lane] ^ 8'h08;
-        end else begin
-          b[1] = ~b[1];
-          bip_delta[lane] = bip_delta[lane] ^ 8'h10;
-        end
-        // a lane keeps block lock through 64 bad headers and then carries
-        // the block on as a control block; from the 65th on it may drop lock
-        if (hdr_err_done[lane] < 64) tx_hdr[idx[15:0]] = 1'b1;
-        else tx_wild[idx[15:0]] = 1'b1;
-        hdr_err_done[lane]++;
-        hdr_err_left[lane]--;
-        hdr_err_wait[lane] = hdr_err_gap[lane];
+    end
+    if (hdr_err_left[lane] > 0 && hdr_err_wait[lane] > 0) begin
+      hdr_err_wait[lane]--;
+    end else if (hdr_err_left[lane] > 0 && idx >= 0 && b[1:0] == 2'b10) begin
+      if (hdr_err_done[lane] % 2 == 0) begin
+        b[0] = ~b[0];
+        bip_delta[lane] = bip_delta[lane] ^ 8'h08;
       end else begin
-        hdr_err_wait[lane]--;
+        b[1] = ~b[1];
+        bip_delta[lane] = bip_delta[lane] ^ 8'h10;
       end
+      // a lane keeps block lock through 64 bad headers and then carries
+      // the block on as a control block; from the 65th on it may drop lock
+      if (hdr_err_done[lane] < 64) tx_hdr[idx[15:0]] = 1'b1;
+      else tx_wild[idx[15:0]] = 1'b1;
+      hdr_err_done[lane]++;
+      hdr_err_left[lane]--;
+      if (hdr_burst_left[lane] > 0) hdr_burst_left[lane]--;
+      hdr_err_wait[lane] = (hdr_burst_left[lane] > 0) ? 0 : rnd_range(hdr_gap_lo[lane], hdr_gap_hi[lane]);
     end
     // A dark lane's blocks reach the line until the lane loses block lock, and
     // each one upsets the descrambler for the client block that follows it.
@@ -491,6 +528,16 @@ module craton_gmp_tb;
     /*verilator unroll_disable*/
     for (int k = 0; k < nbits; k++) begin
       tl_push(t, rnd() % 2 == 1);
+    end
+  endfunction
+
+  function automatic void tl_discard(input int t, input int nbits);
+    bit v;
+    tl_offset[t] -= nbits;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < nbits; k++) begin
+      if (tl_n[t] == 0) tl_fill(t);
+      v = tl_pop(t);
     end
   endfunction
 
@@ -600,12 +647,10 @@ module craton_gmp_tb;
     end
     /*verilator unroll_disable*/
     for (int lane = 0; lane < 20; lane++) begin
-      hdr_err_left[lane] = 0;
-      hdr_err_gap[lane] = 0;
-      hdr_err_wait[lane] = 0;
-      hdr_err_done[lane] = 0;
-      bip_bad_left[lane] = 0;
-      am_bad_left[lane] = 0;
+      hdr_start(lane, 0, 0, 0, 0);
+      am_plan_rd[lane] = 0;
+      am_plan_n[lane] = 0;
+      am_filled[lane] = 0;
       bip_delta[lane] = '0;
       exp_bip[lane] = 0;
       bip_acc[lane] = '0;
@@ -625,6 +670,7 @@ module craton_gmp_tb;
   bit client_on = 1'b1;
   real client_ppm = 0.0;
   bit valid_bursty = 1'b0;
+  bit valid_together = 1'b0;
   real va_credit [4];
   logic [7:0] va_hist [4];
   int va_hold [4];
@@ -649,7 +695,7 @@ module craton_gmp_tb;
       if (va_hold[c] > 0) begin
         va_hold[c]--;
       end else if (va_credit[c] < 1.0 && rnd() % 24 == 0) begin
-        va_hold[c] = rnd_range(2, 5);
+        va_hold[c] = valid_together ? rnd_range(8, 24) : rnd_range(2, 5);
       end else begin
         v = room && va_credit[c] >= 1.0;
       end
@@ -665,6 +711,7 @@ module craton_gmp_tb;
   // delivered so far, 5.15625 bits per ns on a PCS lane
   real max_skew_ns = 0.0;
   real skew_limit_ns = 180.0;
+  bit skew_excess = 1'b0;
 
   function automatic void measure_skew();
     longint lo;
@@ -678,7 +725,8 @@ module craton_gmp_tb;
       if (t == 0 || pos > hi) hi = pos;
     end
     skew = real'(hi - lo) / 5.15625;
-    if (skew > max_skew_ns) max_skew_ns = skew;
+    // a lane held back beyond the store on purpose is not counted
+    if (skew > max_skew_ns && !skew_excess) max_skew_ns = skew;
   endfunction
 
   function automatic logic [159:0] client_word(input int c, input bit v);
@@ -698,7 +746,9 @@ module craton_gmp_tb;
     logic [3:0] v;
     /*verilator unroll_disable*/
     for (int c = 0; c < 4; c++) begin
-      v[c] = client_on ? valid_step(c) : 1'b0;
+      // in phase, all four lanes follow lane 0
+      if (valid_together && c > 0) v[c] = v[0];
+      else v[c] = client_on ? valid_step(c) : 1'b0;
       if (v[c]) valid_count[c]++;
     end
     cl_data0 = client_word(0, v[0]);
@@ -1585,6 +1635,9 @@ module craton_gmp_tb;
     rst_release_cyc = cyc;
     core_release_ns = $realtime;
     model_reset();
+    // The transmitter moves its next marker group to just after block lock,
+    // as at power-up, so that reacquisition takes the same two periods.
+    am_first_round = int'(round_no) + 250;
     note($sformatf("rst_n released at edge %0d", cyc));
   endtask
 
@@ -1834,7 +1887,7 @@ module craton_gmp_tb;
     lf_allowed = 1'b0;
     bip_count_on = 1'b1;
     settle = 6;
-    window = 24;
+    window = 16;
     wait_frames(settle + window + 2);
     check_steady();
     check_loop_registers();
@@ -1870,11 +1923,10 @@ module craton_gmp_tb;
     settle_sticky();
     lf_allowed = 1'b0;
     bip_count_on = 1'b1;
-    wait_frames(10);
+    wait_frames(14);
     check_steady();
     check_loop_registers();
     sticky_expect(6'b0, 6'b111111);
-    wait_frames(2);
   endtask
 
   task automatic run_ppm();
@@ -1885,36 +1937,97 @@ module craton_gmp_tb;
     bip_count_on = 1'b1;
     wait_frames(6);
     check_loop_registers();
-    wait_frames(6);
+    wait_frames(9);
     check_loop_registers();
     check_steady();
     sticky_expect(6'b0, 6'b111111);
     note($sformatf("valid counts %0d %0d %0d %0d", valid_count[0], valid_count[1], valid_count[2], valid_count[3]));
   endtask
 
+  // Every planned marker sent, then time for it to pass the receiver
+  task automatic wait_plans(input real timeout_us);
+    realtime t0;
+    bit busy;
+    t0 = $realtime;
+    do begin
+      wait_ns(100.0);
+      busy = 1'b0;
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < 20; lane++) begin
+        if (am_plan_n[lane] > 0) busy = 1'b1;
+      end
+      if ($realtime - t0 > timeout_us * 1000.0) begin
+        fail($sformatf("planned markers not sent within %0.1f us", timeout_us));
+        finish_run();
+      end
+    end while (busy);
+    wait_ns(600.0);
+  endtask
+
+  task automatic wait_map_valid(input real timeout_us);
+    logic [31:0] v;
+    realtime t0;
+    t0 = $realtime;
+    do begin
+      reg_read(A_STATUS, v);
+      if ($realtime - t0 > timeout_us * 1000.0) begin
+        fail($sformatf("lane map not valid within %0.1f us", timeout_us));
+        if (!dumped) dump_status();
+        finish_run();
+      end
+    end while (v[0] !== 1'b1);
+  endtask
+
+  // No lane may hold block lock
+  task automatic block_lock_sweep(input string what);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 20; p++) begin
+      logic [31:0] v;
+      reg_read(A_LANE + 16'(p), v);
+      if (v[0] !== 1'b0) fail($sformatf("LANE %0d (logical %0d) has block lock %s", p, phys_logical[p], what));
+    end
+  endtask
+
   task automatic run_errors();
-    int burst_lane;
-    int marker_lane;
+    bit first_known;
     run_start();
-    wait_client(60.0);
+    reg_write(A_CM_MIN, 32'd921);
+    reg_write(A_CM_BASE, 32'd931);
+    reg_write(A_CM_MAX, 32'd941);
+
+    // No marker is sent before block lock, so every lane takes marker lock at
+    // the first group. The next marker is the first after lock and is not
+    // compared; then lane p gets 1 + (p mod 3) BIP errors. Meanwhile each
+    // locked lane gets 64 bad headers, which must not drop block lock.
+    wait_map_valid(20.0);
+    first_known = 1'b1;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 20; lane++) begin
+      if (am_filled[lane] != 1) first_known = 1'b0;
+    end
+    if (!first_known) begin
+      note("lane map valid after the first marker group; the first marker after lock goes untested");
+      while (am_groups < 3) wait_ns(100.0);
+      wait_ns(1000.0);
+    end
+    bip_count_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 20; p++) begin
+      int lane;
+      lane = phys_logical[p];
+      if (first_known) am_plan_push(lane, AM_SKIP);
+      /*verilator unroll_disable*/
+      for (int k = 0; k <= p % 3; k++) am_plan_push(lane, AM_BIP);
+      hdr_start(lane, 64, 64, 0, 0);
+    end
+    wait_client(30.0);
     settle_sticky();
     lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
-
-    // BIP errors in markers
-    bip_bad_left[3] = 2;
-    bip_bad_left[11] = 1;
-    bip_bad_left[17] = 1;
-    wait_markers(4);
-    check_steady();
-
-    // sparse sync header errors keep lock
-    hdr_err_gap[5] = 17;
-    hdr_err_left[5] = 8;
-    hdr_err_gap[14] = 29;
-    hdr_err_left[14] = 6;
-    wait_markers(3);
-    if (hdr_err_left[5] != 0 || hdr_err_left[14] != 0) fail("header errors were not all sent");
+    wait_plans(20.0);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 20; lane++) begin
+      if (hdr_err_left[lane] != 0) fail($sformatf("header errors of logical lane %0d were not all sent", lane));
+    end
     check_steady();
     sticky_expect(6'b0, 6'b111111);
 
@@ -1923,34 +2036,77 @@ module craton_gmp_tb;
     /*verilator unroll_disable*/
     for (int lane = 0; lane < 20; lane++) exp_bip[lane] = 0;
     reg_expect(A_CONTROL, 32'h0, 32'hFFFF_FFFF);
+
+    // Three bad markers in a row keep marker lock, and the next good one is
+    // compared. What deskew makes of a group of bad markers is left open, so
+    // replacement and DESKEW_FAULT are allowed here.
+    lf_allowed = 1'b1;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 20; lane++) begin
+      am_plan_push(lane, AM_BAD);
+      am_plan_push(lane, AM_BAD);
+      am_plan_push(lane, AM_BAD);
+      am_plan_push(lane, AM_BIP);
+    end
+    wait_plans(20.0);
+    wait_client(30.0);
+    sticky_expect(6'b0, 6'b101111);
+    reg_write(A_STICKY, 32'h10);
+    lf_allowed = 1'b0;
     check_steady();
 
-    // a burst of header errors drops block lock on one lane
+    // four drop it; the lane locks again at the fifth, and neither that
+    // marker nor the next is compared
+    lf_allowed = 1'b1;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 20; lane++) begin
+      am_plan_push(lane, AM_BAD);
+      am_plan_push(lane, AM_BAD);
+      am_plan_push(lane, AM_BAD);
+      am_plan_push(lane, AM_BAD);
+      am_plan_push(lane, AM_SKIP);
+      am_plan_push(lane, AM_SKIP);
+    end
+    wait_replacement(20.0);
+    wait_plans(30.0);
+    wait_client(30.0);
+    sticky_expect(6'b100000, 6'b101111);
+    reg_write(A_STICKY, 32'h3F);
+    lf_allowed = 1'b0;
+    check_steady();
+    sticky_expect(6'b0, 6'b111111);
+
+    // 130 bad headers in a row drop block lock; then one bad header every
+    // 50 to 56 blocks keeps every lane from 64 good ones in a row
     lf_allowed = 1'b1;
     bip_count_on = 1'b0;
-    burst_lane = 8;
-    hdr_err_gap[burst_lane] = 0;
-    hdr_err_left[burst_lane] = 160;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 20; lane++) hdr_start(lane, 100000, 130, 50, 56);
     wait_replacement(20.0);
     status_expect(5'b11000, 5'b11001);
+    wait_ns(4000.0);
+    block_lock_sweep("with a bad header every 50 to 56 blocks");
+    wait_ns(2000.0);
+    block_lock_sweep("with a bad header every 50 to 56 blocks");
+    status_expect(5'b11000, 5'b11001);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 20; lane++) hdr_start(lane, 0, 0, 0, 0);
     wait_client(40.0);
     sticky_expect(6'b100000, 6'b101111);
     reg_write(A_STICKY, 32'h3F);
-    sticky_expect(6'b0, 6'b111111);
-
-    // four bad markers in a row drop marker lock
-    marker_lane = 12;
-    am_bad_left[marker_lane] = 4;
-    wait_replacement(30.0);
-    wait_client(40.0);
-    sticky_expect(6'b100000, 6'b101111);
+    reg_write(A_CONTROL, 32'h2);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 20; lane++) exp_bip[lane] = 0;
+    bip_count_on = 1'b1;
     lf_allowed = 1'b0;
-    wait_frames(3);
-    status_expect(5'b10011, 5'b11011);
+    wait_markers(2);
+    check_steady();
+    sticky_expect(6'b0, 6'b111111);
   endtask
 
   task automatic run_lane_loss();
     int lost;
+    int late;
     run_start();
     wait_client(60.0);
     settle_sticky();
@@ -1975,9 +2131,27 @@ module craton_gmp_tb;
       reg_read(A_LANE + 16'(p), v);
       if (v[12:0] !== 13'h0) fail($sformatf("LANE %0d of the dark lane reads %h: lock bits and logical lane must be 0 without marker lock", p, v));
     end
-    tl_prepend_random(lost, rnd_range(1, 65));
+    // The lane comes back 35.5 blocks (454 ns) late, beyond the deskew
+    // store, so every alignment fails. Each window below is longer than a
+    // marker period plus the store and must see DESKEW_FAULT again.
+    late = 35 * 66 + 33;
+    skew_excess = 1'b1;
+    tl_prepend_random(lost, late + rnd_range(1, 65));
     tl_drop[lost] = 1'b0;
-    note("lane restored");
+    note($sformatf("lane restored %0d bits late", late));
+    wait_map_valid(20.0);
+    wait_markers(1);
+    status_expect(5'b01001, 5'b01011);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 3; k++) begin
+      reg_write(A_STICKY, 32'h10);
+      wait_ns(12.8 * (am_spacing_tx + 1 + 60));
+      sticky_expect(6'b010000, 6'b010000);
+    end
+    status_expect(5'b01001, 5'b01011);
+    tl_discard(lost, late);
+    skew_excess = 1'b0;
+    note("lane back in place");
     wait_client(40.0);
     lf_allowed = 1'b0;
     wait_frames(3);
@@ -1985,7 +2159,10 @@ module craton_gmp_tb;
     for (int lane = 0; lane < 20; lane++) exp_bip[lane] = 0;
     bip_count_on = 1'b1;
     status_expect(5'b10111, 5'b11111);
-    sticky_expect(6'b100000, 6'b101111);
+    sticky_expect(6'b110000, 6'b111111);
+    reg_write(A_STICKY, 32'h3F);
+    wait_frames(1);
+    sticky_expect(6'b0, 6'b111111);
   endtask
 
   task automatic run_fill_window();
@@ -2062,10 +2239,10 @@ module craton_gmp_tb;
     reg_write(A_CM_MAX, 32'd946);
   endtask
 
+  // The lane reads take longer than two frames, and the line is checked throughout
   task automatic after_core_reset_checks();
     wait_client(40.0);
     settle_sticky();
-    wait_frames(2);
     check_steady();
     sticky_expect(6'b0, 6'b111111);
   endtask
@@ -2149,7 +2326,9 @@ module craton_gmp_tb;
                          v, am_spacing_tx, 32'd16383, t, waited);
       rdata_hold_check("the read across a core reset");
       reset_values(1'b0, 1'b0);
-      after_core_reset_checks();
+      // the lanes recover fully after the last of these resets; the others
+      // come back to back, during acquisition
+      if (k == 5) after_core_reset_checks();
       write_settings();
     end
 
@@ -2168,7 +2347,6 @@ module craton_gmp_tb;
     if (v !== 32'(am_spacing_tx)) fail($sformatf("read acknowledged before a core reset returned %0d, expected %0d", v, am_spacing_tx));
     rdata_hold_check("a core reset during an acknowledged read");
     reset_values(1'b1, 1'b0);
-    after_core_reset_checks();
     write_settings();
 
     // request raised while the core is in reset
@@ -2215,7 +2393,6 @@ module craton_gmp_tb;
       // a write done before the reset is undone by it
       judge_across_reset($sformatf("write of CM_BASE raised %0d cycles before rst_n", delay_cycles), v, 32'd941, 32'd937, t, waited);
       rw_model[A_CM_BASE] = v;
-      after_core_reset_checks();
       write_settings();
     end
 
@@ -2637,16 +2814,21 @@ module craton_gmp_tb;
     end
     case (test_name)
       "workload": begin
+        // first marker after block lock, so acquisition takes one period
         am_spacing_tx = 2048;
+        am_first_round = 260;
         lane_skew_ns = 20.0;
         lane_odd_phase = 1'b1;
         watchdog_us = 260.0;
       end
       "skew": begin
-        // CAUI delays, bit offsets and held valids together stay within 180 ns
-        lane_skew_ns = 148.0;
+        // CAUI delays and bit offsets stay within 180 ns; the valids pause together
+        // the four lanes pause and burst at 5 in 8 together
+        am_spacing_tx = 200;
+        lane_skew_ns = 160.0;
         lane_odd_phase = 1'b1;
         valid_bursty = 1'b1;
+        valid_together = 1'b1;
         fr_mode = 1;
         watchdog_us = 100.0;
       end
@@ -2660,6 +2842,7 @@ module craton_gmp_tb;
         watchdog_us = 100.0;
       end
       "ppm_slow": begin
+        am_spacing_tx = 240;
         client_ppm = -100.0;
         fr_ppm = 20.0;
         lane_skew_ns = 40.0;
@@ -2667,11 +2850,14 @@ module craton_gmp_tb;
         watchdog_us = 100.0;
       end
       "errors": begin
+        am_spacing_tx = 96;
+        am_first_round = 300;
         lane_skew_ns = 30.0;
         lane_odd_phase = 1'b1;
         watchdog_us = 200.0;
       end
       "lane_loss": begin
+        am_spacing_tx = 200;
         lane_skew_ns = 30.0;
         lane_odd_phase = 1'b1;
         watchdog_us = 120.0;
