@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: all ci bench function early model cases model-test xcheck signoff clean
+.PHONY: all ci bench function early model cases model-test xcheck scan signoff clean
 
 all: flow-final
 
@@ -16,7 +16,7 @@ bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: flow-gp
@@ -32,6 +32,13 @@ model-test:
 
 cases:
 	python3 tests/cases/gen_cases.py
+
+# Four-state check on the synthesized netlist, scan shift through every chain
+xcheck: flow-synth
+	bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v
+
+scan:
+	bash tests/scan/run.sh $(FLOW_OUT)/6_final.odb
 
 # Every landing: bench with mutants, flow through global placement, early sign-off
 ci: function flow-ci early

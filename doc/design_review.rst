@@ -4,8 +4,9 @@ Craton-GMP design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in "Craton-GMP specification" and "Craton-GMP
-interface" (or the reason for none), and the test or run that covers it. Runs
-are those of the testbench, named by plusarg.
+interface" (or the reason for none), and what covers it. Runs are those of the
+testbench, named by plusarg, and the assertions and models are listed in the
+specification's section "Verification". One row is open.
 
 First review
 ------------
@@ -26,42 +27,52 @@ First review
      - high
      - Spill in the packer and a stall from the deskew read to the packer,
        sized in the specification's "Packer spill and stall".
-     - Assertion that no FIFO bank is written twice in a cycle. ``workload``
-       and ``ppm_fast`` with a lossless scoreboard.
+     - FIFO assertion that the write count is never 3. ``workload``,
+       ``ppm_fast`` and ``fill_window`` with a lossless scoreboard. The
+       adaptation unit bench under full-rate insertion.
    * - R2
      - A register written to 2048, then ``rst_n`` alone: the gated clock of
        the register never ticks in reset, and the first read returns 2048
        instead of 16383. FIFO pointers keep stale values the same way.
      - high
      - Every gated group takes (enable or reset) as its gate enable.
-     - ``reset_core`` reads every reset value in the first cycle after release
-       and checks that no word from before the reset reaches the line. The
-       four-state simulation.
+     - ``reset_core`` reads every register's reset value right after release
+       and checks that no word from before the reset reaches the line.
+       ``regmap``. The four-state Icarus check on the synthesized netlist
+       (``tests/xcheck``).
    * - R3
      - A read is acknowledged at a clk_q edge and ``rst_n`` clears the
        read data one clk_q cycle later, so ``cfg_ack`` rises with 0 on
        ``cfg_rdata``.
      - medium
-     - ``cfg_rdata`` is not cleared by the core reset, and the interface
-       states the outcome of every meeting of a transfer with either reset.
-     - Murphi register handshake model with both resets. ``reset_core`` and
-       ``reset_cfg`` with resets in mid-transfer at several phases.
+     - Every request is performed once and acknowledged once. The handshake
+       flops are in neither reset, the bridge re-arms only after
+       ``cfg_req`` and the acknowledge level are low, and ``cfg_rdata`` is a
+       clk_cfg register loaded as ``cfg_ack`` rises.
+     - Murphi model ``cfg_handshake`` with both resets. ``reset_core`` and
+       ``reset_cfg`` with resets in mid-transfer at several phases, each
+       transfer performed exactly once.
    * - R4
-     - ``div_sync`` with the phase counter at 2 stretches one clk_q period,
-       and a held ``div_sync`` stops the divided clocks.
+     - ``div_sync`` with the phase counter at 2 shortens one clk_q period to
+       three clk_core cycles, and a held ``div_sync`` stops the divided
+       clocks.
      - medium
-     - ``div_sync`` acts only in reset. Outside reset it sets ``DIV_SLIP`` when
-       it disagrees with the phase.
-     - ``div_sync`` (no effect on data, status bit set). The four-state
-       simulation.
+     - With dividing clock gates a phase load can only lengthen a clk_h or
+       clk_q cycle, so the short cycle does not occur. ``div_sync`` still acts
+       only in reset, from the second clk_core edge after ``rst_n`` is
+       sampled low. Outside reset it sets ``DIV_SLIP`` when it disagrees with
+       the phase.
+     - ``div_sync`` (no effect on data, ``DIV_SLIP`` set, ignored at the first
+       edge of a reset and honoured from the second).
    * - R5
      - A request taken one cycle before the mapper enters reset is never
        answered, and the framer goes on requesting through reset.
      - medium
      - ``ln_ready`` is low in reset and falls at least six cycles before the
        mapper enters reset.
-     - ``reset_core``. Assertion that each request is answered in exactly 3
-       cycles.
+     - ``reset_core``, with ``ln_ready`` checked against ``rst_n`` and no
+       request taken while it is low. Assertion that each request is answered
+       exactly 3 cycles later.
    * - R6
      - One lane lost stops the deskew read. The FIFO drains in 320 ns while
        relock takes about 420 us, and the read pointer can pass the write
@@ -69,8 +80,8 @@ First review
      - medium
      - Replacement with Local Fault, fill-paced at the centre, until the client
        returns.
-     - ``lane_loss``. Assertion that the read pointer never passes the write
-       pointer.
+     - ``lane_loss`` (replacement, relock, lossless before and after).
+       FIFO assertion that the read pointer never passes the write pointer.
    * - R7
      - A flop divider with the scan mux after it puts about 180 ps ahead of
        the divided trees (410 ps against 420) and about 130 ps between the
@@ -78,14 +89,19 @@ First review
      - medium
      - Division by clock gates from one root, with an always-open gate of the
        same cell on clk_core and one scan mux at the pin.
-     - Clock script on the routed database, every corner, both modes.
+     - Open. The trees must meet 80 ps at the crossing registers. The first
+       stock clock tree gave clk_q about 1,010 ps of insertion delay against
+       385 to 495 ps on clk_core, so clk_q-to-clk_core paths lost about
+       600 ps. The flow's own clock tree steps have to balance the trees, and
+       ``scripts/clock_report.tcl`` measures them.
    * - R8
-     - Four stacked SRAMs take 134.4 um of a 142 um core, and the split
-       columns did not fit their slots.
+     - Four stacked SRAMs take 134.4 um of the planned 142 um core, and the
+       split columns did not fit their slots.
      - medium
      - Both SRAM groups are 2 x 2 from the start, facing each other across a
        9 um pin channel, with region widths from the synthesized area.
-     - First placement record with its congestion map. CI floorplan check.
+     - The placement record in ``runs/``, with its congestion map. The
+       floorplan check (``scripts/check_floorplan.tcl``) in CI.
    * - R9
      - ``ln_data`` timed from the clk_core pin with a 350 ps tree misses the
        450 ps output budget by 52 ps.
@@ -100,22 +116,25 @@ First review
      - The framer makes at most 3 requests in any 4 cycles, which bounds the
        swing to 28 words. The window and the sample point follow from it.
      - Assertion on the request bound. ``workload`` and ``fill_window`` with
-       the framer at its bound.
+       the framer at its bound. ``framer_pause`` runs the FIFO empty at the
+       bound with the largest Cm.
    * - R11
      - The client ports are timed on clk_q, which the chip top cannot see,
        and it has no signal to qualify a multicycle path with.
      - medium
      - Output ``div_phase``. The integration notes give the chip top's
        constraints for the client ports.
-     - ``div_sync`` checks ``div_phase`` against the client sampling edges.
+     - Every run launches the client words at the edges that ``div_phase``
+       marks and checks ``div_phase`` against the testbench's phase counter.
    * - R12
      - Chains stitched by location cross between clock trees at every region
        edge and need heavy hold repair in shift.
      - medium
      - Chains are kept within a domain where they can be, with a lockup latch
        at each crossing.
-     - Scan shift simulation on the final netlist. Shift-mode hold at the fast
-       corner in sign-off.
+     - Scan shift simulation (``tests/scan``) on a netlist written from the
+       placed database: 16 chains of 826 flops pass. Shift-mode hold at the
+       fast corner in sign-off.
 
 Second review
 -------------
@@ -140,8 +159,9 @@ interface.
      - ``ln_ready`` rises at reset release. The first request taken with
        ``ln_sof`` starts a start frame (Cm 0). Replacement centres the FIFO
        without a client.
-     - ``reset_core`` with a framer that waits for ``ln_ready`` and one that
-       runs freely, and with the client absent at release.
+     - ``reset_core``, whose framer restarts its frame when ``ln_ready``
+       returns, and the other runs, whose framer runs freely from power-up.
+       ``regmap`` starts with no client.
    * - S2
      - Descrambling before marker removal leaves the marker bits in the
        descrambler's history, so the first block after every marker group
@@ -149,9 +169,10 @@ interface.
      - high
      - Markers are removed in the deskew read, before the descrambler, whose
        state runs as the transmitter's did.
-     - Stimulus in the clause 82 order from the reference model (scramble,
-       then insert markers). ``workload`` and ``skew`` cross marker groups
-       with a lossless scoreboard.
+     - Stimulus in the clause 82 order (scramble, then insert markers).
+       ``workload``, ``skew`` and ``errors`` cross many marker rounds with a
+       lossless scoreboard. The deskew Murphi models check that no marker
+       leaves the store.
    * - S3
      - A one-word spill fills while later groups are already in the pipeline.
        Four cycles of five blocks leave two words for one register, and a
@@ -160,20 +181,23 @@ interface.
      - While the spill is full, a stall freezes every stage from the deskew
        read to the packer in the same cycle. The spill holds two words, so
        a stall loses no write slot.
-     - Assertion that no FIFO bank is written twice. ``fill_window`` with
-       insertion on an idle-rich client.
+     - FIFO assertion that the write count is never 3. ``fill_window`` with
+       insertion. The adaptation unit bench with an idle-only client under
+       full-rate insertion (15.6% stall cycles, deskew read at the client's
+       rate).
    * - S4
      - Local Fault entered after the scrambler, so the far end descrambled
        the type 0x4B into 0x4A and saw errored blocks.
      - high
      - Local Fault blocks pass through the scrambler and packer, fill-paced.
      - ``lane_loss`` descrambles the line payload and checks Local Fault.
-       Reference model self-test.
+       The reference model's self-test.
    * - S5
      - A framer pause of 240 cycles at the centre overwrites 44 unread words,
        which then leave in the wrong order as good data.
      - high
      - At fill 240 client blocks are discarded whole, ``OVERFLOW`` is set and
        replacement runs until the fill is back to 128.
-     - ``framer_pause``. Assertion that the read pointer never passes the
-       write pointer.
+     - ``framer_pause``. FIFO assertions on the pointers and on same-row
+       reads and writes. The highest fill in the adaptation unit bench was
+       252.

@@ -2,8 +2,8 @@ Craton-GMP integration notes
 ============================
 
 The chip top places four copies of ``craton_gmp``, one per client. Each copy
-is a hard block of about 142 x 142 um (the final outline is in the LEF)
-with its client pins on the west edge, its line pins on the east edge, the
+is a hard block of about 156.0 x 156.3 um, the outline after the first
+synthesis (the final outline is in the LEF), with its client pins on the west edge, its line pins on the east edge, the
 register port, clocks and resets on the north edge and the test ports on the
 south edge. Signals use M1 to M7 inside, and the supplies come up to M9. This
 page lists what the chip top must provide and what it gets. The port
@@ -79,24 +79,22 @@ has, the chip top lists the four copies by name instead.
 The block was closed with the budgets below, so the chip top's share of each
 path is the external delay given.
 
-=====================================  ==========  ==============================
-Ports                                  Clock       Chip top's share
-=====================================  ==========  ==============================
-``cl_*``                               clk_q       1600 ps from the clk_q edge
-``ln_req``, ``ln_sof``, ``div_sync``   clk_core    400 ps input delay
-``ln_data``, ``ln_valid``,             clk_core    450 ps output delay
-``ln_ready``, ``div_phase``
-``cfg_*``                              clk_cfg     4 ns each way
-``scan_in``, ``scan_out``,             scan_clk    4 ns each way, shift only
-``scan_en``, ``test_mode``
-=====================================  ==========  ==============================
+==========================================================  ==========  ==============================
+Ports                                                       Clock       Chip top's share
+==========================================================  ==========  ==============================
+``cl_*``                                                    clk_q       1600 ps from the clk_q edge
+``ln_req``, ``ln_sof``, ``div_sync``                        clk_core    400 ps input delay
+``ln_data``, ``ln_valid``, ``ln_ready``, ``div_phase``      clk_core    450 ps output delay
+``cfg_*``                                                   clk_cfg     4 ns each way
+``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``       scan_clk    4 ns each way, shift only
+==========================================================  ==========  ==============================
 
 ``rst_n`` and ``rst_cfg_n`` go only to two-flop synchronizers inside the
 block, so the chip top treats them as asynchronous inputs with no hold check.
 Inside, the path to the first synchronizer stage is bounded to one period of
-clk_core and of clk_cfg. No other exception is needed at the boundary.
-Paths between clk_core and clk_cfg at the register port are crossed inside the
-block. The chip top should define no clock group between clk_core and the
+clk_core for ``rst_n`` and of clk_q for ``rst_cfg_n``. No other exception is
+needed at the boundary. Paths between clk_cfg and the block's clk_q at the
+register port are crossed inside the block. The chip top should define no clock group between clk_core and the
 PHY's clk_q, because the client path between them is timed.
 
 Reset sequence
@@ -110,9 +108,9 @@ The chip top resets a copy in this order:
    together with the PHY's divider sync.
 3. Keep ``rst_n`` low for at least four more clk_q cycles, then release it.
 
-``ln_ready`` rises at release, and the block sends frames of Local Fault
+``ln_ready`` rises one clk_core cycle after release, and the block sends frames of Local Fault
 until the client has locked and aligned, about 420 us at the standard marker
-spacing. ``rst_cfg_n`` is independent of ``rst_n`` and may be asserted at any
+spacing, or one marker period more when the first alignment after lock fails. ``rst_cfg_n`` is independent of ``rst_n`` and may be asserted at any
 time. It affects only the register port.
 
 Power

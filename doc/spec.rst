@@ -82,11 +82,23 @@ Adaptation width
 ~~~~~~~~~~~~~~~~
 
 ``ADAPT_BLOCKS`` is the number of blocks per clk_h cycle from the deskew read
-through the packer. We plan for 4 (1.44 times the client) and accept 3
-(1.08 times). It is set once, after the first synthesis, to the value that
-comes nearest the planned size. The headroom above 1.0 lets the deskew read
-catch up after a marker row and after a stall, and it carries the inserted
-idles.
+through the packer. It is 4, which reads 1.44 times the client. The headroom
+above 1.0 lets the deskew read catch up after a marker round and after a
+stall, and it carries the inserted idles. The first synthesis compared it with
+3 (see "Run 1: first synthesis and the choice of ADAPT_BLOCKS").
+
+=========================================  ==========  ==========
+Cells after the first synthesis            4 blocks    3 blocks
+=========================================  ==========  ==========
+Quick mapping onto RVT cells               65,843      66,261
+Flow synthesis, mixed Vt                   73,501
+=========================================  ==========  ==========
+
+The ingress and the deskew store hold two thirds of the cells, so the
+adaptation width does not drive the size. Three blocks would shrink the
+adaptation path by less than the mapping's run-to-run spread, and would cut
+the read ceiling to 1.08 times the client, too little to absorb stall bursts
+at the valid bound.
 
 Packer spill and stall
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -117,9 +129,16 @@ Groups into the packer         One-word spill               Two-word spill
 =============================  ===========================  ===========================
 
 With one word, an idle-only client under insertion would fill the deskew
-store until it reported a fault, so the spill holds two words. At
-``ADAPT_BLOCKS`` = 3 only a group with an inserted idle can complete three
-words, and the same spill covers it.
+store until it reported a fault, so the spill holds two words. The
+adaptation unit bench confirms the two-word figures.
+
+=====================================================  ============  ======================
+Case in the adaptation unit bench                      Stall cycles  Deskew read per clk_h
+=====================================================  ============  ======================
+Idle-only client, insertion at full rate               15.6%         2.777 blocks (the
+                                                                     client's rate)
+4 blocks every cycle, about 60% idles, with insertion  22%           3.11 blocks
+=====================================================  ============  ======================
 
 Units
 -----
@@ -138,9 +157,10 @@ checks BIP3 and counts BIP errors. It flags each marker to the deskew.
 
 ``deskew`` (clk_h) has a write side and a read side. The write side holds up
 to two completed blocks per physical lane, maps each to its logical lane
-through the lane map, and writes one block per SRAM per clk_h cycle. The read
-side aligns the lanes on their markers and reads ``ADAPT_BLOCKS`` ordered
-blocks per clk_h cycle unless ``stall`` is high.
+through the lane map, and writes one block per SRAM per clk_h cycle into the
+lane's ring. The read side aligns the lanes on their markers, drops the
+marker entries and reads ``ADAPT_BLOCKS`` ordered blocks per clk_h cycle
+unless ``stall`` is high.
 
 ``descrambler`` (clk_h) descrambles the payloads of a group as one stream
 behind the last 58 bits of the previous group. Markers never reach it, so its
@@ -160,11 +180,13 @@ most two per cycle into the FIFO, keeps the two-word spill and drives
 ``stall``.
 
 ``gmp_fifo`` (written on clk_h, read on clk_core) holds 256 words in four
-SRAMs and reports its fill. The read pointer never passes the write pointer.
+SRAMs and reports its fill. A read returns its word two clk_core cycles after
+the request. The read pointer never passes the write pointer.
 
 ``gmp_mapper`` (clk_core) takes requests, counts frame positions, decides data
-and stuff positions, prefetches FIFO words, builds the line word with the
-overhead and drives ``ln_ready``, ``ln_valid`` and ``ln_data``. The decision
+and stuff positions, prefetches FIFO words into a three-word queue, builds
+the line word with the overhead and drives ``ln_ready``, ``ln_valid`` and
+``ln_data``. The decision
 for GMP word ``g`` keeps an accumulator ``a = (a + Cm) mod 950`` and marks a
 data word when ``a < Cm``, which is the interface's rule taken one word at a
 time, one 10-bit add and compare per word.
@@ -173,19 +195,21 @@ time, one 10-bit add and compare per word.
 next Cm and asks for idle deletion or insertion.
 
 ``cfg_bridge`` (clk_cfg and clk_q) carries the four-phase handshake across
-with a two-flop synchronizer each way and holds ``cfg_rdata``. The address
+with two-flop synchronizers and holds ``cfg_rdata``. The address
 and data cross as held data under the synchronized request, in the
 valid/accept form described in "Obtaining consistent global state dumps to
 interactively debug systems on chip with multiple clocks", section 2.2. The
 number of cycles an access takes varies by one with the clock phases (same
 paper, section 2.3), so the testbench checks register accesses by order and
-outcome, never by cycle.
+outcome, never by cycle. How the bridge meets the two resets is described
+under Resets.
 
 ``csr`` (clk_q) is the register file.
 
 ``clock_reset`` holds the scan clock muxes, the phase counter, the three
-clock gates that make clk_core, clk_h and clk_q, the reset synchronizers that
-order the resets, ``div_phase`` and the ``DIV_SLIP`` event.
+clock gates that make clk_core, clk_h and clk_q, the phase flags, the reset
+synchronizers that order the resets, ``div_phase`` and the ``DIV_SLIP``
+event.
 
 The wrappers ``sram_2p_128x64``, ``clock_gate``, ``clock_mux`` and
 ``sync_2ff`` are the only places where kit cells or macros appear.
@@ -204,6 +228,8 @@ Item                     Value
 =======================  =============================================
 Skew absorbed            180 ns = 14.1 blocks
 Entries per lane         25 (320 ns)
+Lead before a fault      27 blocks (25 in the ring, 2 in the hold
+                         buffer)
 Logical lane ``L``       SRAM ``L mod 4``, rows ``25 (L div 4)`` to
                          ``25 (L div 4) + 24``
 SRAM row                 64-bit block payload
@@ -221,21 +247,58 @@ clk_q cycle. At the valid bound a lane completes 5/8 x 32/66 = 0.303 blocks
 per clk_q cycle, so the demand is 1.52 against 2. A lane holds at most two
 completed blocks while it waits, because its next block takes at least two
 clk_q cycles to complete while its SRAM serves all five lanes within three.
-The write mux of each SRAM selects one of twenty lanes, 65 bits wide, under
-the lane map.
+The write grants are decided round robin one cycle ahead, so the grant
+register drives the write mux of each SRAM (one of twenty lanes, 64 bits and
+the row) and the ring counts directly. No SRAM write is made while the lane map
+is invalid, because two lanes that swap numbers would otherwise write into
+each other's rows. A renumbered lane reads as a map loss for one clk_q period,
+so the rings restart.
 
-Markers are not written. The write side checks that every lane's marker
-arrives at the same entry, and the read side never sees a marker, so the
-markers are gone before the descrambler. Any four consecutive logical lanes
-(mod 20) lie in four different SRAMs, so a read of 3 or 4 ordered blocks
-touches each SRAM once. A row of twenty blocks is five reads at
-``ADAPT_BLOCKS`` = 4. At 3, reads cross row boundaries, which is still
-conflict-free because 20 is a multiple of 4.
+Any four consecutive logical lanes (mod 20) lie in four different SRAMs, so a
+read of 3 or 4 ordered blocks touches each SRAM once. A round of twenty blocks
+is five reads at ``ADAPT_BLOCKS`` = 4. At 3, reads cross row boundaries,
+which is still conflict-free because 20 is a multiple of 4.
+
+Alignment starts when the lane map becomes valid. Each lane starts storing at
+its next marker, and the reader starts when all twenty are storing. Markers
+are written into the rings like blocks, with a flag in the hold buffer, and
+each lane keeps one marker record (a valid bit and the ring index of its
+marker entry). The reader counts rounds against ``AM_SPACING``, latched when
+the alignment starts, and drops the marker entries lane by lane: at a marker
+round a lane releases its marker entry together with its next data entry, so
+no marker reaches the descrambler. A skip cycle for whole marker rounds would
+not do, because when groups span rounds it would free a marker entry ahead of
+an entry not yet read.
+
+A lane faults the alignment on any of these:
+
+* a second marker while its record is valid,
+* a data entry read at the recorded index,
+* a skipped entry that is not at the recorded index,
+* a block that arrives at a full hold buffer.
+
+The last is the overrun. A lane whose ring is full keeps its blocks in its
+hold buffer, so a lane can lead the slowest one by 27 blocks before the
+fault, against the 14.1 that the skew needs. Because each lane keeps one
+marker record, the marker period must exceed ring, hold buffer and skew
+together, 25 + 2 + 14 = 41 blocks. The smallest legal spacing (64, a period
+of 65 blocks) meets this, and the standard one (16384 blocks) by far. A
+fault sets ``DESKEW_FAULT`` and restarts the alignment one clk_h cycle after
+detection, which keeps the check off the clear fan-out. When the map becomes
+valid inside a marker group, the lanes whose markers have passed wait a whole
+marker period, so the first alignment after lock can fail once.
+
+Two cases behave in a way that may not be expected. A false marker flag on a
+lane that has not yet started storing makes that lane start on the wrong
+block. Groups then come out of order until the next marker round, where the
+marker record check faults and the alignment restarts. A fault while
+``stall`` holds a valid group lets the group out after ``stall`` falls, and
+the block filter discards it because ``lanes_ok`` is low by then.
 
 A read of a row is never issued in the cycle that writes the same row. The
-simulation model of ``sram_2p_128x64`` returns X for such a read, so the
-testbench catches one. The SRAM inputs sit behind hold buffers, because the
-macro's hold time is 50 ps in its model at every corner.
+simulation model of the SRAM reports such a read as an error, which fails the
+run. The macro's hold time is 50 ps in its model at every corner, so its
+inputs need hold repair.
 
 FIFO and fill
 -------------
@@ -252,7 +315,7 @@ Fill centre                     128           half the depth
 Swing within a frame            27.9          39.0 idle cycles x 0.716
 Fill window (reset value)       88 to 168     128 +/- 40
 Overflow threshold              240           below 256 by the words in flight
-Words in flight at overflow     at most 10    two groups, spill, one compare
+Words in flight at overflow     about 13      see below
 ==============================  ============  ==================================
 
 The framer sends 956 requests per 1313.66 cycles and at most 3 in any 4
@@ -263,15 +326,32 @@ position differs from the frame's mean by at most 28 words. A framer repeats
 its pattern every frame, so this is a fixed offset of the sample and not noise
 in the loop. The window of 40 words covers the swing and the write side's
 bursts: two words per clk_h cycle, the spill, and the 10.3 words of the
-twenty markers that a marker row removes at once.
+twenty markers that a marker round removes at once.
 
-When the fill reaches 240, the block filter discards client blocks. What is
-already past it is still written: one group in the filter's output and one in
-the scrambler's (5 blocks each, 660 bits), the two spill words and the
-residue, 8 words in all, plus at most 2 words written in the cycle that the
-compare takes. The fill therefore stays at or below 250 and the FIFO never
-overflows. The RTL must keep to this count of stages, and the ``framer_pause``
-run and the pointer assertion check it.
+When the fill reaches 240, the block filter discards client blocks. The fill
+it compares counts the writes of earlier clk_h edges, and the filter still
+takes one client group in the cycle of the compare. What is past the compare
+is still written. Insertion is off above the centre, so every group holds at
+most 4 blocks.
+
+=================================  =========  ==========================================
+Past the compare                   Words      Derivation
+=================================  =========  ==========================================
+Write in the cycle of the compare  2
+Packer output registers            2
+Spill                              2
+Three groups and the residue       7          groups in the filter's output, the
+                                              scrambler's output and the packer's
+                                              alignment register, (3 x 264 + 127) / 128
+                                              in whole words
+Total                              about 13
+=================================  =========  ==========================================
+
+The fill therefore peaks at about 253. The highest fill measured in the
+adaptation unit bench was 252. Both stay below 256, where a read and a write
+of one SRAM row could meet, so the FIFO never overflows. The RTL must keep to
+this count of stages, and the ``framer_pause`` run and the FIFO assertions
+check it.
 
 Line path and request latency
 -----------------------------
@@ -282,25 +362,30 @@ framer needs no tag. The requirement allows the word 4 cycles after its
 request, and the framer sees it 4 edges after the one that took the request.
 
 =====  ==================================================================
-Edge   Register loaded
+Edge   Registers loaded
 =====  ==================================================================
-k      request and ``ln_sof``, frame position advanced
-k + 1  decoded position: row, column, overhead or payload, JC byte,
-       data or stuff for each half
-k + 2  the two GMP words the line word needs, from the prefetch queue
-k + 3  line word after the half-word select and the overhead mux,
-       ``ln_valid`` high
+k      capture: request and ``ln_sof``
+k + 1  word: row, overhead or payload, JC byte wanted, last column, data
+       or stuff, queue slot, all prepared for the next request beforehand
+k + 2  select: the GMP word from the prefetch queue (zero for stuff), the
+       JC byte and the half-word controls
+k + 3  output: line word from the new GMP word and the held second half
+       of the previous one, with the overhead, ``ln_valid`` high
 =====  ==================================================================
 
 The SRAM is kept out of this path. The mapper knows the data positions of
 the current frame from its Cm, and of the next frame from the announced Cm,
-so it reads the FIFO ahead and keeps the next GMP words in a small queue of
-registers: the two words the next line word can need, plus the reads in
-flight. The last stage is register, half-word select, overhead mux, register,
-the path that sets the stage count. The select in rows 1 and 3 takes the second half of one word
-and the first half of the next.
+so it reads the FIFO ahead into a queue of three words. A FIFO read returns
+its word two cycles after the request, so a slot taken in one cycle is
+refilled and usable three cycles later, and three slots serve a request in
+every cycle. A credit counter counts the words held and the reads in flight,
+so a slot is never written before its word has been selected. The select in
+rows 1 and 3 takes the second half of one GMP word and the first half of the
+next. The output stage (register, half-word select, overhead mux, register)
+is the path that sets the stage count.
 
-``ln_ready`` is low only in reset. The first request taken after release
+``ln_ready`` is low in reset and rises one clk_core cycle after the release
+edge. The first request taken after release
 that carries ``ln_sof`` starts a start frame, whose Cm is 0. Until then
 requests are answered with zeros. The start frame reads no FIFO word, and its
 JC announces the loop's Cm, so the frame after it carries data. The FIFO is
@@ -343,13 +428,15 @@ Fill at start   Within 8 words       Within 2 words
 60              16 frames            22 frames
 ==============  ===================  ===================
 
-At the same sample the loop asks for idle deletion if the fill is above
-``128 + FILL_WINDOW`` and for insertion if it is below ``128 -
-FILL_WINDOW``. The request lasts until the next sample but only while the live
-fill stays outside the window. Deletion and insertion each move at most one
-block per clk_h cycle, 0.52 words, so an idle-only client could move the fill
-by up to 339 words in a frame, more than the FIFO's room. Stopping at the
-window edge keeps the fill clear of the overflow and underrun limits. The Cm
+At the same sample the loop arms idle deletion if the fill is above
+``128 + FILL_WINDOW``, or insertion if it is below ``128 - FILL_WINDOW``,
+until the next sample. An armed deletion acts only while the live fill is
+above 128, and an armed insertion only while it is below 128. Deletion and
+insertion each move at most one block per clk_h cycle, 0.52 words, so an
+idle-only client could move the fill by up to 339 words in a frame, more than
+the FIFO's room. Stopping at the centre keeps the fill clear of the overflow
+and underrun limits, and in the adaptation unit bench the fill stays within
+a few words of 128 once it gets there. The Cm
 range covers 6 words per frame either way, while a legal client needs 0.12,
 so idles are touched only after a disturbance such as a framer pause.
 
@@ -372,13 +459,16 @@ clk_h cycles (114 ns), so the framer gets frames of Local Fault from the first
 start frame on, whether or not a client is connected. Relock takes block lock
 (64 blocks, 0.8 us), marker lock at the next marker (up to 210 us at the
 standard spacing) and alignment at the marker after (another 210 us), about
-420 us in all. When the client returns, the first group read from deskew only
+420 us in all, or one marker period more when the first alignment after lock
+fails. When the client returns, the first group read from deskew only
 primes the descrambler and is discarded.
 
 Overflow. When the fill reaches 240, client blocks are discarded whole,
 ``OVERFLOW`` is set and replacement runs until the fill is back to 128 or
 below. A framer that pauses for 240 cycles at the centre reaches 240 after
-156 cycles.
+156 cycles. Since Local Fault is packed only below 128, client blocks may
+resume right after the last client block before the overflow, with no Local
+Fault between them.
 
 Underrun. When the mapper finds the FIFO empty at a data position, it sends a
 zero word there, sets ``UNDERRUN`` and replacement runs until the fill is back
@@ -387,10 +477,9 @@ to 128.
 Resets
 ------
 
-Every flop has a synchronous reset, since ASAP7 has no scan flop with an
-asynchronous one. A register group behind a clock gate takes (enable or
-reset) as the gate's enable, so its reset is seen. The clocks run through
-reset.
+Every reset is synchronous, since ASAP7 has no scan flop with an asynchronous
+one. A register group behind a clock gate takes (enable or reset) as the
+gate's enable, so its reset is seen. The clocks run through reset.
 
 ==============  ===============================================================
 Reset alone     What it does
@@ -398,24 +487,39 @@ Reset alone     What it does
 ``rst_n``       Synchronized by two flops on clk_core. ``ln_ready`` falls on
                 the next edge. At the first clk_q edge at least six clk_core
                 cycles later, every clk_core, clk_h and clk_q flop enters reset,
-                except the phase counter and ``cfg_rdata``. Every request
-                already taken is answered before that. Release is at one
-                clk_q edge for all three domains, with ``ln_ready``. After it,
+                except the phase counter and the register port's handshake
+                flops. Every request already taken is answered before that.
+                Release is at one clk_q edge for all three domains, and
+                ``ln_ready`` rises one clk_core cycle later. After it,
                 registers read their reset values, lanes are out of lock,
-                replacement runs and the FIFO is empty. A register access in
-                progress ends as "Craton-GMP interface", section "Register
-                port", states. The clk_cfg side does not see the reset.
+                replacement runs and the FIFO is empty. The clk_cfg side does
+                not see the reset.
 ``rst_cfg_n``   Resets the clk_cfg side of the register port only.
                 ``cfg_ack`` is 0 two clk_cfg cycles after assertion and until
                 two clk_cfg cycles after release. Registers keep their values
                 and the datapath runs on.
 ==============  ===============================================================
 
+The register port performs every request once and acknowledges it once,
+whatever reset it meets. Repeating an access after a core reset would answer
+the master's next read with stale data, and re-arming on ``rst_cfg_n`` would
+write an address and data that the master has already released. So the
+clk_cfg side arms the clk_q side for one access per request, and re-arms only
+after the master has dropped ``cfg_req`` and the clk_q acknowledge level is
+low. The arming flops and the acknowledge level are in neither reset, and a
+request waits while either side is in reset. The read data are copied into a
+clk_cfg register as ``cfg_ack`` rises, so neither reset touches
+``cfg_rdata``.
+
 The reset sequence is: assert ``rst_n``, pulse ``div_sync`` for one clk_core
 cycle at least four clk_q cycles later, when every domain is in reset, keep
-``rst_n`` low for at least four more clk_q cycles, release it. ``div_sync`` outside reset only sets ``DIV_SLIP``
-when it disagrees with the running phase, because a phase step would stretch
-one clk_h or clk_q cycle and could drop or double a crossing transfer.
+``rst_n`` low for at least four more clk_q cycles, release it. ``div_sync`` is
+honoured from the second clk_core edge after ``rst_n`` is sampled low, when
+the synchronized reset reaches the line port. A load sets ``p`` to 0, a
+cycle in which neither dividing gate is open, so it can only delay the next
+clk_h or clk_q edge and never bring one forward. Outside reset ``div_sync``
+only sets ``DIV_SLIP`` when it disagrees with the running phase, so the phase
+never moves under traffic.
 
 Clocks and modes
 ----------------
@@ -445,10 +549,18 @@ alike from one root, so they can be built to one latency in either mode.
 
 ``div_phase`` is ``p == 3``, high in the clk_core cycle that ends on a clk_q
 edge. Inside, ``quarter_last_core`` and ``quarter_last_half`` mark the
-clk_core and clk_h cycles that end on a clk_q edge. Paths among clk_core,
-clk_h and clk_q are timed as synchronous, with no clock groups and no false
-paths among them. A multicycle path among them names its qualifying enable.
-clk_cfg is asynchronous to all of them and is crossed only in ``cfg_bridge``.
+clk_core and clk_h cycles that end on a clk_q edge. ``quarter_last_half`` is
+held in a clk_h register. Taken from the clk_core phase counter, it would
+give its clk_h loads (the deskew write arbiters among them) only one clk_core
+period.
+
+Paths among clk_core, clk_h and clk_q are timed as synchronous, with no clock
+groups, false paths or multicycle paths among them. A path from a clk_core
+register to a clk_h or clk_q register gets one clk_core period, because the
+launching clk_core edge can be 889 ps before the capturing edge. Such
+crossings are kept short, for example the FIFO fill into the block filter's
+compares and the register file's read-back of CM and FILL. clk_cfg is
+asynchronous to all of them and is crossed only in ``cfg_bridge``.
 The three datapath clocks come from one source and cross on timed paths, so
 the block is cycle-deterministic from its inputs apart from the register port,
 which is the condition for deterministic chip-level test set out in
@@ -487,19 +599,21 @@ Floorplan
 ---------
 
 The core is a near-square at 52% starting utilization of cells and macros,
-fixed at RTL freeze. Its side is the square root of (cell area + SRAM area) /
-0.52, rounded up to whole rows. The estimate below stands until the first
-synthesis, whose cell area then sets the outline.
+fixed at RTL freeze. Its height is the square root of (cell area + SRAM
+area) / 0.52, rounded up to whole rows, and its width follows from the area.
+The die adds a margin of 2.16 um on each side. The outline below is the first
+synthesis's figure. The floorplan script recomputes it from each synthesized
+netlist.
 
-==========================  ==================  ==================================
-Item                        Estimate            Found from
-==========================  ==================  ==================================
-SRAMs                       2,247 um2           8 x 8.36 x 33.6 um
-Standard cells              about 8,250 um2     about 50,000 instances
-Cells and SRAMs             about 10,500 um2
-Core                        about 142 x 142 um  10,500 / 0.52 = 20,200 um2
-Rows                        526                 142 um / 0.27 um
-==========================  ==================  ==================================
+==========================  ====================  ================================
+Item                        First synthesis       Found from
+==========================  ====================  ================================
+SRAMs                       2,247 um2             8 x 8.36 x 33.6 um
+Standard cells              9,742 um2             73,501 cells, mixed Vt
+Core area                   23,056 um2            (9,742 + 2,247) / 0.52
+Core                        151.7 x 152.0 um      563 rows of 0.27 um
+Die                         156.0 x 156.3 um
+==========================  ====================  ================================
 
 Data flows west to east, and the regions follow it. Each is as wide as its
 synthesized area needs at the core's density.
@@ -521,7 +635,7 @@ FIFO group           F0 to F3 in the same 2 x 2 form, the channel holding the
 Mapper               Mapper, rate loop and line output registers by the east pins
 ===================  ===========================================================
 
-Four stacked SRAMs would take 134.4 um of a 142 um core, so each group is 2 x
+Four stacked SRAMs would take 134.4 um of a 152 um core, so each group is 2 x
 2 from the start. The macros have their pins on the left edge in M4, so the
 west column is mirrored (MY) and both columns face the channel. M1 to M4 are
 blocked over the macros, so east-west traffic crosses them on M6, while M5 and
@@ -567,15 +681,14 @@ analysis of the routed database.
 Clock trees
 -----------
 
-===================================  =========  =============================
-Target                               Limit      Measured on
-===================================  =========  =============================
-Insertion delay, clk_core            350 ps     routed database, every corner
-Insertion delay, clk_h and clk_q     420 ps     routed database, every corner
-Skew within each domain              80 ps      routed database, every corner
-Offset between trees at crossing     80 ps      routed database, both modes
-registers
-===================================  =========  =============================
+=============================================  =========  =============================
+Target                                         Limit      Measured on
+=============================================  =========  =============================
+Insertion delay, clk_core                      350 ps     routed database, every corner
+Insertion delay, clk_h and clk_q               420 ps     routed database, every corner
+Skew within each domain                        80 ps      routed database, every corner
+Offset between trees at crossing registers     80 ps      routed database, both modes
+=============================================  =========  =============================
 
 Insertion delay counts from the clk_core pin through the scan mux and the
 clock gate. All three trees share that path and differ only in the loads
@@ -585,8 +698,13 @@ after it would have put about 180 ps of cells ahead of the divided trees only,
 and about 130 ps of offset between the trees in shift. The SRAM clock pins
 hang on the register trees, with no separate macro tree. Port budgets count
 from the mean clock arrival of their clock's registers, so the port registers
-are placed near that mean. The clock script reports each tree's insertion
-delay and the offsets at crossing registers from the routed database.
+are placed near that mean. ``scripts/clock_report.tcl`` reports each tree's
+insertion delay and skew and the offsets at crossing registers.
+
+The offset target is not met yet. The flow's stock clock tree synthesis gave
+clk_q about 1,010 ps of insertion delay against about 385 to 495 ps on
+clk_core, so paths from clk_q to clk_core lost about 600 ps. The three trees
+have to be built to one latency by the flow's own clock tree steps.
 
 Verification
 ------------
@@ -597,34 +715,119 @@ interleave, the clause 82 transmit order, the packing, the GMP rule, the JC
 bytes, the frame builder and the loop. ``tests/cases/gen_cases.py`` writes
 the JC table and the GMP positions that the testbench reads.
 
-The self-checking testbench is written from the interface. Its runs are
+The self-checking testbench is written from the interface. A clause 82
+transmitter with skew, lane permutation and valid pacing drives the client
+port, launching each word at the edge that ``div_phase`` marks, and a framer
+at the 3-in-4 bound drives the line port. The checker decodes JC and Cm,
+unpacks and descrambles the payload and scoreboards every block. Each run
+checks ``div_phase`` against the testbench's own phase counter and
+``ln_ready`` against ``rst_n``. It counts a request as taken only while
+``ln_ready`` is high, so an answer to any other request fails the run. The testbench
+prints ``FIGURE line_latency_cycles``, which is 3 in every run. Runs are
 selected by plusarg.
 
 ================  =============================================================
 Run               Checks
 ================  =============================================================
-``workload``      Nominal rates, lossless scoreboard, ``FIGURE client_gbps``
-                  over at least 16 frames after the loop settles, marker
-                  spacing 2048
-``skew``          180 ns of skew with the lanes permuted
-``ppm_fast``      Client at +100 ppm at the valid bound
-``ppm_slow``      Client at -100 ppm
-``errors``        BIP and sync header errors
-``lane_loss``     One lane lost and relocked, Local Fault decoded after
-                  descrambling the line payload
-``fill_window``   Deletion and insertion in both directions
-``reset_core``    ``rst_n`` alone in mid-traffic and mid-transfer, access in the
-                  first cycle after release
-``reset_cfg``     ``rst_cfg_n`` alone, likewise
-``div_sync``      ``div_sync`` during traffic, ``div_phase`` against the client
-                  sampling edges
-``regmap``        Every register's reset value, access and side effect
-``framer_pause``  A framer pause that drives the fill to 240
+``workload``      Nominal rates, marker spacing 2048, lossless scoreboard,
+                  ``FIGURE client_gbps`` over 16 frames after the loop settles
+                  (103.07 to 103.08, against 103.075 at this spacing)
+``skew``          160 ns or more of lane skew, within the specification's
+                  180 ns, with the lanes permuted and the valids bursting at 5
+                  in 8, for 14 frames
+``ppm_fast``      Client at +100 ppm with bursty valids, framer at -20 ppm
+``ppm_slow``      Client at -100 ppm, framer at +20 ppm
+``errors``        Its own BIP error count on each of the 20 physical lanes, a
+                  first marker after lock that must not be compared, 64 bad
+                  headers that must not drop block lock, 3 bad markers that
+                  keep marker lock and 4 that drop it, and a sparse bad-header
+                  pattern that must never let a lane relock
+``lane_loss``     One lane lost (replacement, Local Fault decoded after
+                  descrambling the line payload, relock, lossless before and
+                  after), then one lane driven beyond the deskew store, which
+                  must give ``DESKEW_FAULT``
+``fill_window``   Deletion and insertion in both directions, idle counts
+                  against the line
+``reset_core``    ``rst_n`` alone in mid-traffic and mid-transfer at several
+                  phases, every register's reset value after release, every
+                  transfer performed exactly once, access in the first cycle
+                  after release
+``reset_cfg``     ``rst_cfg_n`` alone around writes and reads at several
+                  phases, every transfer performed exactly once, registers
+                  keep their values
+``div_sync``      ``div_sync`` during traffic at several phases (no effect on data,
+                  ``DIV_SLIP`` where the phase disagrees), and in a reset
+                  ignored at the first clk_core edge after ``rst_n`` is
+                  sampled low and honoured from the second
+``regmap``        Every register's reset value, access and side effect, with
+                  no client at first
+``framer_pause``  A framer pause that overflows the FIFO, and the framer at its
+                  bound with the largest Cm, which runs it empty
 ================  =============================================================
 
-Every run prints ``FIGURE line_latency_cycles``. The RTL carries assertions
-that no FIFO bank is written twice in a cycle, that the read pointer never
-passes the write pointer, that the framer makes at most 3 requests in 4 cycles
-and that each request is answered in exactly 3 cycles. Murphi models in
-``model/murphi/`` check the deskew protocol and its pipeline, and the register
-handshake with both resets.
+All twelve runs pass. Sign-off's mutant check catches 29 of 30 mutants over
+the whole design and 18 of 20 in the control logic, and the runs cover 99.8%
+of the RTL's lines and 97.6% of its branches, against a bar of 90% for both.
+
+The RTL carries these assertions:
+
+* no FIFO bank is written twice in a clk_h cycle (the write count is never 3),
+* the read pointer never passes the write pointer, and the FIFO never holds
+  more than 256 words,
+* no SRAM row is read at the edge that writes it, in the FIFO and in the
+  deskew store,
+* the framer makes at most 3 requests in any 4 cycles, and each request is
+  answered exactly 3 cycles later,
+* in the deskew store, no ring entry is written while it holds an unread
+  block, none is read or released before it is written, and the output holds
+  under ``stall``.
+
+The simulation model of the SRAM reports a read and a write of one row at one
+instant as an error, which fails any run.
+
+Three Murphi models in ``model/murphi/`` are checked with rumur (``make
+model``, outside CI), the deskew pipeline in two configurations.
+
+====================================  ===========  =====  ====================================
+Model                                 States       Time   Checks
+====================================  ===========  =====  ====================================
+``cfg_handshake``                     599,162      3 s    Register handshake with both resets:
+                                                          one access and one acknowledge per
+                                                          request, read data as performed
+``deskew_protocol``                   16,275,800   31 s   Deskew alignment at message level,
+                                                          free interleaving
+``deskew_pipeline``, 2 per read       10,534,610   95 s   Deskew store cycle by cycle with
+                                                          SRAM sharing, stall and the write
+                                                          arbiters
+``deskew_pipeline``, 3 per read       4,444,458    44 s   The same with groups that span
+                                                          rounds
+====================================  ===========  =====  ====================================
+
+The deskew models run 4 lanes on 2 SRAMs (4 for the second pipeline
+configuration), rings of 3, hold buffers of 2, skew up to 2 blocks and a
+marker every 8 blocks, with at most one injected error (a false marker flag
+or a lane map drop). They check that no entry is overwritten or read early,
+that blocks leave in order and none is lost or repeated, that no fault
+occurs without an injected error, that reads resume within 3 cycles when
+their blocks are available, and that a misaligned lane is found within 20
+groups. The last two replace rumur's own liveness check, which was too slow.
+The handshake model uses two addresses and three values, a master that never
+withdraws a request before ``cfg_ack``, and metastability as resolution in
+either order. The deskew models leave out lane renumbering while the map stays
+valid, block lock and the sync header bits.
+
+The four-state Icarus check in ``tests/xcheck/`` runs on the synthesized
+netlist with the kit's cell models, because Icarus 13.0 cannot elaborate the
+loop-indexed selects of ``deskew_write`` and ``deskew_read`` in the RTL. It
+applies the reset sequence, makes requests and one register read, and fails
+if ``div_phase``, ``ln_valid``, ``ln_ready``, ``cfg_ack`` or ``scan_out`` is
+unknown in any cycle after release, or ``ln_data`` while ``ln_valid`` is high.
+On the first synthesized netlist all 2,208 cycles were clean; without the
+``div_sync`` pulse (``+skip_div_sync``) the phase counter stays unknown and
+the check fails in every cycle.
+
+The scan shift simulation in ``tests/scan/`` writes a netlist from the placed
+database, shifts a pseudo-random pattern through all sixteen chains in Icarus
+with the kit's cell models and expects each ``scan_out`` to follow its
+``scan_in`` by the chain's length. On the first placed database every chain
+holds 826 flops and all sixteen pass.

@@ -95,13 +95,13 @@ module xcheck_tb;
   always @(negedge clk_core) begin
     if (rst_n) begin
       checked++;
-      if ($isunknown({div_phase, ln_valid, ln_ready, cfg_ack, scan_out})) begin
+      if ((^{div_phase, ln_valid, ln_ready, cfg_ack, scan_out}) === 1'bx) begin
         errors++;
         if (errors <= 5) begin
-          $display("XCHECK unknown at %0t ps: div_phase=%b ln_valid=%b ln_ready=%b cfg_ack=%b", $time, div_phase, ln_valid, ln_ready, cfg_ack);
+          $display("XCHECK unknown at %0t ps: div_phase=%b ln_valid=%b ln_ready=%b cfg_ack=%b scan_out=%h", $time, div_phase, ln_valid, ln_ready, cfg_ack, scan_out);
         end
       end
-      if (ln_valid === 1'b1 && $isunknown(ln_data)) begin
+      if (ln_valid === 1'b1 && (^ln_data) === 1'bx) begin
         errors++;
         if (errors <= 5) begin
           $display("XCHECK unknown ln_data at %0t ps", $time);
