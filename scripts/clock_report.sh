@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Clock tree report at both corners in both modes
+# Usage: scripts/clock_report.sh [ODB] [SPEF]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+odb=${1:-$root/build/flow/results/asap7/craton_gmp/base/6_final.odb}
+spef=${2:-}
+out=${CLOCK_REPORT_DIR:-$root/build/clocks}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
+if [[ ! -f $odb ]]; then
+  echo "CLOCKS FAIL: no database $odb"
+  exit 1
+fi
+if [[ -n $spef && ! -f $spef ]]; then
+  echo "CLOCKS FAIL: no parasitics $spef"
+  exit 1
+fi
+mkdir -p "$out"
+
+# One session per corner and mode, two at a time
+run() {
+  local mode=$1 corner=$2
+  ODB=$odb SDC=$root/constraints/$mode.sdc MODE=$mode CORNER=$corner SPEF=$spef \
+    CLOCK_REPORT=$out/${mode}_$corner.txt \
+    openroad -no_init -exit -threads 1 "$root/scripts/clock_report.tcl" \
+    >"$out/${mode}_$corner.log" 2>&1
+  echo $? >"$out/${mode}_$corner.rc"
+}
+
+cases=(func:slow func:fast shift:slow shift:fast)
+rm -f "$out"/*.txt "$out"/*.rc
+for (( i = 0; i < ${#cases[@]}; i += 2 )); do
+  run ${cases[i]/:/ } &
+  run ${cases[i+1]/:/ } &
+  wait
+done
+
+# Summary
+status=0
+for case in "${cases[@]}"; do
+  name=${case/:/_}
+  report=$out/$name.txt
+  echo "== $name"
+  if [[ -f $report && $(cat "$out/$name.rc") == 0 ]] && tail -n 1 "$report" | grep -q '^CLOCKS PASS$'; then
+    grep -E '^(clk_|scan_clk|tree|crossing)' "$report"
+  elif [[ -f $report ]]; then
+    grep -E '^(clk_|scan_clk|tree|crossing|FAIL|CLOCKS)' "$report"
+    status=1
+  else
+    echo "FAIL no report, see $out/$name.log"
+    tail -n 5 "$out/$name.log"
+    status=1
+  fi
+done
+if (( status )); then
+  echo "CLOCKS FAIL"
+else
+  echo "CLOCKS PASS"
+fi
+exit $status

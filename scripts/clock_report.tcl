@@ -1,0 +1,412 @@
+# Insertion delay, skew and cross-tree offsets of the Craton-GMP clock trees
+
+# Targets (ps)
+set insertion_limit [dict create clk_core 350 clk_h 420 clk_q 420]
+set skew_limit 80
+set offset_limit 80
+
+# Tree roots, by the clock and reset unit's cells
+set tree_roots [dict create \
+  clk_core {u_clock_reset.u_core_gate.u_icg/GCLK u_clock_reset.u_core_mux.u_select/Y} \
+  clk_h    {u_clock_reset.u_half_gate.u_icg/GCLK} \
+  clk_q    {u_clock_reset.u_quarter_gate.u_icg/GCLK} \
+  clk_cfg  {u_clock_reset.u_cfg_mux.u_select/Y}]
+set datapath_trees {clk_core clk_h clk_q}
+
+set corner $::env(CORNER)
+set sdc_file [file normalize $::env(SDC)]
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+} else {
+  set mode [file rootname [file tail $sdc_file]]
+}
+set spef ""
+if {[info exists ::env(SPEF)]} {
+  set spef $::env(SPEF)
+}
+set report_file ""
+if {[info exists ::env(CLOCK_REPORT)]} {
+  set report_file $::env(CLOCK_REPORT)
+}
+
+set lines {}
+set failures 0
+proc say {text} {
+  global lines
+  lappend lines $text
+  puts $text
+}
+proc judge {ok text} {
+  global failures
+  if {$ok} {
+    say "PASS $text"
+  } else {
+    incr failures
+    say "FAIL $text"
+  }
+}
+proc finish {} {
+  global lines failures report_file
+  if {$failures} {
+    say "CLOCKS FAIL ($failures)"
+  } else {
+    say "CLOCKS PASS"
+  }
+  if {$report_file ne ""} {
+    set channel [open $report_file w]
+    puts $channel [join $lines "\n"]
+    close $channel
+  }
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# Liberty for the corner
+set corner_tags [dict create slow SS fast FF]
+if {![dict exists $corner_tags $corner]} {
+  judge 0 "unknown corner '$corner' (slow or fast)"
+  finish
+}
+set tag [dict get $corner_tags $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+}
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+# Database and parasitics
+read_db $::env(ODB)
+set block [ord::get_db_block]
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "SPEF [file tail $spef]"
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# Constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# scan_en held at 1 opens every ICG in silicon, but OpenSTA then passes no
+# rising edge through the cell. Its case value is lifted so that scan_clk
+# reaches the registers behind the gates.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+say "clock report: [file tail $::env(ODB)], mode $mode ($sdc_file), corner $corner, $parasitics"
+say "arrival at the register clock pins: mean of early and late (ps)"
+
+set clocks [all_clocks]
+if {[llength $clocks] == 0} {
+  judge 0 "no clock defined"
+  finish
+}
+foreach clock $clocks {
+  if {![get_property $clock is_propagated]} {
+    judge 0 "clock [get_name $clock] is not propagated"
+  }
+}
+
+# Sinks of each tree
+# Each tree is walked forward from its root pins through buffers, inverters
+# and clock gates, and stops at register clock pins, macros and other roots.
+# Names below are the database's, with brackets escaped. The timing objects
+# of the registers and macros are kept by those names.
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc plain {name} {
+  return [string map {\\[ [ \\] ]} $name]
+}
+
+set timing_pins [dict create]
+set timing_cells [dict create]
+set register_clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [iterm_name [sta::sta_to_db_pin $pin]]
+  dict set register_clock_pins $name 1
+  dict set timing_pins $name $pin
+}
+set latch_clock_pins [dict create]
+foreach pin [all_registers -level_sensitive -clock_pins] {
+  dict set latch_clock_pins [iterm_name [sta::sta_to_db_pin $pin]] 1
+}
+set sequential [dict create]
+foreach cell [all_registers -cells] {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  dict set sequential $name 1
+  dict set timing_cells $name $cell
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set cell [get_cells [$inst getName]]
+  dict set timing_cells [$inst getName] $cell
+  foreach pin [get_pins -of_objects $cell] {
+    dict set timing_pins [iterm_name [sta::sta_to_db_pin $pin]] $pin
+  }
+}
+
+set root_nets [dict create]
+dict for {tree pins} $tree_roots {
+  foreach name $pins {
+    set slash [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      judge 0 "$tree root $name not found"
+      continue
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      judge 0 "$tree root $name is not connected"
+      continue
+    }
+    dict lappend root_nets $tree $net
+  }
+}
+if {$failures} {
+  finish
+}
+set all_root_nets [concat {*}[dict values $root_nets]]
+
+set sinks [dict create]
+set tree_cells [dict create]
+set tree_latches [dict create]
+set sink_tree [dict create]
+dict for {tree nets} $root_nets {
+  dict set sinks $tree {}
+  dict set tree_cells $tree 0
+  dict set tree_latches $tree 0
+  set queue $nets
+  set visited [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [$net getId]]} continue
+    dict set visited [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [iterm_name $iterm]
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      if {[[$inst getMaster] isBlock] || [dict exists $register_clock_pins $name]} {
+        dict lappend sinks $tree $name
+        dict set sink_tree $name $tree
+      } elseif {!$gate && [dict exists $latch_clock_pins $name]} {
+        dict incr tree_latches $tree
+      } elseif {$gate || ![dict exists $sequential [$inst getName]]} {
+        dict incr tree_cells $tree
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal]} continue
+          set next [$output getNet]
+          if {$next eq "NULL" || $next in $all_root_nets} continue
+          lappend queue $next
+        }
+      }
+    }
+  }
+}
+
+# Arrival at each sink
+set arrival [dict create]
+set unclocked [dict create]
+foreach {tree names} $sinks {
+  foreach name $names {
+    set pin [dict get $timing_pins $name]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      dict lappend unclocked $tree $name
+      continue
+    }
+    dict set arrival $name [expr {($early + $late) / 2.0}]
+    if {$mode eq "func"} {
+      set pin_clocks [get_name [get_property $pin clocks]]
+      if {$tree ni $pin_clocks} {
+        judge 0 "[plain $name] on the $tree tree is clocked by '$pin_clocks'"
+      }
+    }
+  }
+}
+
+# Insertion delay and skew
+proc spread {names} {
+  global arrival
+  set low ""
+  set high ""
+  set sum 0.0
+  set count 0
+  foreach name $names {
+    if {![dict exists $arrival $name]} continue
+    set time [dict get $arrival $name]
+    if {$low eq "" || $time < [dict get $arrival $low]} { set low $name }
+    if {$high eq "" || $time > [dict get $arrival $high]} { set high $name }
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list $count [dict get $arrival $low] [expr {$sum / $count}] [dict get $arrival $high] $low $high]
+}
+
+say [format "%-10s %6s %6s %6s %8s %8s %8s %8s" tree sinks cells latches min mean max skew]
+set figures [dict create]
+foreach tree [dict keys $sinks] {
+  set numbers [spread [dict get $sinks $tree]]
+  dict set figures $tree $numbers
+  if {$numbers eq {}} {
+    say [format "%-10s %6d %6d %6d" $tree 0 [dict get $tree_cells $tree] [dict get $tree_latches $tree]]
+    continue
+  }
+  lassign $numbers count low mean high
+  say [format "%-10s %6d %6d %6d %8.1f %8.1f %8.1f %8.1f" $tree $count [dict get $tree_cells $tree] \
+    [dict get $tree_latches $tree] $low $mean $high [expr {$high - $low}]]
+}
+if {$mode eq "shift"} {
+  set numbers [spread [dict keys $arrival]]
+  if {$numbers ne {}} {
+    lassign $numbers count low mean high
+    say [format "%-10s %6d %6s %6s %8.1f %8.1f %8.1f %8.1f  (all trees, for reference)" scan_clk $count "" "" \
+      $low $mean $high [expr {$high - $low}]]
+  }
+}
+foreach tree [dict keys $sinks] {
+  set numbers [dict get $figures $tree]
+  lassign $numbers count low mean high low_name high_name
+  if {[dict exists $unclocked $tree]} {
+    set missing [dict get $unclocked $tree]
+    judge 0 "$tree: [llength $missing] sinks without a clock arrival, such as [plain [lindex $missing 0]]"
+  }
+  if {$numbers eq {}} {
+    judge 0 "$tree: no registers measured"
+    continue
+  }
+  if {[dict get $tree_cells $tree] < 2} {
+    judge 0 "$tree: no clock tree (no buffers or gates below the root)"
+  }
+  if {[dict exists $insertion_limit $tree]} {
+    set limit [dict get $insertion_limit $tree]
+    judge [expr {$high <= $limit}] [format "%s insertion delay %.1f <= %d (latest %s)" $tree $high $limit [plain $high_name]]
+  }
+  judge [expr {$high - $low <= $skew_limit}] [format "%s skew %.1f <= %d (%s %.1f, %s %.1f)" \
+    $tree [expr {$high - $low}] $skew_limit [plain $low_name] $low [plain $high_name] $high]
+}
+
+# Launch arrivals behind a net
+# Walks back through combinational cells to the registers and macros of one
+# tree, and returns the earliest and latest of their clock arrivals.
+set launch_pins [dict create]
+proc launch_range {net} {
+  global launch_memo launch_pins sequential
+  set id [$net getId]
+  if {[info exists launch_memo($id)]} {
+    return $launch_memo($id)
+  }
+  set launch_memo($id) {}
+  set range {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [iterm_name $iterm]
+    if {[dict exists $launch_pins $name]} {
+      lassign [dict get $launch_pins $name] time clock_pin
+      set range [merge_range $range [list $time $clock_pin $time $clock_pin]]
+    } elseif {![dict exists $sequential [$inst getName]] && ![[$inst getMaster] isBlock]
+              && ![string match ICG* [[$inst getMaster] getName]]} {
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set range [merge_range $range [launch_range [$input getNet]]]
+      }
+    }
+  }
+  set launch_memo($id) $range
+  return $range
+}
+proc merge_range {a b} {
+  if {$a eq {}} { return $b }
+  if {$b eq {}} { return $a }
+  lassign $a a_low a_low_name a_high a_high_name
+  lassign $b b_low b_low_name b_high b_high_name
+  if {$b_low < $a_low} { set a_low $b_low; set a_low_name $b_low_name }
+  if {$b_high > $a_high} { set a_high $b_high; set a_high_name $b_high_name }
+  return [list $a_low $a_low_name $a_high $a_high_name]
+}
+
+# Output pins launched by each sink's clock pin
+proc sink_outputs {name} {
+  global timing_pins
+  set pin [dict get $timing_pins $name]
+  set outputs {}
+  foreach edge [get_timing_edges -from $pin] {
+    lappend outputs [iterm_name [sta::sta_to_db_pin [get_property $edge to_pin]]]
+  }
+  return $outputs
+}
+
+# Offsets at crossing registers
+# Crossing endpoints come from the timing graph, one path each. Every launch
+# register of the other tree in the endpoint's fan-in then counts.
+say [format "%-18s %9s %9s  %s" crossing endpoints offset "launch -> capture"]
+foreach launch_tree $datapath_trees {
+  array unset launch_memo
+  set launch_pins [dict create]
+  set launch_clock_pins {}
+  foreach name [dict get $sinks $launch_tree] {
+    if {![dict exists $arrival $name]} continue
+    lappend launch_clock_pins $name
+    foreach output [sink_outputs $name] {
+      dict set launch_pins $output [list [dict get $arrival $name] $name]
+    }
+  }
+  foreach capture_tree $datapath_trees {
+    if {$capture_tree eq $launch_tree} continue
+    set capture_cells {}
+    foreach name [dict get $sinks $capture_tree] {
+      lappend capture_cells [string range $name 0 [expr {[string last / $name] - 1}]]
+    }
+    set endpoints [dict create]
+    if {[llength $launch_clock_pins] && [llength $capture_cells]} {
+      set from [lmap name $launch_clock_pins {dict get $timing_pins $name}]
+      set to [lmap name [lsort -unique $capture_cells] {dict get $timing_cells $name}]
+      set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+      foreach end $ends {
+        set clock_pin [get_property $end endpoint_clock_pin]
+        if {$clock_pin eq ""} continue
+        set clock_pin [iterm_name [sta::sta_to_db_pin $clock_pin]]
+        if {![dict exists $sink_tree $clock_pin] || [dict get $sink_tree $clock_pin] ne $capture_tree} continue
+        dict set endpoints [sta::sta_to_db_pin [get_property $end endpoint]] $clock_pin
+      }
+    }
+    set worst ""
+    dict for {endpoint clock_pin} $endpoints {
+      set range [launch_range [$endpoint getNet]]
+      if {$range eq {}} continue
+      set capture [dict get $arrival $clock_pin]
+      lassign $range low low_name high high_name
+      foreach {time name} [list $low $low_name $high $high_name] {
+        set offset [expr {$time - $capture}]
+        if {$worst eq "" || abs($offset) > abs([lindex $worst 0])} {
+          set worst [list $offset $name $clock_pin]
+        }
+      }
+    }
+    set pair "$launch_tree->$capture_tree"
+    if {$worst eq ""} {
+      say [format "%-18s %9d %9s" $pair [dict size $endpoints] -]
+      continue
+    }
+    lassign $worst offset launch capture
+    say [format "%-18s %9d %+9.1f  %s -> %s" $pair [dict size $endpoints] $offset [plain $launch] [plain $capture]]
+    judge [expr {abs($offset) <= $offset_limit}] [format "%s offset %+.1f within %d" $pair $offset $offset_limit]
+  }
+}
+
+finish
