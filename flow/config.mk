@@ -1,0 +1,77 @@
+# Craton-GMP on ASAP7 with OpenROAD-flow-scripts
+
+export DESIGN_NAME     = craton_gmp
+export DESIGN_NICKNAME = craton_gmp
+export PLATFORM        = asap7
+
+FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR PROJECT_DIR
+
+# Sources and constraints
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/craton_pkg.sv \
+                       $(filter-out %/craton_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC           = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC          = $(PROJECT_DIR)/constraints/shift.sdc
+
+# SRAM views; the kit has the typical Liberty only, used at every corner
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLVT_MAX_SHARE  = 0.28
+
+# Synthesis: flat, with adders and all other logic left to one ABC pass on the
+# speed script, which meets 1.125 GHz better than the kit's adder cells
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -flatten -noabc
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+
+# Floorplan
+export CORE_TARGET_UTIL   = 0.52
+export DIE_MARGIN         = 2.16
+export MACRO_MASTER       = fakeregfile_128x64
+export MACRO_CHANNEL      = 9.0
+export MACRO_HALO         = 1.08
+export MACRO_ROWS_HALO_X  = 1.08
+export MACRO_ROWS_HALO_Y  = 1.08
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/pdn_stacks.tcl
+export PDN_STACK_PITCH    = 1.92
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export M7_RESERVED_EVERY  = 3
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export PRE_RESIZE_TCL     = $(FLOW_DIR)/resize_pre.tcl
+export POST_RESIZE_TCL    = $(FLOW_DIR)/resize_post.tcl
+export SCAN_CHAINS        = 16
+export SCAN_ORDER_FILE    = $(RESULTS_DIR)/scan_chains.txt
+export PLACE_DENSITY_LB_ADDON = 0.10
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Clock tree; the SDC is read again once the tree is built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+
+export SKIP_REPORT_METRICS = 1

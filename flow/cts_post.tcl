@@ -1,0 +1,9 @@
+# Constraints again once the tree is built
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect
+source $::env(FLOW_DIR)/vt_share.tcl

@@ -1,0 +1,59 @@
+# Implementation targets, included by the top Makefile
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK  ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 6
+FLOW_OUT    = $(FLOW_WORK)/results/asap7/craton_gmp/base
+
+# The platform sets DONT_USE_CELLS with '=', so ours must come from the command line.
+# DFFHQx4 has no scan twin; every flop is mapped to DFFHQN and swapped to SDFH later.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-route flow-final
+.PHONY: flow-ci flow-check floorplan-check flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-gp:
+	$(ORFS) $(FLOW_OUT)/3_3_place_gp.odb
+
+flow-place:
+	$(ORFS) place
+
+flow-cts:
+	$(ORFS) cts
+
+flow-route:
+	$(ORFS) route
+
+flow-final:
+	$(ORFS) finish
+
+# Placed design against its constraints, macros and supplies, and against the
+# floorplan and scan targets
+FLOW_CHECK_ODB ?= $(FLOW_OUT)/3_3_place_gp.odb
+
+flow-check: flow-gp
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
+		CHECK_ODB=$(FLOW_CHECK_ODB)
+
+floorplan-check: flow-gp
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_ODB=$(FLOW_CHECK_ODB) SYNTH_ODB=$(FLOW_OUT)/1_synth.odb
+
+# CI part of the flow: through global placement, then both checks
+flow-ci: flow-check floorplan-check
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

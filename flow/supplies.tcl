@@ -1,0 +1,2 @@
+# Supply pins of the cells added in this stage
+global_connect
