@@ -96,12 +96,14 @@ module cfg_bridge
     armed <= ~ack_rise & (armed | (~ack_cfg & ~cfg_ack & (released | ~cfg_req)));
   end
 
-  // Read data in clk_cfg, taken when the acknowledge rises
+  // Read data in clk_cfg, taken when the acknowledge rises. The clk_q read
+  // data change only at a read, so a write copies the last read's data again
+  // and cfg_we, an asynchronous input here, stays out of the enable.
   logic rdata_clk;
 
   clock_gate u_rdata_gate (
     .clk         (cfg_clk),
-    .enable      (ack_rise & ~cfg_we),
+    .enable      (ack_rise),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

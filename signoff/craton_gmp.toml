@@ -2,9 +2,12 @@ include = "signoff/craton_gmp.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/craton_gmp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/craton_gmp/base/6_final.odb"
+odb = "build/flow/results/asap7/craton_gmp/base/$stage.odb"
 gds = "build/flow/results/asap7/craton_gmp/base/6_final.gds"
 
 [[macro]]
@@ -25,3 +28,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Clock-domain crossings: the register port is the only asynchronous interface
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin enters through one two-flop synchronizer on the clk_core root"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clock_reset.u_cfg_reset_quarter_sync.stage1", "u_clock_reset.u_cfg_reset_sync.stage1"]
+modes = ["func"]
+reason = "the register-port reset pin enters through a two-flop synchronizer on clk_cfg and one on clk_q"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req"]
+to = ["u_cfg_bridge.u_request_sync.stage1"]
+reason = "the four-phase request is synchronized into clk_q"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.ack_level", "u_cfg_bridge.armed"]
+reason = "the acknowledge level goes to clk_cfg, and the port's arming flag back to clk_q, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_addr", "cfg_wdata", "cfg_we"]
+reason = "address, data and write flag are held by the master while the synchronized request is high, and are read only then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.rdata"]
+to = ["u_cfg_bridge.cfg_rdata"]
+reason = "the read data are held in clk_q from the access until the request drops, and copied in clk_cfg when the synchronized acknowledge rises"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a writable field above bit 13; the port carries the full 32-bit word of the register interface"
