@@ -67,9 +67,15 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0
 
-# Clock tree; the SDC is read again once the tree is built
+# Clock tree
+# The dividing gates come off the root for the build and are balanced at the
+# root afterwards, and the SDC is read again once the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
+                            -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                            -root_buf BUFx16f_ASAP7_75t_L
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -16,5 +16,5 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)    Ov
 The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 3 ran while those scripts were still being edited. Run 1 is
 ``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst`` and
-run 3 ``r03_first_clock_tree.rst``. Hold in run 2 is before any hold repair.
+run 3 ``r03_first_clock_tree.rst`` and run 4 ``r04_own_clock_hooks.rst``. Hold in run 2 is before any hold repair.
 The area column is the synthesized cell area without the SRAMs (2,247 um2).
