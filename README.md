@@ -38,8 +38,10 @@ Closed:
   all sixteen chains on the placed netlist, and the clock tree report.
 
 Open:
-- Clock trees: the stock tree builder leaves the divided trees about 600 ps
-  behind clk_core (run 3); our own clock hooks are the next work.
+- Clock trees: the stock tree builder left the divided trees about 600 ps
+  behind clk_core (run 3). Our own hooks bring the trees within 50 ps of
+  each other at crossing registers but for one pair (run 4); insertion delay
+  and skew still miss, and the repair after the tree has not run.
 - Routing, antennas, fill, GDS, parasitics, both modes at both corners,
   power, static IR drop, DRC and LVS, equivalence, gate-level simulation,
   crossings and structure: none has run yet.
@@ -60,9 +62,9 @@ Figures name the run and commit that made them; run records are in `runs/`.
 | Setup, slow corner, OCV | no negative slack | +100.5 ps worst (clk_h), ideal clocks | run 2 (32ad7e7, 2c44a78) |
 | Hold, slow and fast | no negative slack | -54 ps at fast before hold repair | run 2 |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; early sign-off `sdc` passes | run 2 |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 459, 1,035, 1,115 ps (stock tree) | run 3 |
-| Skew per domain | 80 ps | 41, 86, 118 ps (stock tree) | run 3 |
-| Tree offsets at crossings | 80 ps | 652 ps (stock tree) | run 3 |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 526, 555, 509 ps (own hooks, placement estimate) | run 4 |
+| Skew per domain | 80 ps | 84, 152, 100 ps (own hooks) | run 4 |
+| Tree offsets at crossings | 80 ps | 50 ps worst but clk_q to clk_h at 131 ps (own hooks) | run 4 |
 | SLVT share | at most 28% of cells | 12.7% placed | run 2 |
 | Starting utilization, outline | 52%, near-square | 52.0%, core 151.90 x 152.01 um, die 156.22 x 156.33 um | run 2 |
 | Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` | run 2 |
