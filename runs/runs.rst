@@ -16,5 +16,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)    Ov
 The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 3 ran while those scripts were still being edited. Run 1 is
 ``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst`` and
-run 3 ``r03_first_clock_tree.rst`` and run 4 ``r04_own_clock_hooks.rst``. Hold in run 2 is before any hold repair.
+run 3 ``r03_first_clock_tree.rst`` and run 4 ``r04_own_clock_hooks.rst``. Hold in run 2 is before any hold repair. Run 5 repeats run 2's placement on
+the RTL after the register-port read-data change, with the flow of 7962aa0:
+clk_core +150.5 ps, clk_h +128.0 ps, clk_q +175.3 ps, ideal clocks.
 The area column is the synthesized cell area without the SRAMs (2,247 um2).
