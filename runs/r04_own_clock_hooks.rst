@@ -69,4 +69,28 @@ so the hooks keep the platform estimate. ``-balance_levels`` is obsolete in
 this OpenROAD (CTS-0132). The hooks take 422 s against 71 s for the stock
 step, mostly in the padding loop.
 
-Not run: the repair after the tree, shift mode, the fast corner, routing.
+Run 6: the hooks in the flow
+----------------------------
+
+Run 5's placement (commit 7962aa0) went on into the flow's clock tree step
+with these hooks (``make flow-final``, 4 threads). The padding balanced the
+four root branches at mean arrivals of 509.3, 523.6, 512.7 and 501.9 ps
+(clk_q, clk_h, clk_core gates and the reset synchronizer). The repair after
+the tree, with slow and fast corners loaded, then found::
+
+    [INFO RSZ-0094] Found 13 endpoints with setup violations.
+           0* ... WNS  -67.251 ... u_block_filter.u_deleted_gate.u_icg/ENA
+          10* ... WNS   -1.619 ... u_block_filter.u_deleted_gate.u_icg/ENA
+    [INFO RSZ-0046] Found 15866 endpoints with hold violations.
+           0 |  ... | -160.621 | -410778.969 | u_deskew.u_write.g_hold[19].g_slot[1].entry[18]$_DFF_P_/D
+        2500 |  ... | -104.329 | -251439.812 | u_deskew.u_write.g_hold[19].g_slot[1].entry[64]$_DFF_P_/D
+
+Setup was within 2 ps after ten iterations. Hold repair had inserted 7,485
+buffers after 2,500 iterations with the worst slack stuck at -104.3 ps, and
+was stopped. The misses are clk_q to clk_h paths into the deskew hold
+buffers, where the clk_h tree is late (the -131 ps offset above); with both
+corners loaded, the fast corner may also take the slow latency of the
+divided clocks. The next runs balance the hold-buffer branches of the clk_h
+tree against the clk_q tree and judge hold one corner at a time.
+
+Not run: routing, shift mode.

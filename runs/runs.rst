@@ -18,5 +18,7 @@ The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 ``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst`` and
 run 3 ``r03_first_clock_tree.rst`` and run 4 ``r04_own_clock_hooks.rst``. Hold in run 2 is before any hold repair. Run 5 repeats run 2's placement on
 the RTL after the register-port read-data change, with the flow of 7962aa0:
-clk_core +150.5 ps, clk_h +128.0 ps, clk_q +175.3 ps, ideal clocks.
+clk_core +150.5 ps, clk_h +128.0 ps, clk_q +175.3 ps, ideal clocks. Run 6
+continued run 5 into the clock tree with the hooks of run 4; its figures
+are in ``r04_own_clock_hooks.rst``.
 The area column is the synthesized cell area without the SRAMs (2,247 um2).
