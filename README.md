@@ -41,7 +41,9 @@ Open:
 - Clock trees: the stock tree builder left the divided trees about 600 ps
   behind clk_core (run 3). Our own hooks bring the trees within 50 ps of
   each other at crossing registers but for one pair (run 4); insertion delay
-  and skew still miss, and the repair after the tree has not run.
+  and skew still miss. In the flow (run 6) setup after the tree repaired to
+  -1.6 ps, but hold failed on 15,866 endpoints into the deskew hold buffers
+  (-160.6 ps, stalled at -104.3 ps) and the run was stopped.
 - Routing, antennas, fill, GDS, parasitics, both modes at both corners,
   power, static IR drop, DRC and LVS, equivalence, gate-level simulation,
   crossings and structure: none has run yet.
@@ -60,7 +62,7 @@ Figures name the run and commit that made them; run records are in `runs/`.
 | Client throughput | at least 103.0 Gb/s | 103.07 Gb/s | bench `workload`, sign-off, 15e2454 |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, 15e2454 |
 | Setup, slow corner, OCV | no negative slack | +100.5 ps worst (clk_h), ideal clocks | run 2 (32ad7e7, 2c44a78) |
-| Hold, slow and fast | no negative slack | -54 ps at fast before hold repair | run 2 |
+| Hold, slow and fast | no negative slack | -104.3 ps after the tree, repair stalled | run 6 (7962aa0) |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; early sign-off `sdc` passes | run 2 |
 | Insertion delay | clk_core 350 ps, divided 420 ps | 526, 555, 509 ps (own hooks, placement estimate) | run 4 |
 | Skew per domain | 80 ps | 84, 152, 100 ps (own hooks) | run 4 |
