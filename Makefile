@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: all ci bench function early model cases model-test xcheck scan signoff clean
+.PHONY: all ci bench function early model cases model-test xcheck scan clocks signoff clean
 
 all: flow-final
 
@@ -40,12 +40,19 @@ xcheck: flow-synth
 scan:
 	bash tests/scan/run.sh $(FLOW_OUT)/6_final.odb
 
+# Insertion delay, skew and cross-tree offsets, both modes and corners
+clocks:
+	bash scripts/clock_report.sh $(FLOW_OUT)/6_final.odb
+
 # Every landing: bench with mutants, flow through global placement, early sign-off
 ci: function flow-ci early
 
 # Whole sign-off from a clean checkout
 signoff: flow-final
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+	bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v
+	bash tests/scan/run.sh $(FLOW_OUT)/6_final.odb
+	bash scripts/clock_report.sh $(FLOW_OUT)/6_final.odb
 
 clean: flow-clean
 	rm -rf build/signoff

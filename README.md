@@ -92,7 +92,8 @@ package `rumur`).
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
 | `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow` |
-| `make signoff` | The whole flow to GDS and the full sign-off run |
+| `make xcheck`, `make scan`, `make clocks` | Four-state check, scan shift through every chain, clock tree report |
+| `make signoff` | The whole flow to GDS, the full sign-off run and the three checks above |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
