@@ -6,10 +6,11 @@ CONFIG := signoff/craton_gmp.toml
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: all ci bench function early model cases model-test xcheck scan clocks signoff clean
 
-all: flow-final
+all: views
 
 # Bench, coverage and mutants on the RTL
 bench:
@@ -54,5 +55,5 @@ signoff: flow-final
 	bash tests/scan/run.sh $(FLOW_OUT)/6_final.odb
 	bash scripts/clock_report.sh $(FLOW_OUT)/6_final.odb
 
-clean: flow-clean
+clean: flow-clean views-clean
 	rm -rf build/signoff

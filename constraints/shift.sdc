@@ -4,7 +4,11 @@
 # test_mode high makes both clock muxes pass scan_clk to every tree.
 set_case_analysis 1 [get_ports test_mode]
 # scan_en high holds every clock gate open and selects the scan input of every flop.
-set_case_analysis 1 [get_ports scan_en]
+# OpenSTA passes no clock through a gate whose test enable is held high, so the
+# flow's own shift pass sets flow_scan_en_free and leaves scan_en as data.
+if {![info exists ::flow_scan_en_free]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

@@ -21,6 +21,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Wire estimates, with clock nets on M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # Libraries and corners
 export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
@@ -72,10 +75,11 @@ export SETUP_SLACK_MARGIN = 0
 # root afterwards, and the SDC is read again once the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
+export CLOCK_CORE_LEAD    = 40
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
-                            -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                            -root_buf BUFx16f_ASAP7_75t_L
+                            -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                            -root_buf BUFx16f_ASAP7_75t_SL
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -2,16 +2,41 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Scan mux and clock gates in LVT
+# Scan mux and clock gates in SLVT
 # Every tree starts behind the mux and a dividing gate, and the register
-# group gates sit in the middle of them. In RVT these cells cost about 60 ps
-# of insertion delay ahead of the buffers.
-[$block findInst u_clock_reset.u_core_mux.u_select] swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
+# group gates sit in the middle of them. With these and the tree buffers in
+# SLVT the trees are about 65 ps shorter than in LVT.
+[$block findInst u_clock_reset.u_core_mux.u_select] swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_R"} {
-    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
   }
 }
+
+# Clock root
+# The placer leaves the scan mux near the middle of the core, about 90 um from
+# the clk_core pin, and the three dividing gates up to 50 um apart. The mux
+# moves beside the pin, a root buffer beside it drives the root to the centre
+# of the core, and the gates sit there side by side.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set mux [$block findInst u_clock_reset.u_core_mux.u_select]
+set root_x [$pin_box xMin]
+set root_y [expr {[$core yMax] - 2 * $row_height}]
+$mux setLocation $root_x $root_y
+insert_buffer -net [get_nets [[[$mux findITerm Y] getNet] getName]] -buffer_cell BUFx16f_ASAP7_75t_SL \
+  -location [list [expr {double($root_x) / $dbu + 1.0}] [expr {double($root_y) / $dbu}]] \
+  -buffer_name clock_root_buffer -net_name clock_root
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set offset -3
+foreach gate {u_core_gate u_half_gate u_quarter_gate} {
+  [$block findInst u_clock_reset.$gate.u_icg] setLocation [expr {$centre_x + $offset * $dbu}] $centre_y
+  incr offset 3
+}
+detailed_placement
 
 # Dividing gates off the root
 # Left on the root net, the three gates are macro sinks to the tree builder,
@@ -19,7 +44,11 @@ foreach inst [$block getInsts] {
 # leaves the three trees unbalanced. Each gated clock is built here as a tree
 # of its own, and the gates go back on the root in the post-tree script,
 # where the trees are balanced by padding.
-set ::clock_root_net [[[$block findInst u_clock_reset.u_core_mux.u_select] findITerm Y] getNet]
+foreach load [[[$mux findITerm Y] getNet] getITerms] {
+  if {[$load isInputSignal]} {
+    set ::clock_root_net [[[$load getInst] findITerm Y] getNet]
+  }
+}
 set ::clock_divider_pins {}
 foreach gate {u_core_gate u_half_gate u_quarter_gate} {
   set pin [[$block findInst u_clock_reset.$gate.u_icg] findITerm CLK]

@@ -31,13 +31,19 @@ flow-gp:
 flow-place:
 	$(ORFS) place
 
+# Clock tree, then shift-mode hold in a session of its own, written back as
+# the stage's result
 flow-cts:
 	$(ORFS) cts
+	if [ ! $(FLOW_OUT)/4_2_shift_hold.odb -nt $(FLOW_OUT)/4_1_cts.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
+	  cp $(FLOW_OUT)/4_2_shift_hold.odb $(FLOW_OUT)/4_cts.odb; \
+	fi
 
-flow-route:
+flow-route: flow-cts
 	$(ORFS) route
 
-flow-final:
+flow-final: flow-cts
 	$(ORFS) finish
 
 # Placed design against its constraints, macros and supplies, and against the

@@ -85,7 +85,8 @@ if {$spef ne ""} {
   read_spef $spef
   set parasitics "SPEF [file tail $spef]"
 } else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+  source [file dirname [info script]]/../flow/set_rc.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }

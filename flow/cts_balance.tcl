@@ -1,0 +1,200 @@
+# Clock trees joined and balanced
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Database names keep their escaped brackets, as the timing commands want them
+proc clock_sta_pin {pin} {
+  return [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+
+proc clock_sta_net {net} {
+  return [get_nets [$net getName]]
+}
+
+# Register clock pins behind one load pin of a clock net
+proc clock_branch_sinks {pin} {
+  set sinks {}
+  set queue [list $pin]
+  while {[llength $queue]} {
+    set pin [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match fakeregfile* $master]} continue
+    if {![regexp {^(BUF|INV|ICG)} $master]} {
+      lappend sinks [clock_sta_pin $pin]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach next [[$output getNet] getITerms] {
+        if {[$next isInputSignal]} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc clock_branch_sinks_of_net {net} {
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend sinks {*}[clock_branch_sinks $pin]
+    }
+  }
+  return $sinks
+}
+
+proc clock_mean_arrival {sinks} {
+  set sum 0.0
+  set count 0
+  foreach sink $sinks {
+    set arrival [get_property $sink arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# Dividing gates back on the root
+foreach pin $::clock_divider_pins {
+  $pin connect $::clock_root_net
+}
+delete_clock [get_clocks clk_core_gated]
+set_propagated_clock [all_clocks]
+
+# SRAM clock pins on the register trees
+# Each pin gets a buffer of its own beside the SRAM, driven from the net of
+# its own tree (without crossing a register group gate) whose arrival lets the
+# pin meet the mean arrival of that tree's registers. Hung on the nearest leaf
+# net, the pins were up to 90 ps later than the registers.
+estimate_parasitics -placement
+set sram_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set sram_count 0
+foreach {pin tree_net} $::clock_sram_pins {
+  set target [clock_mean_arrival [clock_branch_sinks_of_net $tree_net]]
+  set macro [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+    set buffer_x [expr {[$macro xMin] - 3 * $dbu}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + 2 * $dbu}]
+  }
+
+  set best ""
+  set queue [list $tree_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set arrival [get_property [clock_sta_pin $driver] arrival_max_rise]
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {double(abs($x - $buffer_x) + abs($y - $pin_y)) / $dbu}]
+      set estimate [expr {$arrival + 50.0 + 0.3 * $distance}]
+      if {$best eq "" || abs($estimate - $target) < $best_cost} {
+        set best $net
+        set best_cost [expr {abs($estimate - $target)}]
+      }
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {![regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} continue
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $sram_buffer clock_sram_$sram_count]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_sram_$sram_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  incr sram_count
+}
+estimate_parasitics -placement
+foreach {pin tree_net} $::clock_sram_pins {
+  set target [clock_mean_arrival [clock_branch_sinks_of_net $tree_net]]
+  puts [format "SRAM clock %s: %.1f ps against %.1f ps" [[$pin getInst] getName]/[[$pin getMTerm] getName] \
+    [get_property [clock_sta_pin $pin] arrival_max_rise] $target]
+}
+
+# Trees balanced at the root
+# Every branch of the root (the three gates, and the registers on the root
+# itself as one group) is padded with buffers ahead of it until the mean
+# arrival of its registers is within half a buffer of the latest branch.
+# clk_core, with the registers on the root, is held CLOCK_CORE_LEAD ahead of
+# the divided trees, because its insertion limit is 70 ps below theirs and the
+# offset at crossing registers may reach 80 ps. One pad is measured, and the
+# rest go in at once.
+proc clock_pad_branch {pins sinks target location} {
+  set mean [clock_mean_arrival $sinks]
+  set step 0.0
+  for {set round 0} {$round < 3 && $target - $mean > 9.0} {incr round} {
+    set count [expr {$step > 0 ? max(1, round(($target - $mean) / $step)) : 1}]
+    for {set i 0} {$i < $count} {incr i} {
+      set net [[lindex $pins 0] getNet]
+      insert_buffer -net [clock_sta_net $net] -load_pins [lmap pin $pins {clock_sta_pin $pin}] \
+        -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+        -buffer_name clock_pad_$::clock_pad_count -net_name clock_pad
+      incr ::clock_pad_count
+    }
+    estimate_parasitics -placement
+    set before $mean
+    set mean [clock_mean_arrival $sinks]
+    set step [expr {($mean - $before) / $count}]
+  }
+  return $mean
+}
+
+set branches {}
+set root_registers {}
+set root_sinks {}
+set target 0.0
+foreach pin [$::clock_root_net getITerms] {
+  if {![$pin isInputSignal]} continue
+  set master [[$pin getInst] getMaster]
+  # A scan lockup latch on the root only passes a chain on, and is left as it is.
+  if {[string match DLL* [$master getName]]} continue
+  if {[string match ICG* [$master getName]] || [regexp {^(BUF|INV)} [$master getName]]} {
+    lappend branches [list $pin] [clock_branch_sinks $pin]
+  } else {
+    lappend root_registers $pin
+    lappend root_sinks [clock_sta_pin $pin]
+  }
+}
+if {[llength $root_registers]} {
+  lappend branches $root_registers $root_sinks
+}
+foreach {pins sinks} $branches {
+  set target [expr {max($target, [clock_mean_arrival $sinks])}]
+}
+set ::clock_pad_count 0
+foreach {pins sinks} $branches {
+  set inst [[lindex $pins 0] getInst]
+  lassign [$inst getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set branch_target $target
+  if {[$inst getName] ni {u_clock_reset.u_half_gate.u_icg u_clock_reset.u_quarter_gate.u_icg}} {
+    set branch_target [expr {$target - $::env(CLOCK_CORE_LEAD)}]
+  }
+  set mean [clock_pad_branch $pins $sinks $branch_target $location]
+  puts [format "Clock branch %s: %d registers, mean arrival %.1f ps against %.1f ps" \
+    [$inst getName] [llength $sinks] $mean $branch_target]
+}
+detailed_placement
