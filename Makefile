@@ -43,17 +43,22 @@ scan:
 
 # Insertion delay, skew and cross-tree offsets, both modes and corners
 clocks:
-	bash scripts/clock_report.sh $(FLOW_OUT)/6_final.odb
+	bash scripts/clock_report.sh $(FLOW_OUT)/6_final.odb build/signoff/craton_gmp/parasitics
 
 # Every landing: bench with mutants, flow through global placement, early sign-off
 ci: function flow-ci early
 
 # Whole sign-off from a clean checkout
+# Each of our own checks runs whatever the verdict before it, and any failure
+# fails the target.
 signoff: flow-final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
-	bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v
-	bash tests/scan/run.sh $(FLOW_OUT)/6_final.odb
-	bash scripts/clock_report.sh $(FLOW_OUT)/6_final.odb
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOW_CHECK_ODB=$(FLOW_OUT)/6_final.odb || status=1; \
+	bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v || status=1; \
+	bash tests/scan/run.sh $(FLOW_OUT)/6_final.odb || status=1; \
+	bash scripts/clock_report.sh $(FLOW_OUT)/6_final.odb build/signoff/craton_gmp/parasitics || status=1; \
+	exit $$status
 
 clean: flow-clean views-clean
 	rm -rf build/signoff

@@ -2,8 +2,7 @@ Craton-GMP integration notes
 ============================
 
 The chip top places four copies of ``craton_gmp``, one per client. Each copy
-is a hard block of about 156.0 x 156.3 um, the outline after the first
-synthesis (the final outline is in the LEF), with its client pins on the west edge, its line pins on the east edge, the
+is a hard block of 156.06 x 156.06 um, with its client pins on the west edge, its line pins on the east edge, the
 register port, clocks and resets on the north edge and the test ports on the
 south edge. Signals use M1 to M7 inside, and the supplies come up to M9. This
 page lists what the chip top must provide and what it gets. The port
@@ -94,7 +93,11 @@ block, so the chip top treats them as asynchronous inputs with no hold check.
 Inside, the path to the first synchronizer stage is bounded to one period of
 clk_core for ``rst_n`` and of clk_q for ``rst_cfg_n``. No other exception is
 needed at the boundary. Paths between clk_cfg and the block's clk_q at the
-register port are crossed inside the block. The chip top should define no clock group between clk_core and the
+register port are crossed inside the block. In the Liberty model, where clk_q
+appears as clk_core, ``cfg_addr``, ``cfg_wdata`` and ``cfg_we`` show setup
+arcs to ``clk_core``. They are held data for the synchronized request, so the
+chip top bounds them from clk_cfg with the same 4 ns budget rather than
+timing them to clk_core. The chip top should define no clock group between clk_core and the
 PHY's clk_q, because the client path between them is timed.
 
 Reset sequence
@@ -121,9 +124,12 @@ chip top connects its own grid to these pins, either by continuing its M9
 straps over the block at the same pitch and offset or by vias from the layer
 above. M8 and M9 inside the outline are the block's, apart from those pins.
 
-The static IR drop inside the block is held to 3% per rail from ideal
-supplies at its M9 pins, counting 5 mW per SRAM and the logic's power at the
-workload activity. The drop in the chip top's grid up to those pins adds to
+The static IR drop inside the block is held to 3% per rail with each rail fed
+at nine points on its M9 straps, a grid of 43.2 x 50 um that stands for the
+chip's bumps (VDD on the straps at x = 36.56, 79.76 and 122.96 um, VSS at
+x = 25.76, 68.96 and 112.16 um, both at y = 28, 78 and 128 um), counting
+5 mW per SRAM and the logic's power at the workload activity. The chip top
+must feed each rail at least this densely. The drop in the chip top's grid up to those pins adds to
 it, so the chip's total budget per rail is the block's 3% plus the chip
 top's share. For example, a chip budget of 5% leaves the chip top 2% from its
 bumps to the block's pins. The chip top should use the block's power from the
@@ -152,9 +158,13 @@ GDS        The block's layout, with the standard cells and SRAMs merged
 LEF        Outline, pins with their layers, obstructions by layer, with the
            reserved M7 tracks open
 Liberty    Timing model at the slow and fast corners, func mode, arcs related
-           to ``clk_core``, ``clk_cfg`` and ``scan_clk``
-Netlist    Verilog of the routed block, for simulation and equivalence
-SPEF       Extracted parasitics of the routed block, one per corner
+           to ``clk_core`` and ``clk_cfg``. Each corner is written in a
+           session of its own, without the input driving cells, and clk_h
+           and clk_q appear as clk_core through their dividing gates
+Netlist    Verilog of the routed block, for simulation and equivalence, and
+           a second one with supply pins and every physical cell, for LVS
+SPEF       Extracted parasitics of the routed block, one per corner (the
+           kit has one rule set, so both are the same)
 SDC        Constraints for ``func`` and for ``shift``
 =========  ====================================================================
 

@@ -67,7 +67,10 @@ export POST_RESIZE_TCL    = $(FLOW_DIR)/resize_post.tcl
 export SCAN_CHAINS        = 16
 export SCAN_ORDER_FILE    = $(RESULTS_DIR)/scan_chains.txt
 export PLACE_DENSITY_LB_ADDON = 0.10
-export HOLD_SLACK_MARGIN  = 20
+# Hold is repaired in flow/hold_repair.tcl, one corner at a time, and the
+# flow's own repairs leave it alone.
+export HOLD_SLACK_MARGIN  = -200
+export FLOW_HOLD_MARGIN   = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree

@@ -142,16 +142,27 @@ foreach {pin tree_net} $::clock_sram_pins {
 # the divided trees, because its insertion limit is 70 ps below theirs and the
 # offset at crossing registers may reach 80 ps. One pad is measured, and the
 # rest go in at once.
+# A gate's pads follow the gate, so every dividing gate hangs directly on the
+# root. With both corners loaded, OpenSTA gives the path up to a divided
+# clock's gate slow-corner delays at the fast corner too, and one pad there
+# made 14,000 hold misses at the fast corner that one corner alone does not show.
 proc clock_pad_branch {pins sinks target location} {
   set mean [clock_mean_arrival $sinks]
   set step 0.0
   for {set round 0} {$round < 3 && $target - $mean > 9.0} {incr round} {
     set count [expr {$step > 0 ? max(1, round(($target - $mean) / $step)) : 1}]
     for {set i 0} {$i < $count} {incr i} {
-      set net [[lindex $pins 0] getNet]
-      insert_buffer -net [clock_sta_net $net] -load_pins [lmap pin $pins {clock_sta_pin $pin}] \
-        -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-        -buffer_name clock_pad_$::clock_pad_count -net_name clock_pad
+      set inst [[lindex $pins 0] getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        insert_buffer -net [clock_sta_net [[$inst findITerm GCLK] getNet]] \
+          -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+          -buffer_name clock_pad_$::clock_pad_count -net_name clock_pad
+      } else {
+        set net [[lindex $pins 0] getNet]
+        insert_buffer -net [clock_sta_net $net] -load_pins [lmap pin $pins {clock_sta_pin $pin}] \
+          -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+          -buffer_name clock_pad_$::clock_pad_count -net_name clock_pad
+      }
       incr ::clock_pad_count
     }
     estimate_parasitics -placement

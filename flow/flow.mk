@@ -31,13 +31,22 @@ flow-gp:
 flow-place:
 	$(ORFS) place
 
-# Clock tree, then shift-mode hold in a session of its own, written back as
-# the stage's result
+# Clock tree, then hold repair in sessions of one corner and one mode each
+# (flow/hold_repair.tcl), written back as the stage's result
+HOLD_STEPS = fast:func:4_1_cts:4_2_hold_fast fast:shift:4_2_hold_fast:4_3_hold_shift \
+             slow:func:4_3_hold_shift:4_4_hold_slow
+
 flow-cts:
 	$(ORFS) cts
-	if [ ! $(FLOW_OUT)/4_2_shift_hold.odb -nt $(FLOW_OUT)/4_1_cts.odb ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
-	  cp $(FLOW_OUT)/4_2_shift_hold.odb $(FLOW_OUT)/4_cts.odb; \
+	for step in $(HOLD_STEPS); do \
+	  IFS=: read corner mode input output <<< "$$step"; \
+	  if [ ! $(FLOW_OUT)/$$output.odb -nt $(FLOW_OUT)/$$input.odb ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=$$output \
+	      CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input.odb HOLD_OUTPUT=$$output.odb || exit 1; \
+	  fi; \
+	done
+	if [ $(FLOW_OUT)/4_4_hold_slow.odb -nt $(FLOW_OUT)/4_cts.odb ]; then \
+	  cp $(FLOW_OUT)/4_4_hold_slow.odb $(FLOW_OUT)/4_cts.odb; \
 	fi
 
 flow-route: flow-cts

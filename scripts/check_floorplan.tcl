@@ -21,6 +21,7 @@ set supply_pin_layer M9
 set channel_um 9.0
 set channel_tolerance_um 0.5
 set placed_utilization_ceiling 0.75
+set slvt_ceiling 0.28
 
 read_db $::env(CHECK_ODB)
 set db [ord::get_db]
@@ -77,6 +78,21 @@ set placed_utilization [expr {($placed_cells + $placed_macros) / $core_area}]
 if {$placed_utilization > $placed_utilization_ceiling} {
   fail [format "placed utilization %.1f%% is above %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * $placed_utilization_ceiling}]]
 }
+# SLVT share of the standard cells, taps and fill left out
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+if {$slvt > $slvt_ceiling * $cells} {
+  fail [format "SLVT share %.1f%% of %d cells is above %.0f%%" [expr {100.0 * $slvt / $cells}] $cells [expr {100 * $slvt_ceiling}]]
+}
+puts [format "SLVT: %d of %d cells, %.1f%%" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 puts [format "Core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height [um [$die dx]] [um [$die dy]]]
 puts [format "Utilization: %.1f%% at synthesis, %.1f%% placed" [expr {100 * $start_utilization}] [expr {100 * $placed_utilization}]]
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Clock tree report at both corners in both modes
-# Usage: scripts/clock_report.sh [ODB] [SPEF]
+# Usage: scripts/clock_report.sh [ODB] [SPEF or folder of CORNER.spef]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -13,16 +13,21 @@ if [[ ! -f $odb ]]; then
   echo "CLOCKS FAIL: no database $odb"
   exit 1
 fi
-if [[ -n $spef && ! -f $spef ]]; then
-  echo "CLOCKS FAIL: no parasitics $spef"
-  exit 1
-fi
+for corner in slow fast; do
+  file=$spef
+  [[ -d $spef ]] && file=$spef/$corner.spef
+  if [[ -n $spef && ! -f $file ]]; then
+    echo "CLOCKS FAIL: no parasitics $file"
+    exit 1
+  fi
+done
 mkdir -p "$out"
 
 # One session per corner and mode, two at a time
 run() {
-  local mode=$1 corner=$2
-  ODB=$odb SDC=$root/constraints/$mode.sdc MODE=$mode CORNER=$corner SPEF=$spef \
+  local mode=$1 corner=$2 file=$spef
+  [[ -d $spef ]] && file=$spef/$corner.spef
+  ODB=$odb SDC=$root/constraints/$mode.sdc MODE=$mode CORNER=$corner SPEF=$file \
     CLOCK_REPORT=$out/${mode}_$corner.txt \
     openroad -no_init -exit -threads 1 "$root/scripts/clock_report.tcl" \
     >"$out/${mode}_$corner.log" 2>&1

@@ -10,6 +10,13 @@ synth = "build/flow/results/asap7/craton_gmp/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/craton_gmp/base/$stage.odb"
 gds = "build/flow/results/asap7/craton_gmp/base/6_final.gds"
 
+# Supply feed points: the chip top's bumps on the M9 straps, about 45 um
+# apart for each rail (3 x 3 over the block). The integration notes ask the
+# top for at least this grid.
+[power]
+sources.VDD = [["M9", 36.56, 28.0], ["M9", 36.56, 78.0], ["M9", 36.56, 128.0], ["M9", 79.76, 28.0], ["M9", 79.76, 78.0], ["M9", 79.76, 128.0], ["M9", 122.96, 28.0], ["M9", 122.96, 78.0], ["M9", 122.96, 128.0]]
+sources.VSS = [["M9", 25.76, 28.0], ["M9", 25.76, 78.0], ["M9", 25.76, 128.0], ["M9", 68.96, 28.0], ["M9", 68.96, 78.0], ["M9", 68.96, 128.0], ["M9", 112.16, 28.0], ["M9", 112.16, 78.0], ["M9", 112.16, 128.0]]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]

@@ -1,7 +1,9 @@
 // Simulation model of the kit's two-port 128x64 register file
 // A read is registered at rclk and holds while ren_in is low. A read of the
-// row that is written at the same instant is an error: it is reported and
-// the read data become X.
+// row that is written at the same instant makes the read data X, and is an
+// error once each port has been idle at one of its edges. Before that the
+// enables come from flops that have not yet been reset, as in a gate-level
+// run that starts from random or all-ones state.
 module fakeregfile_128x64 (
   input  logic        wclk,
   input  logic        wen_in,
@@ -23,8 +25,12 @@ module fakeregfile_128x64 (
   int unsigned read_count;
   int unsigned write_hit_count;
   logic read_hit;
+  logic read_idle_seen;
+  logic write_idle_seen;
 
   initial begin
+    read_idle_seen = 1'b0;
+    write_idle_seen = 1'b0;
     write_time = -1.0;
     read_time = -1.0;
     read_count = 0;
@@ -34,12 +40,17 @@ module fakeregfile_128x64 (
 
   // Write port
   always @(posedge wclk) begin
+    if (!wen_in) begin
+      write_idle_seen = 1'b1;
+    end
     if (wen_in) begin
       write_time = $realtime;
       write_row = waddr_in;
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
       if (read_time == $realtime && read_row == waddr_in) begin
         write_hit_count = read_count;
+      end
+      if (read_time == $realtime && read_row == waddr_in && read_idle_seen && write_idle_seen) begin
         $error("fakeregfile_128x64 %m: row %0d read and written at one instant", waddr_in);
       end
     end
@@ -47,12 +58,15 @@ module fakeregfile_128x64 (
 
   // Read port
   always @(posedge rclk) begin
+    if (!ren_in) begin
+      read_idle_seen = 1'b1;
+    end
     if (ren_in) begin
       read_count = read_count + 1;
       read_time = $realtime;
       read_row = raddr_in;
       read_hit = write_time == $realtime && write_row == raddr_in;
-      if (read_hit) begin
+      if (read_hit && read_idle_seen && write_idle_seen) begin
         $error("fakeregfile_128x64 %m: row %0d read and written at one instant", raddr_in);
       end
       read_word <= mem[raddr_in];

@@ -1,0 +1,46 @@
+# Hold repair after the clock tree, one corner and one mode per session
+# With both corners loaded, OpenSTA gives a divided clock the slow corner's
+# delay up to its dividing gate at the fast corner too, which showed 14,000
+# hold misses at the fast corner where one corner alone has 3,900. The flow's
+# own repairs therefore skip hold (HOLD_SLACK_MARGIN is negative), and each
+# session here loads one corner (CORNERS) and one mode (HOLD_MODE).
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(HOLD_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+if {$::env(HOLD_MODE) eq "shift"} {
+  # OpenSTA passes no clock through a gate whose test enable is held high,
+  # so scan_en is left free here, and its own paths need no hold.
+  set ::flow_scan_en_free 1
+  read_sdc $::env(SHIFT_SDC)
+  set_false_path -from [get_ports scan_en]
+} else {
+  read_sdc $::env(FUNC_SDC)
+}
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+
+if {$::env(HOLD_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
+  # The setup corner also mends any setup path that the fast session's
+  # hold buffers have slowed.
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+write_db $::env(RESULTS_DIR)/$::env(HOLD_OUTPUT)
