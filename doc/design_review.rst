@@ -201,3 +201,38 @@ interface.
      - ``framer_pause``. FIFO assertions on the pointers and on same-row
        reads and writes. The highest fill in the adaptation unit bench was
        252.
+
+Found by the bench
+------------------
+
+Two cases came up while the bench was extended to catch more mutants. Both
+are fixed in the interface text only, and neither has a run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The lanes take a new ``AM_SPACING`` at their next marker lock, but
+       alignment takes it at its next restart. Written while aligned and
+       followed by a deskew fault, the two disagree and alignment fails at
+       every marker round (about every 6.5 us) until every lane has locked
+       again.
+     - low
+     - The interface now says so, and asks software to write
+       ``AM_SPACING`` only while no lane has marker lock.
+     - Not covered. Seen once in a scratch bench.
+   * - T2
+     - An ``ln_sof`` restart in row 1 or 3, after the first half of a GMP
+       data word has gone out, drops the word's second half, so the line
+       payload loses the client's 66-bit alignment until the far end locks
+       again.
+     - low
+     - The interface now states the loss.
+     - ``regmap`` slips the frame once, and passes only because its slip
+       lands on a word boundary.

@@ -232,7 +232,9 @@ requests from the first request that carries ``ln_sof``. Requests before it
 are answered with all-zero words. Frame word ``w`` is row ``w div 239``,
 column ``w mod 239``. A taken request with ``ln_sof`` where the count is not
 at word 0 restarts the frame there and sets the sticky bit ``SOF_SLIP``;
-``ln_sof`` on a request for word 0 changes nothing.
+``ln_sof`` on a request for word 0 changes nothing. A restart in row 1 or 3
+after the first half of a GMP data word has gone out drops that word's
+second half, so the client stream loses 8 bytes and its 66-bit alignment.
 
 Column 0 of each row is the overhead word. All its bytes are 0 except byte
 15 (``ln_data[7:0]``) in rows 0 to 2, which carry JC1, JC2 and JC3:
@@ -340,5 +342,8 @@ Address   Name                   Access  Reset        Fields
 Writing 1 to CLEAR_COUNTERS sets the BIP and idle counts to 0 within one
 clk_q cycle; counts are 16 bits and stop at 0xFFFF. ``LOCK_LOST`` is set when
 any lane that had marker lock loses it. AM_SPACING must not be below 64.
-Register writes act from the next clk_q cycle; a new AM_SPACING is used from
-the next marker lock.
+Register writes act from the next clk_q cycle. A new AM_SPACING is used by
+each lane from its next marker lock and by alignment from its next restart,
+so software writes it only while no lane has marker lock (client absent),
+or alignment can fail at every marker round until every lane has locked
+again.

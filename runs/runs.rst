@@ -11,14 +11,16 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)    Ov
 1    synthesis             de791a9            n/a       n/a      n/a          n/a       n/a    9,742 cells  ADAPT_BLOCKS stays 4
 2    detailed placement    32ad7e7, 2c44a78   +100.5    0        -54 (fast)   0 (GRT)   n/a    9,756 cells  placed timing met
 3    clock tree (stopped)  32ad7e7            -725.5    -930 ns  n/a          n/a       n/a    n/a          trees 600 ps apart
+4    clock tree trials     32ad7e7            n/a       n/a      n/a          n/a       n/a    n/a          own hooks, trees 131 ps apart
+5    detailed placement    7962aa0            +128.0    0        n/a          0 (GRT)   n/a    n/a          placed timing met
+6    clock tree (stopped)  7962aa0            -1.6      n/a      -104.3       n/a       n/a    n/a          hold repair stalled
+7    clock tree trials     7ca6d99            n/a       n/a      -38.6 (fast) n/a       n/a    n/a          trees within limits but clk_core
 ===  ====================  =================  ========  =======  ===========  ========  =====  ===========  ======================
 
 The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
-3 ran while those scripts were still being edited. Run 1 is
-``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst`` and
-run 3 ``r03_first_clock_tree.rst`` and run 4 ``r04_own_clock_hooks.rst``. Hold in run 2 is before any hold repair. Run 5 repeats run 2's placement on
-the RTL after the register-port read-data change, with the flow of 7962aa0:
-clk_core +150.5 ps, clk_h +128.0 ps, clk_q +175.3 ps, ideal clocks. Run 6
-continued run 5 into the clock tree with the hooks of run 4; its figures
-are in ``r04_own_clock_hooks.rst``.
+3 ran while those scripts were still being edited. Records: run 1
+``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst``, run 3
+``r03_first_clock_tree.rst``, runs 4 to 6 ``r04_own_clock_hooks.rst`` and run
+7 ``r07_clock_tree_rework.rst``. Hold in run 2 is before any hold repair;
+run 7's hold is the fast corner alone, before any repair, on trial A3.
 The area column is the synthesized cell area without the SRAMs (2,247 um2).

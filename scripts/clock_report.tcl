@@ -293,9 +293,13 @@ foreach tree [dict keys $sinks] {
   if {[dict get $tree_cells $tree] < 2} {
     judge 0 "$tree: no clock tree (no buffers or gates below the root)"
   }
-  if {[dict exists $insertion_limit $tree]} {
+  # The insertion limits name the functional clocks. In shift mode scan_clk
+  # takes the same trees, and its insertion is only printed.
+  if {[dict exists $insertion_limit $tree] && $mode eq "func"} {
     set limit [dict get $insertion_limit $tree]
     judge [expr {$high <= $limit}] [format "%s insertion delay %.1f <= %d (latest %s)" $tree $high $limit [plain $high_name]]
+  } elseif {[dict exists $insertion_limit $tree]} {
+    say [format "INFO %s insertion delay %.1f from scan_clk (latest %s)" $tree $high [plain $high_name]]
   }
   judge [expr {$high - $low <= $skew_limit}] [format "%s skew %.1f <= %d (%s %.1f, %s %.1f)" \
     $tree [expr {$high - $low}] $skew_limit [plain $low_name] $low [plain $high_name] $high]

@@ -25,6 +25,26 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Nets/*" visible false
 save_image -area $area -width 900 $folder/${name}_placement.png
 
+# Routed wires, where the database has them
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
+  save_image -area $area -width 900 $folder/${name}_routed.png
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+}
+
 # Estimated routing congestion of the placement (RUDY)
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Macro" visible true

@@ -193,7 +193,8 @@ module craton_gmp_tb;
     if (b == LF_BLOCK) return K_LF;
     if (b == START_BLOCK) return K_START;
     if (b == TERM_BLOCK) return K_TERM;
-    if (b[1:0] == 2'b10 && b[65:34] == tag_of(b[33:2])) return K_DATA;
+    // a data block sent with a bad header comes back as a control block
+    if (b[1:0] != 2'b00 && b[1:0] != 2'b11 && b[65:34] == tag_of(b[33:2])) return K_DATA;
     return K_OTHER;
   endfunction
 
@@ -414,6 +415,22 @@ module craton_gmp_tb;
   int exp_bip [20];
   bit bip_count_on = 1'b0;
 
+  // Header bursts on every lane at once, placed by round: 57 bad headers in a
+  // row, then 7 more on every second block, 64 in all over 71 blocks.
+  longint burst_start [2] = '{-1, -1};
+  longint lane_round [20];
+  int burst_flips [20];
+
+  function automatic bit burst_bad(input longint round);
+    longint pos;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 2; s++) begin
+      pos = round - burst_start[s];
+      if (burst_start[s] >= 0 && pos >= 0 && (pos <= 56 || (pos <= 70 && pos % 2 == 0))) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Transmit lanes: logical lane, bit offset, bit buffer
   int tl_logical [20];
   bit tl_buf [20][4096];
@@ -459,6 +476,18 @@ module craton_gmp_tb;
     idx = lane_idx[lane][lane_rd[lane]];
     lane_rd[lane] = (lane_rd[lane] + 1) % 128;
     lane_n[lane]--;
+    if (idx >= 0 && burst_bad(lane_round[lane])) begin
+      if (burst_flips[lane] % 2 == 0) begin
+        b[0] = ~b[0];
+        bip_delta[lane] = bip_delta[lane] ^ 8'h08;
+      end else begin
+        b[1] = ~b[1];
+        bip_delta[lane] = bip_delta[lane] ^ 8'h10;
+      end
+      tx_hdr[idx[15:0]] = 1'b1;
+      burst_flips[lane]++;
+    end
+    lane_round[lane]++;
     if (idx < 0) begin
       logic [7:0] mask;
       int action;
@@ -608,6 +637,8 @@ module craton_gmp_tb;
       tl_q_n[t] = 0;
       lane_rd[t] = 0;
       lane_n[t] = 0;
+      lane_round[t] = 0;
+      burst_flips[t] = 0;
       tl_prepend_random(t, rnd_range(0, 65));
     end
     // 25.78125 bits per ns on a CAUI lane; odd offsets move the interleave phase
@@ -674,6 +705,7 @@ module craton_gmp_tb;
   real va_credit [4];
   logic [7:0] va_hist [4];
   int va_hold [4];
+  int va_stop [4];
   longint valid_count [4];
 
   // Credit is never dropped, so each lane keeps the exact long-run rate. A
@@ -691,7 +723,9 @@ module craton_gmp_tb;
     for (int k = 0; k < 7; k++) recent += int'(va_hist[c][k]);
     room = recent < 5;
     v = 1'b0;
-    if (valid_bursty) begin
+    if (va_stop[c] > 0) begin
+      va_stop[c]--;
+    end else if (valid_bursty) begin
       if (va_hold[c] > 0) begin
         va_hold[c]--;
       end else if (va_credit[c] < 1.0 && rnd() % 24 == 0) begin
@@ -824,12 +858,14 @@ module craton_gmp_tb;
   int rst_low_edges = 0;
   bit div_phase_seen = 1'b0;
   bit exp_div_slip = 1'b0;
+  realtime q_edge_ns = 0.0;
 
   initial begin : driver
     wait (clocks_on);
     forever begin
       @(posedge clk_core);
       cyc++;
+      if (p_model == 3) q_edge_ns = $realtime;
       if (rst_n == 1'b0) rst_low_edges++;
       else rst_low_edges = 0;
       if (div_sync == 1'b1 && rst_n == 1'b1 && p_model != 3) exp_div_slip = 1'b1;
@@ -1360,6 +1396,22 @@ module craton_gmp_tb;
         fail($sformatf("div_phase is %b where the phase counter is %0d", div_phase, p_model));
       end
       div_phase_seen = (div_phase === 1'b1);
+    end
+  end
+
+  // The clk_core outputs change only at the rising edge, so they must not move
+  // between the falling edge and the next rising one
+  initial begin : output_hold
+    logic [130:0] seen;
+    wait (clocks_on);
+    forever begin
+      @(negedge clk_core);
+      seen = {div_phase, ln_ready, ln_valid, ln_data};
+      #(0.25 * period_ns);
+      if ({div_phase, ln_ready, ln_valid, ln_data} !== seen) begin
+        fail($sformatf("clk_core outputs changed after the falling edge of clk_core: div_phase %b ln_ready %b ln_valid %b, were %b %b %b",
+                       div_phase, ln_ready, ln_valid, seen[130], seen[129], seen[128]));
+      end
     end
   end
 
@@ -1929,8 +1981,47 @@ module craton_gmp_tb;
     sticky_expect(6'b0, 6'b111111);
   endtask
 
+  // A lane's bad-header count runs in windows of 1024 headers from its block
+  // lock, so the second burst starts more than a window after the first ends.
+  // The two start at rounds of opposite parity, which between them meet both
+  // alignments of the header count to the lock.
+  task automatic schedule_bursts();
+    longint period;
+    longint marker;
+    longint gap;
+    period = longint'(am_spacing_tx + 1);
+    marker = longint'(am_first_round);
+    while (marker < round_no + 8) marker += period;
+    gap = period * ((1024 + 71 + period - 1) / period);
+    if (gap % 2 == 0) gap++;
+    burst_start[0] = marker + 1;
+    burst_start[1] = marker + 1 + gap;
+    note($sformatf("header bursts from rounds %0d and %0d", burst_start[0], burst_start[1]));
+  endtask
+
+  // Every lane past the second burst, then 50 rounds (640 ns) for the receiver
+  task automatic wait_bursts();
+    longint behind;
+    forever begin
+      behind = lane_round[0];
+      /*verilator unroll_disable*/
+      for (int lane = 1; lane < 20; lane++) begin
+        if (lane_round[lane] < behind) behind = lane_round[lane];
+      end
+      if (behind > burst_start[1] + 120) break;
+      wait_ns(100.0);
+    end
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 20; lane++) begin
+      if (burst_flips[lane] != 128) fail($sformatf("logical lane %0d got %0d bad headers in its bursts, not 128", lane, burst_flips[lane]));
+    end
+  endtask
+
+  // 64 bad headers in a window keep block lock, also where they are not in a row
   task automatic run_ppm();
     run_start();
+    wait_map_valid(20.0);
+    schedule_bursts();
     wait_client(60.0);
     settle_sticky();
     lf_allowed = 1'b0;
@@ -1938,6 +2029,7 @@ module craton_gmp_tb;
     wait_frames(6);
     check_loop_registers();
     wait_frames(9);
+    wait_bursts();
     check_loop_registers();
     check_steady();
     sticky_expect(6'b0, 6'b111111);
@@ -2614,6 +2706,97 @@ module craton_gmp_tb;
     after_core_reset_checks();
   endtask
 
+  // Wait for the clk_cfg edge from which a request rises 1.2 to 2.4 ns after a
+  // clk_q edge. Accesses raised there are synchronized at the same clk_q edge,
+  // so a read and a write are performed in the same clk_q cycle of the request.
+  task automatic cfg_phase_wait();
+    real quarter;
+    real offset;
+    quarter = 4.0 * period_ns;
+    do begin
+      @(posedge clk_cfg);
+      offset = ($realtime + 10.1) - q_edge_ns;
+      offset = offset - quarter * $floor(offset / quarter);
+    end while (offset < 1.2 || offset >= 2.4);
+  endtask
+
+  // A DIV_SLIP event d clk_q cycles into a request raised after cfg_phase_wait
+  task automatic slip_at(input int d);
+    wait (cfg_req == 1'b1);
+    do wait_core(1); while (p_model != 1);
+    wait_core(4 * d);
+    div_sync = 1'b1;
+    wait_core(1);
+    div_sync = 1'b0;
+  endtask
+
+  // The event is moved one clk_q cycle at a time until a read no longer sees
+  // it, so it lands in the cycle of the access. A clear there leaves the bit
+  // set, and one cycle earlier the clear wins.
+  task automatic rw1c_same_cycle();
+    logic [31:0] v;
+    logic [31:0] m;
+    realtime t;
+    int meet;
+    meet = -1;
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 12 && meet < 0; d++) begin
+      reg_write(A_STICKY, 32'h1);
+      cfg_phase_wait();
+      fork
+        cfg_xfer(1'b0, A_STICKY, '0, v, m, t);
+        slip_at(d);
+      join
+      if (v[0] === 1'b0) meet = d;
+    end
+    if (meet < 1) begin
+      fail($sformatf("DIV_SLIP event not placed both before and in the cycle of a STICKY access (%0d)", meet));
+      return;
+    end
+    note($sformatf("DIV_SLIP lands in the access cycle when raised %0d clk_q cycles into the request", meet));
+    sticky_expect(6'b000001, 6'b111111);
+    cfg_phase_wait();
+    fork
+      cfg_xfer(1'b1, A_STICKY, 32'h1, v, m, t);
+      slip_at(meet);
+    join
+    sticky_expect(6'b000001, 6'b111111);
+    cfg_phase_wait();
+    fork
+      cfg_xfer(1'b1, A_STICKY, 32'h1, v, m, t);
+      slip_at(meet - 1);
+    join
+    sticky_expect(6'b0, 6'b111111);
+  endtask
+
+  // Two CAUI lanes at a time keep their valid low: 0 and 1 for 72 clk_q
+  // cycles, then 2 and 3 for 132, so that every lane both trails and leads the
+  // others by 20 blocks (256 ns). With the lanes' own skew that stays inside
+  // the 25-block store. The whole client stream stops meanwhile, which would
+  // empty the FIFO, so this runs under forced replacement.
+  task automatic valid_stops();
+    longint lo;
+    longint hi;
+    skew_excess = 1'b1;
+    va_stop[0] = 72;
+    va_stop[1] = 72;
+    wait (va_stop[0] == 0);
+    va_stop[2] = 132;
+    va_stop[3] = 132;
+    wait (va_stop[2] == 0);
+    do begin
+      wait_ns(100.0);
+      lo = valid_count[0];
+      hi = valid_count[0];
+      /*verilator unroll_disable*/
+      for (int c = 1; c < 4; c++) begin
+        if (valid_count[c] < lo) lo = valid_count[c];
+        if (valid_count[c] > hi) hi = valid_count[c];
+      end
+    end while (hi - lo > 1);
+    skew_excess = 1'b0;
+  endtask
+
   task automatic run_regmap();
     logic [15:0] unlisted [12];
     logic [15:0] rw_regs [7];
@@ -2695,6 +2878,11 @@ module craton_gmp_tb;
     wait_replacement(10.0);
     status_expect(5'b11011, 5'b11011);
     reg_expect(A_CONTROL, 32'h1, 32'hFFFF_FFFF);
+
+    // lane skew inside the store moves, with no deskew fault
+    valid_stops();
+    status_expect(5'b11011, 5'b11011);
+    sticky_expect(6'b0, 6'b111111);
     reg_write(A_CONTROL, 32'h0);
     wait_client(20.0);
     status_expect(5'b10011, 5'b11011);
@@ -2722,6 +2910,7 @@ module craton_gmp_tb;
     sticky_expect(6'b000010, 6'b111111);
     reg_write(A_STICKY, 32'h2);
     sticky_expect(6'b0, 6'b111111);
+    rw1c_same_cycle();
     lf_allowed = 1'b0;
     jump_allowed = 1'b0;
     wait_frames(2);
@@ -2810,6 +2999,7 @@ module craton_gmp_tb;
       va_credit[c] = real'(rnd() % 1000) / 1000.0;
       va_hist[c] = '0;
       va_hold[c] = 0;
+      va_stop[c] = 0;
       valid_count[c] = 0;
     end
     case (test_name)
