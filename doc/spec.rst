@@ -735,8 +735,10 @@ Run               Checks
 ``skew``          160 ns or more of lane skew, within the specification's
                   180 ns, with the lanes permuted and the valids bursting at 5
                   in 8, for 14 frames
-``ppm_fast``      Client at +100 ppm with bursty valids, framer at -20 ppm
-``ppm_slow``      Client at -100 ppm, framer at +20 ppm
+``ppm_fast``      Client at +100 ppm with bursty valids, framer at -20 ppm,
+                  and two bursts of 64 bad headers in 71 blocks on every lane,
+                  at rounds of opposite parity, which must not drop block lock
+``ppm_slow``      Client at -100 ppm, framer at +20 ppm, with the same bursts
 ``errors``        Its own BIP error count on each of the 20 physical lanes, a
                   first marker after lock that must not be compared, 64 bad
                   headers that must not drop block lock, 3 bad markers that
@@ -760,14 +762,18 @@ Run               Checks
                   ignored at the first clk_core edge after ``rst_n`` is
                   sampled low and honoured from the second
 ``regmap``        Every register's reset value, access and side effect, with
-                  no client at first
+                  no client at first, a STICKY clear in the clk_q cycle of a
+                  ``DIV_SLIP`` event (the event wins), and lanes that trail
+                  and lead each other by 20 blocks inside the deskew store
 ``framer_pause``  A framer pause that overflows the FIFO, and the framer at its
                   bound with the largest Cm, which runs it empty
 ================  =============================================================
 
-All twelve runs pass. Sign-off's mutant check catches 29 of 30 mutants over
-the whole design and 18 of 20 in the control logic, and the runs cover 99.8%
-of the RTL's lines and 97.6% of its branches, against a bar of 90% for both.
+Every run also checks that the clk_core outputs hold from a falling edge to
+the next rising edge. All twelve runs pass. Sign-off's mutant check catches
+29 of 30 mutants over the whole design and 20 of 20 in the control logic,
+and the runs cover 99.8% of the RTL's lines and 97.6% of its branches,
+against a bar of 90% for both.
 
 The RTL carries these assertions:
 
