@@ -117,7 +117,7 @@ foreach {pin tree_net} $::clock_sram_pins {
     }
   }
 
-  set buffer [odb::dbInst_create $block $sram_buffer clock_sram_$sram_count]
+  set buffer [odb::dbInst_create $block $sram_buffer clock_sram_buffer_$sram_count]
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_sram_$sram_count]
