@@ -70,7 +70,7 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 # Hold is repaired in flow/hold_repair.tcl, one corner at a time, and the
 # flow's own repairs leave it alone.
 export HOLD_SLACK_MARGIN  = -200
-export FLOW_HOLD_MARGIN   = 20
+export FLOW_HOLD_MARGIN   = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree

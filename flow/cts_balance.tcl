@@ -208,4 +208,23 @@ foreach {pins sinks} $branches {
   puts [format "Clock branch %s: %d registers, mean arrival %.1f ps against %.1f ps" \
     [$inst getName] [llength $sinks] $mean $branch_target]
 }
+
+# clk_cfg tree with the others
+# clk_cfg is asynchronous in func mode, but in shift mode scan_clk takes its
+# tree too. Its tree is about 160 ps shorter than the datapath trees, which
+# in run 8 gave 3,354 shift-mode hold misses and 6,031 hold buffers on the
+# register port's crossings. It is padded to the divided trees' arrival.
+set cfg_mux [$block findInst u_clock_reset.u_cfg_mux.u_select]
+set cfg_pins {}
+set cfg_sinks {}
+foreach pin [[[$cfg_mux findITerm Y] getNet] getITerms] {
+  if {[$pin isInputSignal]} {
+    lappend cfg_pins $pin
+    lappend cfg_sinks {*}[clock_branch_sinks $pin]
+  }
+}
+lassign [$cfg_mux getLocation] x y
+set mean [clock_pad_branch $cfg_pins $cfg_sinks $target [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+puts [format "Clock branch clk_cfg: %d registers, mean arrival %.1f ps against %.1f ps" \
+  [llength $cfg_sinks] $mean $target]
 detailed_placement

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-route flow-final
+.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-grt flow-route flow-final
 .PHONY: flow-ci flow-check floorplan-check flow-clean
 
 flow-synth:
@@ -48,6 +48,9 @@ flow-cts:
 	if [ $(FLOW_OUT)/4_4_hold_slow.odb -nt $(FLOW_OUT)/4_cts.odb ]; then \
 	  cp $(FLOW_OUT)/4_4_hold_slow.odb $(FLOW_OUT)/4_cts.odb; \
 	fi
+
+flow-grt: flow-cts
+	$(ORFS) $(FLOW_OUT)/5_1_grt.odb
 
 flow-route: flow-cts
 	$(ORFS) route
