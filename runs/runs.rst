@@ -15,12 +15,18 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)    Ov
 5    detailed placement    7962aa0            +128.0    0        n/a          0 (GRT)   n/a    n/a          placed timing met
 6    clock tree (stopped)  7962aa0            -1.6      n/a      -104.3       n/a       n/a    n/a          hold repair stalled
 7    clock tree trials     7ca6d99            n/a       n/a      -38.6 (fast) n/a       n/a    n/a          trees within limits but clk_core
+8    detailed route (run)  7962aa0, 58d42fd   +57.5     0        +10.7 (fast) 0 (GRT)   n/a    13,046.8     21,647 hold buffers
+9    global route          7962aa0, fa31479   +57.5     0        +0.9 (fast)  0 (GRT)   n/a    12,087.1     8,304 hold buffers
 ===  ====================  =================  ========  =======  ===========  ========  =====  ===========  ======================
 
 The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 3 ran while those scripts were still being edited. Records: run 1
 ``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst``, run 3
-``r03_first_clock_tree.rst``, runs 4 to 6 ``r04_own_clock_hooks.rst`` and run
-7 ``r07_clock_tree_rework.rst``. Hold in run 2 is before any hold repair;
-run 7's hold is the fast corner alone, before any repair, on trial A3.
-The area column is the synthesized cell area without the SRAMs (2,247 um2).
+``r03_first_clock_tree.rst``, runs 4 to 6 ``r04_own_clock_hooks.rst``, run
+7 ``r07_clock_tree_rework.rst`` and runs 8 and 9 ``r08_first_full_pass.rst``.
+Hold in run 2 is before any hold repair; run 7's hold is the fast corner
+alone, before any repair, on trial A3. Runs 8 and 9 give setup and hold
+after global routing, one corner at a time on the placement estimate, with
+the flow scripts' commit after the RTL's. The area column is the
+synthesized cell area without the SRAMs (2,247 um2) up to run 7, and the
+standard-cell area after global routing for runs 8 and 9.

@@ -75,8 +75,8 @@ reason = "the read data are held in clk_q from the access until the request drop
 
 # Registers that synthesis recoded
 [[retimed]]
-registers = ["u_deskew.read_row*"]
-reason = "synthesis keeps 14 of the 28 deskew read-row flops under their names (bits 0 to 6 and 10 to 16) and merges or recodes the others, so the proof finds 19 RTL registers without a partner; what they feed rests on the random runs"
+registers = ["u_deskew.read_row*", "u_packer.aligned[456]", "u_packer.offset[0]", "u_rate_loop.room_above[11]", "u_rate_loop.room_below[11]", "u_mapper.announce_held[0]"]
+reason = "synthesis merges these flops with equal ones or drops them as constant, so the proof finds 19 RTL registers without a partner (14 deskew read-row bits and these five); what they feed rests on the random runs"
 
 # Structure
 [[allow]]

@@ -18,9 +18,12 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. The whole RTL is written at full size and
-placed on the designed floorplan; no clock tree, routing or GDS has been
-accepted yet, and `make signoff` has not been run end to end.
+The block is not signed off. The whole RTL is written at full size and run
+8 took it through the clock tree, hold repair and global routing on the
+designed floorplan (RTL of 7962aa0, flow of 58d42fd), and its detailed
+routing was still running when this was written (41,355 violations after the
+first of its passes). `make signoff` has not yet run end to end. The RTL is
+frozen at 7962aa0 and the outline is fixed (below). Figures name their run.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -29,29 +32,51 @@ Closed:
   resets (`make model`), whose findings are in the specification.
 - Every unit of the plan at its full count; `ADAPT_BLOCKS` = 4 (run 1).
 - The self-checking bench (twelve runs), which passes under sign-off with
-  mutants (29 of 30, 18 of 20) and coverage (99.8% of lines, 97.6% of
-  branches).
-- Constraints for `func` and `shift`, and the flow through detailed
-  placement with our own floorplan, pin, power-grid, scan and M7 hooks;
-  placed timing at the slow corner is met on every clock (run 2).
-- The four-state check on the synthesized netlist, the scan shift through
-  all sixteen chains on the placed netlist, and the clock tree report.
+  mutants (29 of 30 over the design, 20 of 20 in control logic) and coverage
+  (99.8% of lines, 97.6% of branches), in CI.
+- Clock trees by our own hooks (`flow/cts_pre.tcl`, `cts_balance.tcl`,
+  `cts_post.tcl`): the mux at the clk_core pin, the dividing gates at the
+  centre, SLVT buffers, the SRAM clocks by arrival and the trees balanced at
+  the root. Insertion, skew and offsets meet their targets after the tree
+  (run 8, placement estimate; table below).
+- Hold repaired one corner and one mode at a time (`flow/hold_repair.tcl`),
+  since with both corners loaded OpenSTA shows the fast corner about 10,000
+  hold misses that one corner alone does not have (run 8).
+- On run 8's global-routed netlist, sign-off's `size`, `structure`,
+  `crossings`, `equiv` and `gatesim` pass (`rtl` is open, below).
+- Hand-off views: `make views` writes GDS, LEF, Liberty for each corner,
+  netlists, SPEF and SDC from the final database (tried on a placed
+  database; not yet on a routed one).
 
 Open:
-- Clock trees: the stock tree builder left the divided trees about 600 ps
-  behind clk_core (run 3). Our own hooks bring the trees within 50 ps of
-  each other at crossing registers but for one pair (run 4); insertion delay
-  and skew still miss. In the flow (run 6) setup after the tree repaired to
-  -1.6 ps, but hold failed on 15,866 endpoints into the deskew hold buffers
-  (-160.6 ps, stalled at -104.3 ps) and the run was stopped.
-- Routing, antennas, fill, GDS, parasitics, both modes at both corners,
-  power, static IR drop, DRC and LVS, equivalence, gate-level simulation,
-  crossings and structure: none has run yet.
-- Shift-mode timing: the flow times `func` only, and its hold repair does
-  not see shift paths.
-- The bench's twelve runs take 43 to 49 s together under sign-off, above
-  the 40 s that sign-off recommends.
-- RTL freeze and the fixed outline.
+- Detailed routing, fill and GDS of run 8; then parasitics, timing in both
+  modes at both corners, power, static IR drop, antennas, DRC and LVS under
+  sign-off, the scan shift and clock report on the routed database, and the
+  views from it. None of these has run on a routed layout yet.
+- Hold buffers: run 8 added 21,647 (30% of the placed cells, 97,208 cells
+  in all against the ceiling of 100,000). Run 9 (flow of fa31479, through
+  global routing) cut them to 8,304 with a 5 ps margin and the clk_cfg tree
+  padded to the others; its padding overshot, which 575ec0d corrects.
+- `rtl` fails on run 8's global-routed netlist. 19 RTL flops that synthesis
+  merged or dropped are now listed under `[[retimed]]`, which clears 465 of
+  the 469 differing registers; the four priority masks of the deskew write
+  arbiters (`u_deskew.u_write.g_arbiter[*].priority_mask`) still differ in
+  the proof, with no cause found yet. `equiv` and `gatesim` pass on the same
+  netlist.
+- The bench's twelve runs take 48 to 52 s together under sign-off, above
+  the 40 s that sign-off recommends. Mutant 14 (a deskew fault pulse in one
+  clk_h phase) survives.
+- Review rows T1 and T2 (a new `AM_SPACING` taken at different times by the
+  lanes and alignment, and an `ln_sof` restart in mid-word) are stated in the
+  interface but have no run of their own.
+- SRAM timing rests on the kit's typical-only model and is an estimate.
+
+### RTL freeze and outline
+
+The RTL is frozen at 7962aa0, the RTL of run 8. A later RTL change needs a
+reason from a report, a review row or a failing test, named in its commit.
+The outline is fixed at a die of 156.06 x 156.06 um (24,354.7 um2) with a
+core of 151.74 x 151.74 um, from 52% starting utilization.
 
 ## Targets and results
 
@@ -59,20 +84,20 @@ Figures name the run and commit that made them; run records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Client throughput | at least 103.0 Gb/s | 103.07 Gb/s | bench `workload`, sign-off, 15e2454 |
-| Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, 15e2454 |
-| Setup, slow corner, OCV | no negative slack | +100.5 ps worst (clk_h), ideal clocks | run 2 (32ad7e7, 2c44a78) |
-| Hold, slow and fast | no negative slack | -104.3 ps after the tree, repair stalled | run 6 (7962aa0) |
+| Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
+| Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
+| Setup, slow corner, OCV | no negative slack | +57.5 ps after global routing (placement estimate) | run 8 |
+| Hold, slow and fast | no negative slack | +10.7 ps fast, +32.0 ps slow after global routing (placement estimate) | run 8 |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; early sign-off `sdc` passes | run 2 |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 526, 555, 509 ps (own hooks, placement estimate) | run 4 |
-| Skew per domain | 80 ps | 84, 152, 100 ps (own hooks) | run 4 |
-| Tree offsets at crossings | 80 ps | 50 ps worst but clk_q to clk_h at 131 ps (own hooks) | run 4 |
-| SLVT share | at most 28% of cells | 12.7% placed | run 2 |
-| Starting utilization, outline | 52%, near-square | 52.0%, core 151.90 x 152.01 um, die 156.22 x 156.33 um | run 2 |
-| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` | run 2 |
-| Routing layers | signals M1 to M7, every third M7 track free | 814 of 2,441 M7 tracks blocked; global route uses M2 to M7 without overflow | run 2 |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 338.5, 388.8, 387.5 ps (slow, placement estimate) | run 8 |
+| Skew per domain | 80 ps | 23.3, 53.1, 60.5 ps | run 8 |
+| Tree offsets at crossings | 80 ps | 57.1 ps slow, 62.7 ps fast | run 8 |
+| SLVT share | at most 28% of cells | 15.3% after the tree | run 8 |
+| Starting utilization, outline | 52%, near-square | 52.0%, die 156.06 x 156.06 um | run 8 |
+| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` | run 8 |
+| Routing layers | signals M2 to M7, every third M7 track free | global route on M2 to M7 without overflow (38.3%) | run 8 |
 | Static IR drop | at most 3% per rail | not measured | |
-| Placed instances | planned about 50,000 | 72,719 cells placed | run 2 |
+| Placed instances | planned about 50,000 | 72,513 placed, 97,208 after hold repair | run 8 |
 
 ## Tools
 
@@ -87,13 +112,14 @@ package `rumur`).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: `make ci` |
-| `make ci` | Bench with mutants under sign-off, the flow through global placement with its checks, and the early sign-off on the placed database |
+| `make ci` | Bench with coverage and mutants under sign-off, the flow through global placement with its checks, and the early sign-off on the placed database |
 | `make bench` | The bench's twelve runs under sign-off |
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
-| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow` |
+| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` includes the hold sessions, and `flow-grt` stops after global routing |
+| `make views` | Hand-off views from the final database into `build/views` |
 | `make xcheck`, `make scan`, `make clocks` | Four-state check, scan shift through every chain, clock tree report |
-| `make signoff` | The whole flow to GDS, the full sign-off run and the three checks above |
+| `make signoff` | The whole flow to GDS, the full sign-off run, the floorplan and scan targets on the final database, and the three checks above |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
