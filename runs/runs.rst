@@ -19,6 +19,8 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)    Ov
 9    global route          7962aa0, fa31479   +57.5     0        +0.9 (fast)  0 (GRT)   n/a    12,087.1     8,304 hold buffers
 ===  ====================  =================  ========  =======  ===========  ========  =====  ===========  ======================
 
+RTL freeze: the RTL is frozen at 7962aa0, the RTL of runs 8 and 9.
+
 The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 3 ran while those scripts were still being edited. Records: run 1
 ``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst``, run 3
