@@ -695,16 +695,40 @@ clock gate. All three trees share that path and differ only in the loads
 behind their gate, so we build them to one target latency and the offset at
 crossing registers is the skew of one tree. A flop divider with the scan mux
 after it would have put about 180 ps of cells ahead of the divided trees only,
-and about 130 ps of offset between the trees in shift. The SRAM clock pins
-hang on the register trees, with no separate macro tree. Port budgets count
+and about 130 ps of offset between the trees in shift. Port budgets count
 from the mean clock arrival of their clock's registers, so the port registers
 are placed near that mean. ``scripts/clock_report.tcl`` reports each tree's
 insertion delay and skew and the offsets at crossing registers.
 
-The offset target is not met yet. The flow's stock clock tree synthesis gave
-clk_q about 1,010 ps of insertion delay against about 385 to 495 ps on
-clk_core, so paths from clk_q to clk_core lost about 600 ps. The three trees
-have to be built to one latency by the flow's own clock tree steps.
+The trees are built as follows (``flow/cts_pre.tcl``, ``cts_balance.tcl``
+and ``cts_post.tcl``):
+
+1. The scan mux moves beside the clk_core pin, with an SLVT root buffer that
+   drives the root to the centre of the core, where the three dividing gates
+   sit side by side. The mux and every clock gate are SLVT.
+2. The dividing gates and the twelve SRAM clock pins come off their nets,
+   and the tree builder builds each gated clock as a tree of its own with
+   SLVT buffers. Clock wires are estimated as M5 wires, where the router
+   puts them.
+3. The gates go back on the root. Each SRAM clock pin gets a buffer of its
+   own beside the SRAM, driven from the net of its tree whose arrival brings
+   the pin to the mean arrival of that tree's registers.
+4. Each root branch is padded behind its gate until its mean register
+   arrival is within half a buffer of the latest branch. clk_core and the
+   registers on the root are held 40 ps ahead of the divided trees, because
+   clk_core's insertion limit is 70 ps lower and the offset may reach 80 ps.
+   The clk_cfg tree is padded to the divided trees' arrival, since scan_clk
+   drives it with the others in shift mode.
+
+With both corners loaded, OpenSTA gives the cells up to a divided clock's
+gate slow-corner delays at the fast corner too, which showed about 10,000
+hold misses that one corner alone does not have. Hold is therefore repaired
+in sessions of one corner and one mode (``flow/hold_repair.tcl``): func and
+then shift at the fast corner with a 5 ps margin, then func at the slow
+corner with setup. After the tree of run 8 (placement estimate, slow corner)
+clk_core reached 315 to 339 ps, clk_h 336 to 389 ps and clk_q 327 to
+388 ps, and the worst offset at crossing registers was 57 ps. The routed
+figures are not measured yet.
 
 Verification
 ------------
