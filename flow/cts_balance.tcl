@@ -140,9 +140,11 @@ foreach {pin tree_net} $::clock_sram_pins {
 # arrival of its registers is within half a buffer of the latest branch.
 # clk_core, with the registers on the root, is held CLOCK_CORE_LEAD ahead of
 # the divided trees, because its insertion limit is 70 ps below theirs and the
-# offset at crossing registers may reach 80 ps. One pad is measured, and
-# each later round puts in 70% of the pads that the last step asks for: in
-# run 9 a full round took clk_cfg 200 ps past its target.
+# offset at crossing registers may reach 80 ps. The first pad also takes
+# over the drive of the branch's first wire, so its step says little: the
+# second pad is measured, and each later round puts in 70% of the pads that
+# the last step asks for. Sized from the first pad, clk_cfg overshot its
+# target by 200 ps in run 9 and by 70 ps in run 10.
 # A gate's pads follow the gate, so every dividing gate hangs directly on the
 # root. With both corners loaded, OpenSTA gives the path up to a divided
 # clock's gate slow-corner delays at the fast corner too, and one pad there
@@ -150,8 +152,8 @@ foreach {pin tree_net} $::clock_sram_pins {
 proc clock_pad_branch {pins sinks target location} {
   set mean [clock_mean_arrival $sinks]
   set step 0.0
-  for {set round 0} {$round < 8 && $target - $mean > 9.0} {incr round} {
-    set count [expr {$step > 0 ? max(1, int(0.7 * ($target - $mean) / $step)) : 1}]
+  for {set round 0} {$round < 10 && $target - $mean > 9.0} {incr round} {
+    set count [expr {$round >= 2 && $step > 0 ? max(1, int(0.7 * ($target - $mean) / $step)) : 1}]
     for {set i 0} {$i < $count} {incr i} {
       set inst [[lindex $pins 0] getInst]
       if {[string match ICG* [[$inst getMaster] getName]]} {
