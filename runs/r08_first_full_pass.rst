@@ -109,6 +109,16 @@ Setup, slow (after GRT)    +57.5 ps                 +57.5 ps
 Hold, fast / slow          +10.7 / +32.0 ps         +0.9 / +10.7 ps
 =========================  =======================  =======================
 
+Run 10 (575ec0d) repeated the tree and hold steps once more. Its padding
+rounds still overshot on clk_cfg (463.5 ps against 392.9), with 6,438 and
+1,715 hold buffers (shift: 683 endpoints, worst -51.5 ps), setup +57.5 ps
+and hold +10.7 ps at the slow corner. The cause was the first pad, which
+also takes over the drive of the branch's first wire, so its measured step
+is small. From 54b8dc9 the second pad is measured instead; trial A4 on the
+same placement brought clk_cfg to 357.6 to 365.7 ps at the slow corner and
+210.7 to 215.3 ps at the fast corner, beside the datapath trees' means of
+331 to 360 ps and 233 to 257 ps, with the other trees unchanged.
+
 The picture is run 8's placement after global routing
 (``r08_grt_placement.png``), with the hold buffers filling most of the
 free rows.
