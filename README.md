@@ -20,10 +20,13 @@ Run records are in `runs/`.
 
 The block is not signed off. The whole RTL is written at full size and run
 8 took it through the clock tree, hold repair and global routing on the
-designed floorplan (RTL of 7962aa0, flow of 58d42fd), and its detailed
-routing was still running when this was written (41,355 violations after the
-first of its passes). `make signoff` has not yet run end to end. The RTL is
-frozen at 7962aa0 and the outline is fixed (below). Figures name their run.
+designed floorplan (RTL of 7962aa0, flow of 58d42fd). Its detailed routing
+reached 41,355 violations after the first pass (84 minutes on 8 threads)
+and was stopped before this landing, so there is no routed database, GDS or
+full sign-off run yet: `make signoff` has not run end to end. Runs 9 and 10
+and trial A4 then cut the hold buffers and corrected the clk_cfg padding.
+The RTL is frozen at 7962aa0 and the outline is fixed (below). Figures name
+their run.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -49,21 +52,25 @@ Closed:
   database; not yet on a routed one).
 
 Open:
-- Detailed routing, fill and GDS of run 8; then parasitics, timing in both
-  modes at both corners, power, static IR drop, antennas, DRC and LVS under
-  sign-off, the scan shift and clock report on the routed database, and the
-  views from it. None of these has run on a routed layout yet.
+- Detailed routing, fill and GDS; then parasitics, timing in both modes at
+  both corners, power, static IR drop, antennas, DRC and LVS under sign-off,
+  the scan shift and clock report on the routed database, and the views from
+  it. None of these has run on a routed layout yet. Detailed routing of
+  about 97,000 cells took 84 minutes for its first pass alone.
 - Hold buffers: run 8 added 21,647 (30% of the placed cells, 97,208 cells
   in all against the ceiling of 100,000). Run 9 (flow of fa31479, through
-  global routing) cut them to 8,304 with a 5 ps margin and the clk_cfg tree
-  padded to the others; its padding overshot, which 575ec0d corrects.
+  global routing, 83,936 cells) cut them to 8,304 with a 5 ps margin and the
+  clk_cfg tree padded to the others. The padding overshot in runs 9 and 10;
+  from 54b8dc9 it is sized from the second pad, and trial A4 put clk_cfg's
+  mean within 5 ps of the divided trees'. No run of the current scripts has
+  gone past the clock tree yet.
 - `rtl` fails on run 8's global-routed netlist. 19 RTL flops that synthesis
   merged or dropped are now listed under `[[retimed]]`, which clears 465 of
   the 469 differing registers; the four priority masks of the deskew write
   arbiters (`u_deskew.u_write.g_arbiter[*].priority_mask`) still differ in
   the proof, with no cause found yet. `equiv` and `gatesim` pass on the same
   netlist.
-- The bench's twelve runs take 48 to 52 s together under sign-off, above
+- The bench's twelve runs take 48 to 60 s together under sign-off, above
   the 40 s that sign-off recommends. Mutant 14 (a deskew fault pulse in one
   clk_h phase) survives.
 - Review rows T1 and T2 (a new `AM_SPACING` taken at different times by the
