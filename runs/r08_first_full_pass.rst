@@ -119,6 +119,10 @@ same placement brought clk_cfg to 357.6 to 365.7 ps at the slow corner and
 210.7 to 215.3 ps at the fast corner, beside the datapath trees' means of
 331 to 360 ps and 233 to 257 ps, with the other trees unchanged.
 
+``signoff run --early`` on run 10's database after the tree and hold
+steps (83,593 cells) passes ``placement``, ``exceptions``, ``constrained``
+and ``sdc`` (54,850 timed endpoints, 15 exceptions).
+
 The picture is run 8's placement after global routing
 (``r08_grt_placement.png``), with the hold buffers filling most of the
 free rows.
