@@ -119,6 +119,14 @@ same placement brought clk_cfg to 357.6 to 365.7 ps at the slow corner and
 210.7 to 215.3 ps at the fast corner, beside the datapath trees' means of
 331 to 360 ps and 233 to 257 ps, with the other trees unchanged.
 
+Run 11 (54b8dc9, the scripts of this landing) went through global
+routing: clk_cfg padded to 387.0 ps against 392.9 ps, 6,437 and 1,719 hold
+buffers (shift: 682 endpoints), 83,696 cells and 12,056.8 um2 after global
+routing, no overflow (36.3%), 103 buffers for slew and capacitance, and
+after global routing setup +57.5 ps at the slow corner, hold +0.2 ps fast
+and +10.7 ps slow (one corner a session, placement estimate). It is the
+database to route next.
+
 ``signoff run --early`` on run 10's database after the tree and hold
 steps (83,593 cells) passes ``placement``, ``exceptions``, ``constrained``
 and ``sdc`` (54,850 timed endpoints, 15 exceptions).

@@ -18,6 +18,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)    Ov
 8    detailed route (run)  7962aa0, 58d42fd   +57.5     0        +10.7 (fast) 0 (GRT)   n/a    13,046.8     21,647 hold buffers
 9    global route          7962aa0, fa31479   +57.5     0        +0.9 (fast)  0 (GRT)   n/a    12,087.1     8,304 hold buffers
 10   clock tree and hold   7962aa0, 575ec0d   +57.5     0        +10.7 (slow) n/a       n/a    n/a          clk_cfg padding overshoots
+11   global route          7962aa0, 54b8dc9   +57.5     0        +0.2 (fast)  0 (GRT)   n/a    12,056.8     8,156 hold buffers
 ===  ====================  =================  ========  =======  ===========  ========  =====  ===========  ======================
 
 RTL freeze: the RTL is frozen at 7962aa0, the RTL of runs 8 and 9.
@@ -26,10 +27,10 @@ The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 3 ran while those scripts were still being edited. Records: run 1
 ``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst``, run 3
 ``r03_first_clock_tree.rst``, runs 4 to 6 ``r04_own_clock_hooks.rst``, run
-7 ``r07_clock_tree_rework.rst`` and runs 8 to 10 ``r08_first_full_pass.rst``.
+7 ``r07_clock_tree_rework.rst`` and runs 8 to 11 ``r08_first_full_pass.rst``.
 Hold in run 2 is before any hold repair; run 7's hold is the fast corner
-alone, before any repair, on trial A3. Runs 8 and 9 give setup and hold
+alone, before any repair, on trial A3. Runs 8 to 11 give setup and hold
 after global routing, one corner at a time on the placement estimate, with
 the flow scripts' commit after the RTL's. The area column is the
 synthesized cell area without the SRAMs (2,247 um2) up to run 7, and the
-standard-cell area after global routing for runs 8 and 9.
+standard-cell area after global routing for runs 8, 9 and 11.

@@ -61,9 +61,10 @@ Open:
   in all against the ceiling of 100,000). Run 9 (flow of fa31479, through
   global routing, 83,936 cells) cut them to 8,304 with a 5 ps margin and the
   clk_cfg tree padded to the others. The padding overshot in runs 9 and 10;
-  from 54b8dc9 it is sized from the second pad, and trial A4 put clk_cfg's
-  mean within 5 ps of the divided trees'. No run of the current scripts has
-  gone past the clock tree yet.
+  from 54b8dc9 it is sized from the second pad. Run 11, on this landing's
+  scripts, reached global routing with 8,156 hold buffers and 83,696 cells,
+  no overflow, setup +57.5 ps and hold +0.2 ps (fast) after global routing;
+  it is not routed in detail.
 - `rtl` fails on run 8's global-routed netlist. 19 RTL flops that synthesis
   merged or dropped are now listed under `[[retimed]]`, which clears 465 of
   the 469 differing registers; the four priority masks of the deskew write
@@ -93,8 +94,8 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, slow corner, OCV | no negative slack | +57.5 ps after global routing (placement estimate) | run 8 |
-| Hold, slow and fast | no negative slack | +10.7 ps fast, +32.0 ps slow after global routing (placement estimate) | run 8 |
+| Setup, slow corner, OCV | no negative slack | +57.5 ps after global routing (placement estimate) | runs 8 and 11 |
+| Hold, slow and fast | no negative slack | +0.2 ps fast, +10.7 ps slow after global routing (placement estimate) | run 11 (54b8dc9) |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; early sign-off `sdc` passes | run 2 |
 | Insertion delay | clk_core 350 ps, divided 420 ps | 338.5, 388.8, 387.5 ps (slow, placement estimate) | run 8 |
 | Skew per domain | 80 ps | 23.3, 53.1, 60.5 ps | run 8 |
@@ -102,9 +103,9 @@ Figures name the run and commit that made them; run records are in `runs/`.
 | SLVT share | at most 28% of cells | 15.3% after the tree | run 8 |
 | Starting utilization, outline | 52%, near-square | 52.0%, die 156.06 x 156.06 um | run 8 |
 | Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` | run 8 |
-| Routing layers | signals M2 to M7, every third M7 track free | global route on M2 to M7 without overflow (38.3%) | run 8 |
+| Routing layers | signals M2 to M7, every third M7 track free | global route on M2 to M7 without overflow (36.3%) | run 11 |
 | Static IR drop | at most 3% per rail | not measured | |
-| Placed instances | planned about 50,000 | 72,513 placed, 97,208 after hold repair | run 8 |
+| Placed instances | planned about 50,000 | 72,513 placed; 83,696 after hold repair and global routing | runs 8 and 11 |
 
 ## Tools
 
