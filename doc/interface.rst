@@ -172,7 +172,9 @@ report markers out of step, the alignment is dropped, the sticky bit
 ``DESKEW_FAULT`` is set, and deskew starts again. When the map becomes valid in the
 middle of a marker group, the lanes whose markers have already passed wait a
 whole marker period, so the first alignment after lock can end once in
-``DESKEW_FAULT``; the next one succeeds.
+``DESKEW_FAULT``; the next one succeeds. A lane that keeps marker lock
+flags its marker position even when the marker there is bad, so a single bad
+marker does not disturb the alignment.
 
 Adaptation and replacement
 --------------------------

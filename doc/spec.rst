@@ -766,8 +766,11 @@ Run               Checks
 ``errors``        Its own BIP error count on each of the 20 physical lanes, a
                   first marker after lock that must not be compared, 64 bad
                   headers that must not drop block lock, 3 bad markers that
-                  keep marker lock and 4 that drop it, and a sparse bad-header
-                  pattern that must never let a lane relock
+                  keep marker lock and 4 that drop it, a sparse bad-header
+                  pattern that must never let a lane relock, and a new
+                  ``AM_SPACING`` taken at a deskew restart, after which each
+                  marker round must set ``DESKEW_FAULT`` alone until the
+                  spacing is restored
 ``lane_loss``     One lane lost (replacement, Local Fault decoded after
                   descrambling the line payload, relock, lossless before and
                   after), then one lane driven beyond the deskew store, which
@@ -795,7 +798,7 @@ Run               Checks
 
 Every run also checks that the clk_core outputs hold from a falling edge to
 the next rising edge. All twelve runs pass. Sign-off's mutant check catches
-29 of 30 mutants over the whole design and 20 of 20 in the control logic,
+30 of 30 mutants over the whole design and 20 of 20 in the control logic,
 and the runs cover 99.8% of the RTL's lines and 97.6% of its branches,
 against a bar of 90% for both.
 

@@ -763,6 +763,23 @@ module craton_gmp_tb;
     if (skew > max_skew_ns && !skew_excess) max_skew_ns = skew;
   endfunction
 
+  // Until the CAUI lanes have sent as many words as each other again
+  task automatic lanes_in_step();
+    longint lo;
+    longint hi;
+    do begin
+      wait_ns(100.0);
+      lo = valid_count[0];
+      hi = valid_count[0];
+      /*verilator unroll_disable*/
+      for (int c = 1; c < 4; c++) begin
+        if (valid_count[c] < lo) lo = valid_count[c];
+        if (valid_count[c] > hi) hi = valid_count[c];
+      end
+    end while (hi - lo > 1);
+    skew_excess = 1'b0;
+  endtask
+
   function automatic logic [159:0] client_word(input int c, input bit v);
     logic [159:0] w;
     if (v) begin
@@ -859,6 +876,7 @@ module craton_gmp_tb;
   bit div_phase_seen = 1'b0;
   bit exp_div_slip = 1'b0;
   realtime q_edge_ns = 0.0;
+  event drive_now;
 
   initial begin : driver
     wait (clocks_on);
@@ -876,9 +894,15 @@ module craton_gmp_tb;
         p_model = (p_model + 1) % 4;
       end
       #0.05;
-      framer_drive();
-      if (div_phase_seen) client_drive();
+      -> drive_now;
     end
+  end
+
+  // Sign-off compiles a long coroutine without optimization, so the stimulus
+  // runs in a block of its own rather than inside the driver process
+  always @(drive_now) begin
+    framer_drive();
+    if (div_phase_seen) client_drive();
   end
 
   // ------------------------------------------------------------------
@@ -967,13 +991,18 @@ module craton_gmp_tb;
   bit frame_clean = 1'b1;
   bit frame_client = 1'b0;
 
-  function automatic void chk_reset_epoch();
+  // The 66-bit stream is searched for block lock again
+  function automatic void stream_hunt();
     ub = '0;
     ubn = 0;
     ul_lock = 1'b0;
     ul_good = 0;
     chk_state = C_HUNT;
     chk_in_idles = 1'b0;
+  endfunction
+
+  function automatic void chk_reset_epoch();
+    stream_hunt();
     need_lf = 1'b1;
     stale_bound = stale_bound_next;
     mm_started = 1'b0;
@@ -1183,12 +1212,7 @@ module craton_gmp_tb;
       if (w == '0) begin
         chk_zero_words++;
         if (!underrun_allowed) fail($sformatf("all-zero word at data position %0d (Cm %0d)", g, mm_cm));
-        ub = '0;
-        ubn = 0;
-        ul_lock = 1'b0;
-        ul_good = 0;
-        chk_state = C_HUNT;
-        chk_in_idles = 1'b0;
+        stream_hunt();
         frame_clean = 1'b0;
       end else begin
         feed_word(w);
@@ -1319,84 +1343,81 @@ module craton_gmp_tb;
 
   // Monitor at the falling edge: outputs launched at edge cyc, request for edge cyc + 1.
   // Latency is counted from the edge that samples a request to the edge that
-  // launches its word, which the interface fixes at three.
-  initial begin : line_monitor
-    bit ready_prev;
-    ready_prev = 1'b0;
-    wait (clocks_on);
-    forever begin
-      @(negedge clk_core);
-      if (line_check_on) begin
-        if (ln_valid === 1'b1) begin
-          if (req_q.size() == 0) begin
-            fail("ln_valid high with no request outstanding");
-          end else begin
-            request_t r;
-            int lat;
-            r = req_q.pop_front();
-            lat = int'(cyc - r.taken_at);
-            if (lat > max_latency) max_latency = lat;
-            if (lat != 3) fail($sformatf("word for the request taken at edge %0d came %0d cycles after it, not 3", r.taken_at, lat));
-            words_answered++;
-            check_line_word(r, ln_data);
-          end
+  // launches its word, which the interface fixes at three. Like the stimulus,
+  // the monitor is a block of its own and not a process with a loop.
+  bit ready_prev = 1'b0;
+
+  always @(negedge clk_core) begin : line_monitor
+    if (line_check_on) begin
+      if (ln_valid === 1'b1) begin
+        if (req_q.size() == 0) begin
+          fail("ln_valid high with no request outstanding");
         end else begin
-          if (ln_valid !== 1'b0) fail("ln_valid is unknown");
-          if (ln_data !== '0) fail($sformatf("ln_data not zero while ln_valid is low: %h", ln_data));
-          if (req_q.size() > 0 && cyc - req_q[0].taken_at >= 3) begin
-            fail($sformatf("no word for the request taken at edge %0d", req_q[0].taken_at));
-            max_latency = 99;
-            void'(req_q.pop_front());
-          end
+          request_t r;
+          int lat;
+          r = req_q.pop_front();
+          lat = int'(cyc - r.taken_at);
+          if (lat > max_latency) max_latency = lat;
+          if (lat != 3) fail($sformatf("word for the request taken at edge %0d came %0d cycles after it, not 3", r.taken_at, lat));
+          words_answered++;
+          check_line_word(r, ln_data);
+        end
+      end else begin
+        if (ln_valid !== 1'b0) fail("ln_valid is unknown");
+        if (ln_data !== '0) fail($sformatf("ln_data not zero while ln_valid is low: %h", ln_data));
+        if (req_q.size() > 0 && cyc - req_q[0].taken_at >= 3) begin
+          fail($sformatf("no word for the request taken at edge %0d", req_q[0].taken_at));
+          max_latency = 99;
+          void'(req_q.pop_front());
         end
       end
-
-      // ln_ready against reset
-      if (line_check_on || cyc >= 3) begin
-        if (ln_ready !== 1'b0 && ln_ready !== 1'b1) fail("ln_ready is unknown");
-        if (rst_n == 1'b0 && cyc >= rst_assert_cyc + 3 && ln_ready !== 1'b0) begin
-          fail($sformatf("ln_ready still high %0d cycles after rst_n was asserted", cyc - rst_assert_cyc));
-        end
-        // two synchronizer edges, then ln_ready falls at the next edge
-        if (rst_n == 1'b0 && ready_before_reset && cyc < rst_assert_cyc + 3 && ln_ready !== 1'b1) begin
-          fail($sformatf("ln_ready fell %0d edges after rst_n was asserted, before the two synchronizer edges had passed", cyc - rst_assert_cyc));
-        end
-        if (rst_n == 1'b1 && cyc > rst_release_cyc + 16 && ln_ready !== 1'b1) begin
-          fail($sformatf("ln_ready low %0d cycles after the reset was released", cyc - rst_release_cyc));
-        end
-        if (ln_ready === 1'b1 && !ready_prev) begin
-          if (rst_n == 1'b0) fail("ln_ready rose while rst_n is asserted");
-          // release is at a clk_q edge and ln_ready follows one clk_core cycle later
-          if (!phase_known || p_model != 1) fail($sformatf("ln_ready rose at edge %0d, %0d edges after the last clk_q edge, not 1 (release at edge %0d)",
-                                                           cyc, p_model, rst_release_cyc));
-          line_epoch++;
-          ready_rises++;
-        end
-        ready_prev = (ln_ready === 1'b1);
-      end
-
-      // request taken at the next edge
-      if (line_check_on && ln_req && ln_ready === 1'b1) begin
-        req_q.push_back('{taken_at: cyc + 1, sof: ln_sof, epoch: line_epoch});
-        requests_taken++;
-        if (fr_slip && ln_sof) begin
-          fr_slip = 1'b0;
-          fr_pos = 1;
-        end else begin
-          fr_pos = (fr_pos + 1) % FRAME_WORDS;
-        end
-      end else if (ln_ready !== 1'b1 && fr_restart) begin
-        fr_pos = 0;
-      end
-      req_window = {req_window[2:0], ln_req};
-      if (req_window == 4'b1111) fail("framer model made 4 requests in 4 cycles");
-
-      // divider phase
-      if (phase_known && div_phase !== (p_model == 3)) begin
-        fail($sformatf("div_phase is %b where the phase counter is %0d", div_phase, p_model));
-      end
-      div_phase_seen = (div_phase === 1'b1);
     end
+
+    // ln_ready against reset
+    if (line_check_on || cyc >= 3) begin
+      if (ln_ready !== 1'b0 && ln_ready !== 1'b1) fail("ln_ready is unknown");
+      if (rst_n == 1'b0 && cyc >= rst_assert_cyc + 3 && ln_ready !== 1'b0) begin
+        fail($sformatf("ln_ready still high %0d cycles after rst_n was asserted", cyc - rst_assert_cyc));
+      end
+      // two synchronizer edges, then ln_ready falls at the next edge
+      if (rst_n == 1'b0 && ready_before_reset && cyc < rst_assert_cyc + 3 && ln_ready !== 1'b1) begin
+        fail($sformatf("ln_ready fell %0d edges after rst_n was asserted, before the two synchronizer edges had passed", cyc - rst_assert_cyc));
+      end
+      if (rst_n == 1'b1 && cyc > rst_release_cyc + 16 && ln_ready !== 1'b1) begin
+        fail($sformatf("ln_ready low %0d cycles after the reset was released", cyc - rst_release_cyc));
+      end
+      if (ln_ready === 1'b1 && !ready_prev) begin
+        if (rst_n == 1'b0) fail("ln_ready rose while rst_n is asserted");
+        // release is at a clk_q edge and ln_ready follows one clk_core cycle later
+        if (!phase_known || p_model != 1) fail($sformatf("ln_ready rose at edge %0d, %0d edges after the last clk_q edge, not 1 (release at edge %0d)",
+                                                         cyc, p_model, rst_release_cyc));
+        line_epoch++;
+        ready_rises++;
+      end
+      ready_prev = (ln_ready === 1'b1);
+    end
+
+    // request taken at the next edge
+    if (line_check_on && ln_req && ln_ready === 1'b1) begin
+      req_q.push_back('{taken_at: cyc + 1, sof: ln_sof, epoch: line_epoch});
+      requests_taken++;
+      if (fr_slip && ln_sof) begin
+        fr_slip = 1'b0;
+        fr_pos = 1;
+      end else begin
+        fr_pos = (fr_pos + 1) % FRAME_WORDS;
+      end
+    end else if (ln_ready !== 1'b1 && fr_restart) begin
+      fr_pos = 0;
+    end
+    req_window = {req_window[2:0], ln_req};
+    if (req_window == 4'b1111) fail("framer model made 4 requests in 4 cycles");
+
+    // divider phase
+    if (phase_known && div_phase !== (p_model == 3)) begin
+      fail($sformatf("div_phase is %b where the phase counter is %0d", div_phase, p_model));
+    end
+    div_phase_seen = (div_phase === 1'b1);
   end
 
   // The clk_core outputs change only at the rising edge, so they must not move
@@ -1652,6 +1673,17 @@ module craton_gmp_tb;
     #(t);
   endtask
 
+  // To the clk_core edge where the bench's phase model reaches phase
+  task automatic wait_phase(input int phase);
+    do wait_core(1); while (p_model != phase);
+  endtask
+
+  task automatic div_sync_pulse(input int cycles);
+    div_sync = 1'b1;
+    wait_core(cycles);
+    div_sync = 1'b0;
+  endtask
+
   function automatic longint stale_index();
     longint m;
     m = -1;
@@ -1678,9 +1710,7 @@ module craton_gmp_tb;
   task automatic core_reset_finish(input int hold_q, input int div_at);
     if (div_at >= 0) begin
       wait_core(div_at);
-      div_sync = 1'b1;
-      wait_core(1);
-      div_sync = 1'b0;
+      div_sync_pulse(1);
     end
     wait_core(4 * hold_q + 3);
     rst_n = 1'b1;
@@ -1701,9 +1731,7 @@ module craton_gmp_tb;
   task automatic power_up();
     model_reset();
     wait_core(16);
-    div_sync = 1'b1;
-    wait_core(1);
-    div_sync = 1'b0;
+    div_sync_pulse(1);
     wait_core(13);
     line_check_on = 1'b1;
     wait_core(20);
@@ -1786,6 +1814,14 @@ module craton_gmp_tb;
   task automatic settle_sticky();
     sticky_expect(6'b0, 6'b101111);
     reg_write(A_STICKY, 32'h10);
+  endtask
+
+  // Client data back on the line after acquisition, and lossless from here
+  task automatic wait_acquired(input real timeout_us);
+    wait_client(timeout_us);
+    settle_sticky();
+    lf_allowed = 1'b0;
+    bip_count_on = 1'b1;
   endtask
 
   task automatic wait_replacement(input real timeout_us);
@@ -1934,10 +1970,7 @@ module craton_gmp_tb;
     int settle;
     real gbps;
     run_start();
-    wait_client(150.0);
-    settle_sticky();
-    lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
+    wait_acquired(150.0);
     settle = 6;
     window = 16;
     wait_frames(settle + window + 2);
@@ -1971,10 +2004,7 @@ module craton_gmp_tb;
 
   task automatic run_skew();
     run_start();
-    wait_client(60.0);
-    settle_sticky();
-    lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
+    wait_acquired(60.0);
     wait_frames(14);
     check_steady();
     check_loop_registers();
@@ -2022,10 +2052,7 @@ module craton_gmp_tb;
     run_start();
     wait_map_valid(20.0);
     schedule_bursts();
-    wait_client(60.0);
-    settle_sticky();
-    lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
+    wait_acquired(60.0);
     wait_frames(6);
     check_loop_registers();
     wait_frames(9);
@@ -2168,6 +2195,38 @@ module craton_gmp_tb;
     check_steady();
     sticky_expect(6'b0, 6'b111111);
 
+    // A new AM_SPACING written while the lanes hold marker lock is taken by
+    // the alignment at its next restart, and every marker round then faults.
+    // CAUI lanes 0 and 1 stop long enough to overrun the store and give that
+    // restart, under forced replacement so that the FIFO does not run empty.
+    // The faults are clk_h events and STICKY is kept in clk_q, so each fault
+    // seen on the line is checked for its own DESKEW_FAULT.
+    lf_allowed = 1'b1;
+    skew_excess = 1'b1;
+    reg_write(A_AM_SPACING, 32'd64);
+    reg_write(A_CONTROL, 32'h1);
+    wait_replacement(10.0);
+    va_stop[0] = 130;
+    va_stop[1] = 130;
+    wait (va_stop[0] == 0);
+    reg_write(A_CONTROL, 32'h0);
+    reg_write(A_STICKY, 32'h10);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      wait_gap(10.0);
+      sticky_expect(6'b010000, 6'b111111);
+      reg_write(A_STICKY, 32'h10);
+    end
+
+    // the old spacing again from the next fault on
+    reg_write(A_AM_SPACING, am_spacing_tx);
+    lanes_in_step();
+    wait_client(30.0);
+    reg_write(A_STICKY, 32'h10);
+    lf_allowed = 1'b0;
+    check_steady();
+    sticky_expect(6'b0, 6'b111111);
+
     // 130 bad headers in a row drop block lock; then one bad header every
     // 50 to 56 blocks keeps every lane from 64 good ones in a row
     lf_allowed = 1'b1;
@@ -2200,10 +2259,7 @@ module craton_gmp_tb;
     int lost;
     int late;
     run_start();
-    wait_client(60.0);
-    settle_sticky();
-    lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
+    wait_acquired(60.0);
     wait_frames(2);
     sticky_expect(6'b0, 6'b111111);
 
@@ -2262,10 +2318,7 @@ module craton_gmp_tb;
     realtime t0;
     run_start();
     reg_write(A_FILL_WINDOW, 32'd255);
-    wait_client(60.0);
-    settle_sticky();
-    lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
+    wait_acquired(60.0);
     wait_frames(3);
     reg_expect(A_IDLES, 32'h0, 32'hFFFF_FFFF);
 
@@ -2431,8 +2484,7 @@ module craton_gmp_tb;
       cfg_xfer(1'b0, A_AM_SPACING, '0, v, m, t);
       begin
         wait (cfg_ack === 1'b1);
-        core_reset_assert();
-        core_reset_finish(6, 16);
+        core_reset(6);
       end
     join
     ack_hold = 0;
@@ -2495,8 +2547,7 @@ module craton_gmp_tb;
       cfg_xfer(1'b1, A_CM_BASE, 32'd937, v, m, t);
       begin
         wait (cfg_ack === 1'b1);
-        core_reset_assert();
-        core_reset_finish(6, 16);
+        core_reset(6);
       end
     join
     ack_hold = 0;
@@ -2520,10 +2571,7 @@ module craton_gmp_tb;
     logic [31:0] m;
     realtime t;
     run_start();
-    wait_client(60.0);
-    settle_sticky();
-    lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
+    wait_acquired(60.0);
     write_settings();
 
     // during a write, before the acknowledge: served once after the release
@@ -2532,12 +2580,7 @@ module craton_gmp_tb;
       begin
         wait (cfg_req == 1'b1);
         @(posedge clk_cfg);
-        @(posedge clk_cfg);
-        #0.1;
-        rst_cfg_n = 1'b0;
-        repeat (6) @(posedge clk_cfg);
-        #0.1;
-        rst_cfg_n = 1'b1;
+        cfg_reset_pulse(6);
       end
     join
     reg_expect_model(A_FILL_WINDOW);
@@ -2549,12 +2592,8 @@ module craton_gmp_tb;
         cfg_xfer(1'b0, A_CM_BASE, '0, v, m, t);
         begin
           wait (cfg_req == 1'b1);
-          repeat (k) @(posedge clk_cfg);
-          #0.1;
-          rst_cfg_n = 1'b0;
-          repeat (4) @(posedge clk_cfg);
-          #0.1;
-          rst_cfg_n = 1'b1;
+          repeat (k - 1) @(posedge clk_cfg);
+          cfg_reset_pulse(4);
         end
       join
       if (v !== m) fail($sformatf("read across rst_cfg_n returned %h, expected %h", v, m));
@@ -2584,10 +2623,8 @@ module craton_gmp_tb;
       cfg_xfer(1'b1, A_STICKY, 32'h1, v, m, t);
       begin
         wait (cfg_ack === 1'b1);
-        do wait_core(1); while (p_model != 1);
-        div_sync = 1'b1;
-        wait_core(1);
-        div_sync = 1'b0;
+        wait_phase(1);
+        div_sync_pulse(1);
         cfg_reset_pulse(4);
         repeat (30) begin
           @(negedge clk_cfg);
@@ -2642,37 +2679,28 @@ module craton_gmp_tb;
 
   task automatic run_div_sync();
     run_start();
-    wait_client(60.0);
-    settle_sticky();
-    lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
+    wait_acquired(60.0);
     wait_frames(1);
 
     // at phase 3 the counter wraps anyway
     exp_div_slip = 1'b0;
-    do wait_core(1); while (p_model != 3);
-    div_sync = 1'b1;
-    wait_core(1);
-    div_sync = 1'b0;
+    wait_phase(3);
+    div_sync_pulse(1);
     wait_core(8);
     if (exp_div_slip) fail("bench phase model expected a slip");
     sticky_expect(6'b0, 6'b111111);
     wait_frames(1);
 
     // at other phases it only sets DIV_SLIP
-    do wait_core(1); while (p_model != 1);
-    div_sync = 1'b1;
-    wait_core(1);
-    div_sync = 1'b0;
+    wait_phase(1);
+    div_sync_pulse(1);
     wait_core(8);
     sticky_expect(6'b000001, 6'b111111);
     wait_frames(1);
     reg_write(A_STICKY, 32'h1);
     sticky_expect(6'b0, 6'b111111);
-    do wait_core(1); while (p_model != 0);
-    div_sync = 1'b1;
-    wait_core(6);
-    div_sync = 1'b0;
+    wait_phase(0);
+    div_sync_pulse(6);
     wait_core(8);
     sticky_expect(6'b000001, 6'b111111);
     wait_frames(2);
@@ -2682,25 +2710,21 @@ module craton_gmp_tb;
     // sampled low; the counter is at 1 there, so a load would show on div_phase
     lf_allowed = 1'b1;
     bip_count_on = 1'b0;
-    do wait_core(1); while (p_model != 3);
+    wait_phase(3);
     note("core reset with div_sync at the first edge after rst_n is sampled low");
     core_reset_assert();
     wait_core(1);
-    div_sync = 1'b1;
-    wait_core(1);
-    div_sync = 1'b0;
+    div_sync_pulse(1);
     core_reset_finish(5, 14);
     reset_values(1'b0, 1'b0);
     after_core_reset_checks();
 
     // and honoured from the second, where the counter is at 2
-    do wait_core(1); while (p_model != 3);
+    wait_phase(3);
     note("core reset with div_sync at the second edge after rst_n is sampled low");
     core_reset_assert();
     wait_core(2);
-    div_sync = 1'b1;
-    wait_core(1);
-    div_sync = 1'b0;
+    div_sync_pulse(1);
     core_reset_finish(5, 13);
     reset_values(1'b0, 1'b0);
     after_core_reset_checks();
@@ -2723,11 +2747,9 @@ module craton_gmp_tb;
   // A DIV_SLIP event d clk_q cycles into a request raised after cfg_phase_wait
   task automatic slip_at(input int d);
     wait (cfg_req == 1'b1);
-    do wait_core(1); while (p_model != 1);
+    wait_phase(1);
     wait_core(4 * d);
-    div_sync = 1'b1;
-    wait_core(1);
-    div_sync = 1'b0;
+    div_sync_pulse(1);
   endtask
 
   // The event is moved one clk_q cycle at a time until a read no longer sees
@@ -2775,8 +2797,6 @@ module craton_gmp_tb;
   // the 25-block store. The whole client stream stops meanwhile, which would
   // empty the FIFO, so this runs under forced replacement.
   task automatic valid_stops();
-    longint lo;
-    longint hi;
     skew_excess = 1'b1;
     va_stop[0] = 72;
     va_stop[1] = 72;
@@ -2784,17 +2804,7 @@ module craton_gmp_tb;
     va_stop[2] = 132;
     va_stop[3] = 132;
     wait (va_stop[2] == 0);
-    do begin
-      wait_ns(100.0);
-      lo = valid_count[0];
-      hi = valid_count[0];
-      /*verilator unroll_disable*/
-      for (int c = 1; c < 4; c++) begin
-        if (valid_count[c] < lo) lo = valid_count[c];
-        if (valid_count[c] > hi) hi = valid_count[c];
-      end
-    end while (hi - lo > 1);
-    skew_excess = 1'b0;
+    lanes_in_step();
   endtask
 
   task automatic run_regmap();
@@ -2863,10 +2873,7 @@ module craton_gmp_tb;
     // traffic
     client_on = 1'b1;
     fr_on = 1'b1;
-    wait_client(60.0);
-    settle_sticky();
-    lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
+    wait_acquired(60.0);
     wait_frames(2);
     check_steady();
     check_loop_registers();
@@ -2896,10 +2903,8 @@ module craton_gmp_tb;
     sticky_expect(6'b001010, 6'b111111);
 
     // RW1C
-    do wait_core(1); while (p_model != 2);
-    div_sync = 1'b1;
-    wait_core(1);
-    div_sync = 1'b0;
+    wait_phase(2);
+    div_sync_pulse(1);
     wait_core(8);
     sticky_expect(6'b001011, 6'b111111);
     reg_write(A_STICKY, 32'h0);
@@ -2920,10 +2925,7 @@ module craton_gmp_tb;
   task automatic run_framer_pause();
     realtime t0;
     run_start();
-    wait_client(60.0);
-    settle_sticky();
-    lf_allowed = 1'b0;
-    bip_count_on = 1'b1;
+    wait_acquired(60.0);
     wait_frames(2);
 
     // a long pause overflows the FIFO
