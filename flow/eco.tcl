@@ -22,7 +22,7 @@ if {$::env(ECO_MODE) eq "shift"} {
 }
 
 # Routed timing before the repair
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "hold"} {
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
@@ -82,12 +83,11 @@ if {[check_antennas]} {
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
-# Routed timing after the repair
+# Routed timing after the repair, once the database is written
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
-
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

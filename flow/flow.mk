@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-grt flow-route flow-final
+.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-grt flow-route flow-final flow-eco
 .PHONY: flow-ci flow-check floorplan-check flow-clean
 
 flow-synth:
@@ -57,6 +57,35 @@ flow-route: flow-cts
 
 flow-final: flow-cts
 	$(ORFS) finish
+
+# Timing ECO on the routed database, one corner and mode a session
+# (flow/eco.tcl, each after its own extraction), in the variant "eco",
+# whose finish stage then writes its 6_final database and GDS.
+ECO_OUT = $(FLOW_WORK)/results/asap7/craton_gmp/eco
+ECO_STEPS = fast:func:hold:eco_0:eco_1 fast:shift:hold:eco_1:eco_2 slow:func:setup:eco_2:eco_3
+ECO_LAST = eco_3
+
+flow-eco: flow-final
+	mkdir -p $(ECO_OUT)
+	if [ ! $(ECO_OUT)/eco_0.odb -nt $(FLOW_OUT)/5_route.odb ]; then \
+	  cp $(FLOW_OUT)/5_route.odb $(ECO_OUT)/eco_0.odb; \
+	fi
+	for step in $(ECO_STEPS); do \
+	  IFS=: read corner mode repair input output <<< "$$step"; \
+	  if [ ! $(ECO_OUT)/$$output.odb -nt $(ECO_OUT)/$$input.odb ]; then \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$${input}_extract \
+	      CORNERS=$$corner ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef || exit 1; \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$$output \
+	      CORNERS=$$corner ECO_MODE=$$mode ECO_REPAIR=$$repair ECO_INPUT=$$input.odb \
+	      ECO_SPEF=$$input.spef ECO_OUTPUT=$$output.odb || exit 1; \
+	  fi; \
+	done
+	if [ $(ECO_OUT)/$(ECO_LAST).odb -nt $(ECO_OUT)/5_route.odb ]; then \
+	  cp $(ECO_OUT)/$(ECO_LAST).odb $(ECO_OUT)/5_route.odb; \
+	  cp $(FLOW_OUT)/5_route.sdc $(FLOW_OUT)/scan_chains.txt $(ECO_OUT)/; \
+	  $(ORFS) FLOW_VARIANT=eco do-finish; \
+	  $(ORFS) FLOW_VARIANT=eco do-gds; \
+	fi
 
 # Placed design against its constraints, macros and supplies, and against the
 # floorplan and scan targets
