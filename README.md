@@ -34,9 +34,9 @@ Closed:
 - Murphi models of the deskew store and of the register handshake with both
   resets (`make model`), whose findings are in the specification.
 - Every unit of the plan at its full count; `ADAPT_BLOCKS` = 4 (run 1).
-- The self-checking bench (twelve runs), which passes under sign-off with
-  mutants (29 of 30 over the design, 20 of 20 in control logic) and coverage
-  (99.8% of lines, 97.6% of branches), in CI.
+- The self-checking bench (twelve runs, 23 s together under sign-off),
+  which passes with mutants (30 of 30 over the design, 20 of 20 in control
+  logic) and coverage (99.8% of lines, 97.6% of branches), in CI.
 - Clock trees by our own hooks (`flow/cts_pre.tcl`, `cts_balance.tcl`,
   `cts_post.tcl`): the mux at the clk_core pin, the dividing gates at the
   centre, SLVT buffers, the SRAM clocks by arrival and the trees balanced at
@@ -45,8 +45,12 @@ Closed:
 - Hold repaired one corner and one mode at a time (`flow/hold_repair.tcl`),
   since with both corners loaded OpenSTA shows the fast corner about 10,000
   hold misses that one corner alone does not have (run 8).
-- On run 8's global-routed netlist, sign-off's `size`, `structure`,
-  `crossings`, `equiv` and `gatesim` pass (`rtl` is open, below).
+- On run 11's global-routed netlist, sign-off's `size`, `structure`,
+  `crossings`, `equiv`, `gatesim` and `rtl` pass. For `rtl`, 23 RTL flops
+  that synthesis merged or dropped as constant are listed under
+  `[[retimed]]`, so 523 of its 40,770 compare points rest on sign-off's
+  random cycles rather than a proof, among them 18 read-address inputs of
+  deskew SRAMs 2 and 3 that never changed in those cycles.
 - Hand-off views: `make views` writes GDS, LEF, Liberty for each corner,
   netlists, SPEF and SDC from the final database (tried on a placed
   database; not yet on a routed one).
@@ -65,15 +69,9 @@ Open:
   scripts, reached global routing with 8,156 hold buffers and 83,696 cells,
   no overflow, setup +57.5 ps and hold +0.2 ps (fast) after global routing;
   it is not routed in detail.
-- `rtl` fails on run 8's global-routed netlist. 19 RTL flops that synthesis
-  merged or dropped are now listed under `[[retimed]]`, which clears 465 of
-  the 469 differing registers; the four priority masks of the deskew write
-  arbiters (`u_deskew.u_write.g_arbiter[*].priority_mask`) still differ in
-  the proof, with no cause found yet. `equiv` and `gatesim` pass on the same
-  netlist.
-- The bench's twelve runs take 48 to 60 s together under sign-off, above
-  the 40 s that sign-off recommends. Mutant 14 (a deskew fault pulse in one
-  clk_h phase) survives.
+- The timing ECO stage (`make flow-eco`, `flow/eco.tcl`) has run only on the
+  platform's small gcd design, where a hold repair rerouted 14 nets and
+  ended clean. It has not run on this block.
 - Review rows T1 and T2 (a new `AM_SPACING` taken at different times by the
   lanes and alignment, and an `ln_sof` restart in mid-word) are stated in the
   interface but have no run of their own.
@@ -125,6 +123,7 @@ package `rumur`).
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
 | `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` includes the hold sessions, and `flow-grt` stops after global routing |
+| `make flow-eco` | Timing ECO on the routed database, one corner and mode a session, into the variant `eco` with its own final database and GDS |
 | `make views` | Hand-off views from the final database into `build/views` |
 | `make xcheck`, `make scan`, `make clocks` | Four-state check, scan shift through every chain, clock tree report |
 | `make signoff` | The whole flow to GDS, the full sign-off run, the floorplan and scan targets on the final database, and the three checks above |
