@@ -12,14 +12,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(DONT_USE_CELLS)
 
-set ::clock_tree_built 1
-if {$::env(ECO_MODE) eq "shift"} {
-  set ::flow_scan_en_free 1
-  read_sdc $::env(SHIFT_SDC)
-  set_false_path -from [get_ports scan_en]
-} else {
-  read_sdc $::env(FUNC_SDC)
-}
+set mode $::env(ECO_MODE)
+source $::env(FLOW_DIR)/mode_sdc.tcl
 
 # Routed timing before the repair
 read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)

@@ -11,16 +11,8 @@ read_db $::env(RESULTS_DIR)/$::env(HOLD_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-set ::clock_tree_built 1
-if {$::env(HOLD_MODE) eq "shift"} {
-  # OpenSTA passes no clock through a gate whose test enable is held high,
-  # so scan_en is left free here, and its own paths need no hold.
-  set ::flow_scan_en_free 1
-  read_sdc $::env(SHIFT_SDC)
-  set_false_path -from [get_ports scan_en]
-} else {
-  read_sdc $::env(FUNC_SDC)
-}
+set mode $::env(HOLD_MODE)
+source $::env(FLOW_DIR)/mode_sdc.tcl
 estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
