@@ -51,6 +51,7 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL       = $(FLOW_DIR)/pdn_stacks.tcl
 export PDN_STACK_PITCH    = 1.92
