@@ -5,21 +5,22 @@ One line per run that decided something; the record of each is beside this
 table. Timing is the slow corner unless stated; WNS and TNS are the worst
 over the clocks.
 
-===  ====================  =================  ========  =======  ===========  ========  =====  ===========  ======================
-Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)    Overflow  DRC    Area (um2)   Outcome
-===  ====================  =================  ========  =======  ===========  ========  =====  ===========  ======================
-1    synthesis             de791a9            n/a       n/a      n/a          n/a       n/a    9,742 cells  ADAPT_BLOCKS stays 4
-2    detailed placement    32ad7e7, 2c44a78   +100.5    0        -54 (fast)   0 (GRT)   n/a    9,756 cells  placed timing met
-3    clock tree (stopped)  32ad7e7            -725.5    -930 ns  n/a          n/a       n/a    n/a          trees 600 ps apart
-4    clock tree trials     32ad7e7            n/a       n/a      n/a          n/a       n/a    n/a          own hooks, trees 131 ps apart
-5    detailed placement    7962aa0            +128.0    0        n/a          0 (GRT)   n/a    n/a          placed timing met
-6    clock tree (stopped)  7962aa0            -1.6      n/a      -104.3       n/a       n/a    n/a          hold repair stalled
-7    clock tree trials     7ca6d99            n/a       n/a      -38.6 (fast) n/a       n/a    n/a          trees within limits but clk_core
-8    detailed route (run)  7962aa0, 58d42fd   +57.5     0        +10.7 (fast) 0 (GRT)   n/a    13,046.8     21,647 hold buffers
-9    global route          7962aa0, fa31479   +57.5     0        +0.9 (fast)  0 (GRT)   n/a    12,087.1     8,304 hold buffers
-10   clock tree and hold   7962aa0, 575ec0d   +57.5     0        +10.7 (slow) n/a       n/a    n/a          clk_cfg padding overshoots
-11   global route          7962aa0, 54b8dc9   +57.5     0        +0.2 (fast)  0 (GRT)   n/a    12,056.8     8,156 hold buffers
-===  ====================  =================  ========  =======  ===========  ========  =====  ===========  ======================
+===  ====================  =================  ========  =======  ============  ========  ======  ===========  ======================
+Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     Overflow  DRC     Area (um2)   Outcome
+===  ====================  =================  ========  =======  ============  ========  ======  ===========  ======================
+1    synthesis             de791a9            n/a       n/a      n/a           n/a       n/a     9,742 cells  ADAPT_BLOCKS stays 4
+2    detailed placement    32ad7e7, 2c44a78   +100.5    0        -54 (fast)    0 (GRT)   n/a     9,756 cells  placed timing met
+3    clock tree (stopped)  32ad7e7            -725.5    -930 ns  n/a           n/a       n/a     n/a          trees 600 ps apart
+4    clock tree trials     32ad7e7            n/a       n/a      n/a           n/a       n/a     n/a          own hooks, trees 131 ps apart
+5    detailed placement    7962aa0            +128.0    0        n/a           0 (GRT)   n/a     n/a          placed timing met
+6    clock tree (stopped)  7962aa0            -1.6      n/a      -104.3        n/a       n/a     n/a          hold repair stalled
+7    clock tree trials     7ca6d99            n/a       n/a      -38.6 (fast)  n/a       n/a     n/a          trees within limits but clk_core
+8    detailed route (run)  7962aa0, 58d42fd   +57.5     0        +10.7 (fast)  0 (GRT)   n/a     13,046.8     21,647 hold buffers
+9    global route          7962aa0, fa31479   +57.5     0        +0.9 (fast)   0 (GRT)   n/a     12,087.1     8,304 hold buffers
+10   clock tree and hold   7962aa0, 575ec0d   +57.5     0        +10.7 (slow)  n/a       n/a     n/a          clk_cfg padding overshoots
+11   detailed route        7962aa0, 54b8dc9   +57.5     0        +0.2 (fast)   0 (GRT)   5,731   12,056.8     stopped after 3 passes
+12   detailed route (run)  7962aa0, 3899f92   +57.5     0        +3.3 (fast)   0 (GRT)   29,318  n/a          M2, M3 derated in GRT
+===  ====================  =================  ========  =======  ============  ========  ======  ===========  ======================
 
 RTL freeze: the RTL is frozen at 7962aa0, the RTL of runs 8 and 9.
 
@@ -27,10 +28,14 @@ The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 3 ran while those scripts were still being edited. Records: run 1
 ``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst``, run 3
 ``r03_first_clock_tree.rst``, runs 4 to 6 ``r04_own_clock_hooks.rst``, run
-7 ``r07_clock_tree_rework.rst`` and runs 8 to 11 ``r08_first_full_pass.rst``.
+7 ``r07_clock_tree_rework.rst``, runs 8 to 11 ``r08_first_full_pass.rst``
+and the detailed routing of runs 11 and 12 ``r11_detailed_routing.rst``.
+The DRC column is the detailed router's own count after its last pass
+(run 11 after pass 2, run 12 after pass 0).
 Hold in run 2 is before any hold repair; run 7's hold is the fast corner
 alone, before any repair, on trial A3. Runs 8 to 11 give setup and hold
 after global routing, one corner at a time on the placement estimate, with
 the flow scripts' commit after the RTL's. The area column is the
 synthesized cell area without the SRAMs (2,247 um2) up to run 7, and the
-standard-cell area after global routing for runs 8, 9 and 11.
+standard-cell area after global routing for runs 8, 9 and 11. Run 12 has
+run 11's cells up to global routing.

@@ -18,15 +18,16 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. The whole RTL is written at full size and run
-8 took it through the clock tree, hold repair and global routing on the
-designed floorplan (RTL of 7962aa0, flow of 58d42fd). Its detailed routing
-reached 41,355 violations after the first pass (84 minutes on 8 threads)
-and was stopped before this landing, so there is no routed database, GDS or
-full sign-off run yet: `make signoff` has not run end to end. Runs 9 and 10
-and trial A4 then cut the hold buffers and corrected the clk_cfg padding.
-The RTL is frozen at 7962aa0 and the outline is fixed (below). Figures name
-their run.
+The block is not signed off, and no routed database exists yet: `make
+signoff` has not run end to end. The whole RTL is written at full size and
+goes through the clock tree, hold repair and global routing on the designed
+floorplan. Detailed routing is the open step. Run 11 (RTL of 7962aa0, flow
+of 54b8dc9) still had 5,731 violations after three passes of the router
+(about 3.5 hours on 12 threads) and was stopped. Run 12 (flow of 3899f92)
+gives global routing less capacity on M2 and M3, and its router was in its
+second pass at this landing, after 29,318 violations in the first (run 11:
+37,643). The RTL is frozen at 7962aa0 and the outline is fixed (below).
+Figures name their run.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -59,16 +60,21 @@ Open:
 - Detailed routing, fill and GDS; then parasitics, timing in both modes at
   both corners, power, static IR drop, antennas, DRC and LVS under sign-off,
   the scan shift and clock report on the routed database, and the views from
-  it. None of these has run on a routed layout yet. Detailed routing of
-  about 97,000 cells took 84 minutes for its first pass alone.
+  it. None of these has run on a routed layout yet. The router converges
+  too slowly: most of its violations lie on M2 and M3 beside the pins, and
+  after hold repair 64 of 876 placement bins of 5 um hold more than 80%
+  cells (`runs/r11_detailed_routing.rst`). The estimated congestion is
+  highest in the 9 um pin channel between the deskew SRAM columns and along
+  the west edge. Run 13 widens the channel to 14 um and pads every cell by
+  one site in placement; it had not reached global routing at this landing.
 - Hold buffers: run 8 added 21,647 (30% of the placed cells, 97,208 cells
   in all against the ceiling of 100,000). Run 9 (flow of fa31479, through
   global routing, 83,936 cells) cut them to 8,304 with a 5 ps margin and the
   clk_cfg tree padded to the others. The padding overshot in runs 9 and 10;
-  from 54b8dc9 it is sized from the second pad. Run 11, on this landing's
-  scripts, reached global routing with 8,156 hold buffers and 83,696 cells,
-  no overflow, setup +57.5 ps and hold +0.2 ps (fast) after global routing;
-  it is not routed in detail.
+  from 54b8dc9 it is sized from the second pad. Run 11 (54b8dc9) reached
+  global routing with 8,156 hold buffers and 83,696 cells, no overflow,
+  setup +57.5 ps and hold +0.2 ps (fast) after global routing. Run 12 has
+  the same cells.
 - The timing ECO stage (`make flow-eco`, `flow/eco.tcl`) has run only on the
   platform's small gcd design, where a hold repair rerouted 14 nets and
   ended clean. It has not run on this block.
@@ -93,7 +99,7 @@ Figures name the run and commit that made them; run records are in `runs/`.
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
 | Setup, slow corner, OCV | no negative slack | +57.5 ps after global routing (placement estimate) | runs 8 and 11 |
-| Hold, slow and fast | no negative slack | +0.2 ps fast, +10.7 ps slow after global routing (placement estimate) | run 11 (54b8dc9) |
+| Hold, slow and fast | no negative slack | +3.3 ps fast, +10.7 ps slow after global routing (placement estimate) | run 12 (3899f92) |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; early sign-off `sdc` passes | run 2 |
 | Insertion delay | clk_core 350 ps, divided 420 ps | 338.5, 388.8, 387.5 ps (slow, placement estimate) | run 8 |
 | Skew per domain | 80 ps | 23.3, 53.1, 60.5 ps | run 8 |
@@ -101,7 +107,7 @@ Figures name the run and commit that made them; run records are in `runs/`.
 | SLVT share | at most 28% of cells | 15.3% after the tree | run 8 |
 | Starting utilization, outline | 52%, near-square | 52.0%, die 156.06 x 156.06 um | run 8 |
 | Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` | run 8 |
-| Routing layers | signals M2 to M7, every third M7 track free | global route on M2 to M7 without overflow (36.3%) | run 11 |
+| Routing layers | signals M2 to M7, every third M7 track free | global route on M2 to M7 without overflow (43.1%); detailed routing not finished | run 12 |
 | Static IR drop | at most 3% per rail | not measured | |
 | Placed instances | planned about 50,000 | 72,513 placed; 83,696 after hold repair and global routing | runs 8 and 11 |
 
