@@ -89,8 +89,9 @@ pins.
 Next
 ----
 
-Run 13 (started at this landing, through global routing only) takes both
-causes from placement on. The SRAM pin channel widens from 9 to 14 um
+Run 13 (started at this landing, through global routing only, with its
+two settings in a trial copy of the flow that is not yet committed) takes
+both causes from placement on. The SRAM pin channel widens from 9 to 14 um
 (``MACRO_CHANNEL``), and every cell gets one site of padding on each side
 in global placement and legalization (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``
 and ``_DETAIL_PLACEMENT``), which leaves the router room beside the pins in
