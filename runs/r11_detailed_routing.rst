@@ -68,7 +68,8 @@ Detailed routing of run 12 on 12 threads ended its first pass with 29,318
 violations in 49 minutes (run 11: 37,643 in 50), with 6,381 end-of-line
 keep-outs and 1,326 shorts on M2 against run 11's 9,270 and 3,241. M4 has
 more spacing misses than before (1,030 against 857). The router was still
-in its second pass when this record was written, so run 12 has no routed
+in its second pass when this record was written (15,958 violations at 60%
+of it, against 21,009 at the same point of run 11), so run 12 has no routed
 database yet.
 
 Not run on either run: parasitics from a routed layout, timing under
@@ -91,7 +92,9 @@ Next
 
 Run 13 (started at this landing, through global routing only, with its
 two settings in a trial copy of the flow that is not yet committed) takes
-both causes from placement on. The SRAM pin channel widens from 9 to 14 um
+both causes from placement on. Its placement has no 5 um bin over 80%, as
+run 11's, and its fast-corner hold session added 6,564 buffers (run 11:
+6,437); it was in the shift-mode hold session at this landing. The SRAM pin channel widens from 9 to 14 um
 (``MACRO_CHANNEL``), and every cell gets one site of padding on each side
 in global placement and legalization (``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``
 and ``_DETAIL_PLACEMENT``), which leaves the router room beside the pins in
