@@ -99,7 +99,8 @@ First review
        split columns did not fit their slots.
      - medium
      - Both SRAM groups are 2 x 2 from the start, facing each other across a
-       9 um pin channel, with region widths from the synthesized area.
+       pin channel (9 um, 14 um from run 13), with region widths from the
+       synthesized area.
      - The placement record in ``runs/``, with its congestion map. The
        floorplan check (``scripts/check_floorplan.tcl``) in CI.
    * - R9

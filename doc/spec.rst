@@ -626,8 +626,8 @@ Ingress              Four horizontal bands, one per CAUI lane in pin order, each
                      marker locks, about a third of the width
 Deskew group         D0 to D3 as two columns of two, centred in height, the
                      columns facing each other (MY and R0) across a pin channel
-                     of about 9 um that holds the reorder muxes, write arbiters,
-                     read logic and hold buffers, about 26 um wide in all
+                     of 14 um that holds the reorder muxes, write arbiters,
+                     read logic and hold buffers, about 31 um wide in all
 Adaptation           Descrambler to packer, with the register file and the
                      register port at the north edge
 FIFO group           F0 to F3 in the same 2 x 2 form, the channel holding the

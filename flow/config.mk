@@ -43,7 +43,9 @@ export ABC_AREA           = 0
 export CORE_TARGET_UTIL   = 0.52
 export DIE_MARGIN         = 2.16
 export MACRO_MASTER       = fakeregfile_128x64
-export MACRO_CHANNEL      = 9.0
+# The SRAM pin channel was 9 um until run 12, where routing demand was highest
+# in it and detailed routing did not converge.
+export MACRO_CHANNEL      = 14.0
 export MACRO_HALO         = 1.08
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
@@ -68,6 +70,10 @@ export POST_RESIZE_TCL    = $(FLOW_DIR)/resize_post.tcl
 export SCAN_CHAINS        = 16
 export SCAN_ORDER_FILE    = $(RESULTS_DIR)/scan_chains.txt
 export PLACE_DENSITY_LB_ADDON = 0.10
+# One free site beside every cell gives the router room for pin access on M2
+# and M3, where runs 11 and 12 left most of their violations.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Hold is repaired in flow/hold_repair.tcl, one corner at a time, and the
 # flow's own repairs leave it alone.
 export HOLD_SLACK_MARGIN  = -200

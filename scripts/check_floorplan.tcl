@@ -18,7 +18,7 @@ set scan_chains 16
 set reserved_every 3
 set signal_layers {M2 M7}
 set supply_pin_layer M9
-set channel_um 9.0
+set channel_um 14.0
 set channel_tolerance_um 0.5
 set placed_utilization_ceiling 0.75
 set slvt_ceiling 0.28
