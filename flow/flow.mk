@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-grt flow-route flow-route-resume flow-final flow-eco
+.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-grt flow-route flow-final flow-eco
 .PHONY: flow-ci flow-check floorplan-check flow-clean
 
 flow-synth:
@@ -54,14 +54,6 @@ flow-grt: flow-cts
 
 flow-route: flow-cts
 	$(ORFS) route
-
-# More router passes on the saved routed database, for a run whose routing
-# stopped at a pass limit (DETAILED_ROUTE_END_ITERATION); fill and finish follow
-ROUTE_RESUME_PASSES ?= 64
-
-flow-route-resume:
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume \
-	  ROUTE_RESUME_PASSES=$(ROUTE_RESUME_PASSES)
 
 flow-final: flow-cts
 	$(ORFS) finish
