@@ -13,9 +13,11 @@ if [[ ! -f $odb ]]; then
   echo "CLOCKS FAIL: no database $odb"
   exit 1
 fi
+# Sign-off names its parasitics by corner (SS, FF)
+declare -A corner_file=([slow]=SS [fast]=FF)
 for corner in slow fast; do
   file=$spef
-  [[ -d $spef ]] && file=$spef/$corner.spef
+  [[ -d $spef ]] && file=$spef/${corner_file[$corner]}.spef
   if [[ -n $spef && ! -f $file ]]; then
     echo "CLOCKS FAIL: no parasitics $file"
     exit 1
@@ -26,7 +28,7 @@ mkdir -p "$out"
 # One session per corner and mode, two at a time
 run() {
   local mode=$1 corner=$2 file=$spef
-  [[ -d $spef ]] && file=$spef/$corner.spef
+  [[ -d $spef ]] && file=$spef/${corner_file[$corner]}.spef
   ODB=$odb SDC=$root/constraints/$mode.sdc MODE=$mode CORNER=$corner SPEF=$file \
     CLOCK_REPORT=$out/${mode}_$corner.txt \
     openroad -no_init -exit -threads 1 "$root/scripts/clock_report.tcl" \
