@@ -79,6 +79,10 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export HOLD_SLACK_MARGIN  = -200
 export FLOW_HOLD_MARGIN   = 5
 export SETUP_SLACK_MARGIN = 0
+# Repair on the estimate aims 20% under the slew and load limits, since run
+# 13 routed 243 pins over 320 ps with none before routing.
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 # Clock tree
 # The dividing gates come off the root for the build and are balanced at the

@@ -6,5 +6,5 @@
 # up. Placement keeps the floorplan's flat setting.
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4-M6 0.20
-set_global_routing_layer_adjustment M7 0.25
+# M7 keeps M6's value, since its reserved tracks are already blocked.
+set_global_routing_layer_adjustment M4-M7 0.20

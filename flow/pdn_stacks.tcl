@@ -25,6 +25,33 @@ foreach box [$via67 getBoxes] {
   }
 }
 
+# M8 straps to the core edges
+# pdngen stops each M8 strap at the last M9 strap of its net, which left the
+# east strip fed through M6 alone in run 13. The rest of each strap is added
+# here rather than by -extend_to_boundary, which would make M8 supply pins.
+set core [$block getCoreArea]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m8} {
+        lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    if {$x0 > [$core xMin]} {
+      odb::dbSBox_create $swire $m8 [$core xMin] $y0 $x0 $y1 STRIPE
+    }
+    if {$x1 < [$core xMax]} {
+      odb::dbSBox_create $swire $m8 $x1 $y0 [$core xMax] $y1 STRIPE
+    }
+  }
+}
+
 set stacks 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
