@@ -55,7 +55,7 @@ proc instance_area {block} {
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]]} continue
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -83,7 +83,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
@@ -119,7 +119,7 @@ foreach row [$block getRows] {
 }
 set legal 1
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $row_origins [lindex [$inst getOrigin] 1]]} {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $row_origins [lindex [$inst getLocation] 1]]} {
     set legal 0
     break
   }
@@ -470,7 +470,7 @@ if {$stitched == 0} {
       }
       set inst [[lindex $loads 0] getInst]
       if {[string match DLL* [[$inst getMaster] getName]]} {
-        if {$previous eq "" || [[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+        if {$previous eq "" || [clock_tree $inst] ne [clock_tree $previous]} {
           fail "lockup latch [$inst getName] in chain $chain is not on its launching flop's clock"
         }
         incr latches
