@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Detailed placement of run 2, 156 x 156 um, deskew SRAMs left of centre and FIFO SRAMs to the east](runs/r02_placement.png)
+![Run 13 after detailed routing, 156 x 156 um, deskew SRAMs left of centre and FIFO SRAMs to the east](runs/r13_routed.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -18,16 +18,18 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off, and no routed database exists yet: `make
-signoff` has not run end to end. The whole RTL is written at full size and
-goes through the clock tree, hold repair and global routing on the designed
-floorplan. Detailed routing is the open step. Run 11 (RTL of 7962aa0, flow
-of 54b8dc9) still had 5,731 violations after three passes of the router
-(about 3.5 hours on 12 threads) and was stopped. Run 12 (flow of 3899f92)
-gives global routing less capacity on M2 and M3, and its router was in its
-second pass at this landing, after 29,318 violations in the first (run 11:
-37,643). The RTL is frozen at 7962aa0 and the outline is fixed (below).
-Figures name their run.
+The block is not signed off. Run 13 (RTL of 7962aa0, flow settings of
+b39d259) is the first full-size run through detailed routing, fill and GDS,
+and the whole sign-off run has been made on its final database. The result
+is dirty: the router was capped at four passes so that the database would
+exist within one session, and ended with 105 markers. Setup is met at every
+corner in both modes (+77.1 ps at SS). Hold misses by up to 80.7 ps at FF,
+because a few clock subtrees in the ingress region arrive 20 to 60 ps later
+routed than on the estimate that hold repair used, and the same trees break
+the skew, insertion and clock slew targets. IR drop is 9.4% on VDD and
+18.8% on VSS against 3%, worst beside the FIFO SRAMs. The record is `runs/r13_first_routed.rst`, and
+every miss stands in `signoff/pending` with its figure. The RTL is frozen
+at 7962aa0 and the outline is fixed (below). Figures name their run.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -52,35 +54,49 @@ Closed:
   `[[retimed]]`, so 523 of its 40,770 compare points rest on sign-off's
   random cycles rather than a proof, among them 18 read-address inputs of
   deskew SRAMs 2 and 3 that never changed in those cycles.
+- Scan shift through all 16 chains on run 13's final database (954 shift
+  cycles, no mismatch), and the four-state check on its netlist.
 - Hand-off views: `make views` writes GDS, LEF, Liberty for each corner,
   netlists, SPEF and SDC from the final database (tried on a placed
   database; not yet on a routed one).
 
 Open:
-- Detailed routing, fill and GDS; then parasitics, timing in both modes at
-  both corners, power, static IR drop, antennas, DRC and LVS under sign-off,
-  the scan shift and clock report on the routed database, and the views from
-  it. None of these has run on a routed layout yet. The router converges
-  too slowly: most of its violations lie on M2 and M3 beside the pins, and
-  after hold repair 64 of 876 placement bins of 5 um hold more than 80%
-  cells (`runs/r11_detailed_routing.rst`). The estimated congestion is
-  highest in the 9 um pin channel between the deskew SRAM columns and along
-  the west edge. Run 13 widens the channel to 14 um and pads every cell by
-  one site in placement; it had not reached global routing at this landing.
-- Hold buffers: run 8 added 21,647 (30% of the placed cells, 97,208 cells
-  in all against the ceiling of 100,000). Run 9 (flow of fa31479, through
-  global routing, 83,936 cells) cut them to 8,304 with a 5 ps margin and the
-  clk_cfg tree padded to the others. The padding overshot in runs 9 and 10;
-  from 54b8dc9 it is sized from the second pad. Run 11 (54b8dc9) reached
-  global routing with 8,156 hold buffers and 83,696 cells, no overflow,
-  setup +57.5 ps and hold +0.2 ps (fast) after global routing. Run 12 has
-  the same cells.
-- The timing ECO stage (`make flow-eco`, `flow/eco.tcl`) has run only on the
-  platform's small gcd design, where a hold repair rerouted 14 nets and
-  ended clean. It has not run on this block.
+- Detailed routing to zero markers. Run 13's four passes took 2.9 hours on
+  14 threads (28,706, 3,714, 2,752 and 105 markers), against 5,731 markers
+  after three passes in run 11; the SRAM pin channel went from 9 to 14 um
+  and every cell got one site of padding. The next run routes with the
+  default pass limit. A resumed route on a saved database costs as much as
+  a new one at this size, so the flow has no such stage.
+- Hold at every sign-off corner (run 13: 761 fast-corner misses in func
+  mode, worst -68.6 ps; -80.7 ps in shift mode) and the clock trees after
+  routing (skew clk_h 102.5 ps and clk_q 130.3 ps, clk_q insertion 436.6
+  ps, tree offsets up to 144.5 ps, clock slew up to 175 ps at TT). The
+  trees must be balanced against routed delays, and hold repaired with a
+  margin at each corner.
+- Signal slew: 243 pins over 320 ps at SS after routing (worst 539 ps),
+  left by repair on the estimate without margin.
+- IR drop (VDD 9.4%, VSS 18.8%): the M8 straps ended at the last M9 strap
+  of their net, so the east strip was fed through M6 alone. The flow now
+  carries them to the core edges, which gave 16.8% on VSS in a trial on a
+  copy of run 13's database; the rest is spread over the grid, where
+  current reaches M6 only under the M8 straps and each source is a single
+  point.
+- Flow changes after run 13, run only through global placement so far:
+  repair aims 20% under the slew and load limits (`SLEW_MARGIN`,
+  `CAP_MARGIN`), the M8 extension above, and global routing gives M7 the
+  same adjustment as M4 to M6.
+- LVS: six shorts left by the router, two of them to a supply.
+- DRC: two M4 bends left by the router (on 52 of 256 windows); `routing`
+  lists the router's markers. `rtl` (60 of 41,012 points on random cycles)
+  and `gatesim` pass on the routed netlist. The views have not been written
+  from a routed database.
 - Review rows T1 and T2 (a new `AM_SPACING` taken at different times by the
   lanes and alignment, and an `ln_sof` restart in mid-word) are stated in the
   interface but have no run of their own.
+- The timing ECO stage (`make flow-eco`, `flow/eco.tcl`) has run only on the
+  platform's small gcd design. On this block its detailed routing would
+  rebuild every clip of the die three times before any repair, which is
+  about as long as a new route.
 - SRAM timing rests on the kit's typical-only model and is an estimate.
 
 ### RTL freeze and outline
@@ -98,18 +114,18 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, slow corner, OCV | no negative slack | +57.5 ps after global routing (placement estimate) | runs 8 and 11 |
-| Hold, slow and fast | no negative slack | +3.3 ps fast, +10.7 ps slow after global routing (placement estimate) | run 12 (3899f92) |
+| Setup, every corner, OCV | no negative slack | +77.1 ps at SS, +224.8 ps at FF (func); shift +4.36 ns; sign-off on the routed database | run 13 (b39d259) |
+| Hold, every corner | no negative slack | func -33.1 ps SS, -47.3 ps TT, -68.6 ps FF (761 endpoints); shift down to -80.7 ps FF; sign-off | run 13 |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; early sign-off `sdc` passes | run 2 |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 338.5, 388.8, 387.5 ps (slow, placement estimate) | run 8 |
-| Skew per domain | 80 ps | 23.3, 53.1, 60.5 ps | run 8 |
-| Tree offsets at crossings | 80 ps | 57.1 ps slow, 62.7 ps fast | run 8 |
-| SLVT share | at most 28% of cells | 15.3% after the tree | run 8 |
-| Starting utilization, outline | 52%, near-square | 52.0%, die 156.06 x 156.06 um | run 8 |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 296.1, 408.9, 436.6 ps (slow, func, routed; clk_q misses) | run 13, `make clocks` |
+| Skew per domain | 80 ps | 28.1, 102.5, 130.3 ps (slow, routed; clk_h and clk_q miss) | run 13 |
+| Tree offsets at crossings | 80 ps | up to 144.5 ps slow (clk_core to clk_q), five of six pairs miss | run 13 |
+| SLVT share | at most 28% of cells | 13.9% of 82,644 cells | run 13 |
+| Starting utilization, outline | 52%, near-square | 52.0%, die 156.06 x 156.06 um; 62.3% placed after routing | runs 8 and 13 |
 | Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` | run 8 |
-| Routing layers | signals M2 to M7, every third M7 track free | global route on M2 to M7 without overflow (43.1%); detailed routing not finished | run 12 |
-| Static IR drop | at most 3% per rail | not measured | |
-| Placed instances | planned about 50,000 | 72,513 placed; 83,696 after hold repair and global routing | runs 8 and 11 |
+| Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7, 813 of 2,438 M7 tracks kept free; 105 router markers left after four passes | run 13 |
+| Static IR drop | at most 3% per rail | VDD 9.43%, VSS 18.81% at 89.2 mW (TT, 71.4 mW in the SRAMs), nine points a rail | run 13, sign-off `ir` |
+| Placed instances | planned about 50,000 | 72,513 placed (run 8); 82,644 after hold repair and global routing, 7,135 of them hold buffers | run 13 |
 
 ## Tools
 
