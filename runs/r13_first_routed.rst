@@ -104,17 +104,24 @@ sinks arrive within 10 ps of that estimate, but about 600 of them arrive 20
 to 60 ps later, all below a few subtrees in the ingress region (the trees
 named ``g_lane[0].u_am_lock.data_clk``, ``g_lane[8].u_am_lock.data_clk``
 and ``g_caui[0].u_caui_rx.clk_regs``). One such sink, on the path with the
-third worst fast hold miss, shows it::
+third worst fast hold miss, shows where the time goes (FF, func)::
 
-  clock arrival at g_lane[9].u_am_lock.lane_id[1]/CLK, FF, func
-  estimate   clkbuf_leaf_27_g_caui[0].u_caui_rx.clk_regs   40.1 ps   287.5 ps
-  routed     clkbuf_leaf_27_g_caui[0].u_caui_rx.clk_regs  107.6 ps   349.1 ps
+                         wire to clkbuf_leaf_27 /A   slew there   clock at CLK
+  estimate (GRT)         21.5 ps                      69.0 ps      287.5 ps
+  routed (sign-off SPEF) 85.6 ps                     257.5 ps      349.1 ps
 
-The stage includes the wire from its level-2 buffer, a 10-load net of 33.5
-fF whose extracted resistance is far above the M5 figure that the flow
-estimates clock wires with. Of the 761 fast-corner misses in func mode, 290
-are within 5 ps, 158 within 10, 128 within 20, 125 within 40 and 60 beyond.
-Most of them are scan-in pins and register-to-register paths of the lanes,
+The wire is the level-2 net ``clknet_2_1__leaf_g_caui[0].u_caui_rx.clk_regs``,
+one BUFx16f driving ten leaf buffers spread over about 50 x 60 um. Its wire
+capacitance changes little (27.4 fF estimated, 33.5 fF extracted, 178 um
+routed, mostly on M4 to M6), so the added delay comes from the resistance
+of the routed path to the far loads, which the estimate's Steiner tree
+does not see. Clusters this wide at the upper levels of a gated subtree
+look like the cause; narrower clusters and a wider wire rule for the upper
+levels are the first things to try.
+
+Of the 761 fast-corner misses in func mode, 290 miss by less than 5 ps,
+158 by 5 to 10, 128 by 10 to 20, 125 by 20 to 40 and 60 by more. Most of
+them are scan-in pins and register-to-register paths of the lanes,
 launched and captured on clk_q. The routed clock nets total 41.4 mm, of
 which 7.0 mm lie on M2 and 12.8 mm on M3, against the estimate's M5.
 
@@ -156,9 +163,9 @@ Next
 - Route with the default pass limit from the start of a session: passes 0
   to 3 take about 2.9 hours on 14 threads, and later passes only rework
   the markers.
-- Clock trees: bring the clock-wire estimate to what extraction gives, or
-  route the trees on wider wires, so that the tree is balanced against the
-  routed delays; then hold with a larger margin at each corner that
+- Clock trees: narrower clusters at the upper levels and a wider wire
+  rule for them, so that the routed tree keeps the balance that the tree
+  builder made; then hold with a larger margin at each corner that
   sign-off checks.
 - ``SLEW_MARGIN`` and ``CAP_MARGIN`` for every repair step.
 - Power grid: more M6 to M8 connections or straps, and sources that stand
