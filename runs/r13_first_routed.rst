@@ -115,9 +115,14 @@ one BUFx16f driving ten leaf buffers spread over about 50 x 60 um. Its wire
 capacitance changes little (27.4 fF estimated, 33.5 fF extracted, 178 um
 routed, mostly on M4 to M6), so the added delay comes from the resistance
 of the routed path to the far loads, which the estimate's Steiner tree
-does not see. Clusters this wide at the upper levels of a gated subtree
-look like the cause; narrower clusters and a wider wire rule for the upper
-levels are the first things to try.
+does not see. Such nets are common in the gated lane trees: of
+2,074 clock nets in the final database, 240 reach a load more than 25 um
+(Manhattan) from their driver and 82 more than 40 um, up to 126 um for the
+twelve-load net ``clknet_3_3__leaf_g_lane[10].u_am_lock.data_clk``, whose
+registers lie across most of the die. Clusters this wide look like the
+cause; narrower clusters, a wider wire rule for the upper levels and a
+look at why one lane's gated registers spread so far are the first things
+to try.
 
 Of the 761 fast-corner misses in func mode, 290 miss by less than 5 ps,
 158 by 5 to 10, 128 by 10 to 20, 125 by 20 to 40 and 60 by more. Most of
