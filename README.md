@@ -27,9 +27,11 @@ corner in both modes (+77.1 ps at SS). Hold misses by up to 80.7 ps at FF,
 because a few clock subtrees in the ingress region arrive 20 to 60 ps later
 routed than on the estimate that hold repair used, and the same trees break
 the skew, insertion and clock slew targets. IR drop is 9.4% on VDD and
-18.8% on VSS against 3%, worst beside the FIFO SRAMs. The record is `runs/r13_first_routed.rst`, and
-every miss stands in `signoff/pending` with its figure. The RTL is frozen
-at 7962aa0 and the outline is fixed (below). Figures name their run.
+18.8% on VSS against 3%, worst beside the FIFO SRAMs. The record is
+`runs/r13_first_routed.rst`. Every sign-off miss stands in
+`signoff/pending` with its figure, and the misses of our own clock report
+and floorplan check are listed below. The RTL is frozen at 7962aa0 and the
+outline is fixed (below). Figures name their run.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -69,8 +71,10 @@ Open:
   a new one at this size, so the flow has no such stage.
 - Hold at every sign-off corner (run 13: 761 fast-corner misses in func
   mode, worst -68.6 ps; -80.7 ps in shift mode) and the clock trees after
-  routing (skew clk_h 102.5 ps and clk_q 130.3 ps, clk_q insertion 436.6
-  ps, tree offsets up to 144.5 ps, clock slew up to 175 ps at TT). The
+  routing (our clock report fails: skew clk_h 102.5 ps and clk_q 130.3 ps,
+  clk_q insertion 436.6 ps, tree offsets up to 144.5 ps; sign-off's clock
+  slew reaches 175 ps at TT). Many gated lane-tree nets reach loads 40 to
+  126 um from their driver. The
   trees must be balanced against routed delays, and hold repaired with a
   margin at each corner.
 - Signal slew: 243 pins over 320 ps at SS after routing (worst 539 ps),
@@ -81,6 +85,8 @@ Open:
   copy of run 13's database; the rest is spread over the grid, where
   current reaches M6 only under the M8 straps and each source is a single
   point.
+- Our floorplan check fails run 13 on global routing's M7 adjustment (0.25
+  against 0.20 on M6); the flow sets both to 0.20 from this landing.
 - Flow changes after run 13, run only through global placement so far:
   repair aims 20% under the slew and load limits (`SLEW_MARGIN`,
   `CAP_MARGIN`), the M8 extension above, and global routing gives M7 the
