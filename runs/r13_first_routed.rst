@@ -118,11 +118,13 @@ of the routed path to the far loads, which the estimate's Steiner tree
 does not see. Such nets are common in the gated lane trees: of
 2,074 clock nets in the final database, 240 reach a load more than 25 um
 (Manhattan) from their driver and 82 more than 40 um, up to 126 um for the
-twelve-load net ``clknet_3_3__leaf_g_lane[10].u_am_lock.data_clk``, whose
-registers lie across most of the die. Clusters this wide look like the
-cause; narrower clusters, a wider wire rule for the upper levels and a
-look at why one lane's gated registers spread so far are the first things
-to try.
+twelve-load net ``clknet_3_3__leaf_g_lane[10].u_am_lock.data_clk``. Eleven
+of its registers lie within 12 um of each other by the west edge, and one,
+``g_lane[10].u_am_lock.countdown_q[7]``, sits 100 um away at (94.2, 136.2)
+um, pulled there by its logic. Clusters that take in such outliers look
+like the cause; a cluster diameter limit, a wider wire rule for the upper
+levels, and a look at why that register is placed so far from its lane are
+the first things to try.
 
 Of the 761 fast-corner misses in func mode, 290 miss by less than 5 ps,
 158 by 5 to 10, 128 by 10 to 20, 125 by 20 to 40 and 60 by more. Most of
