@@ -24,7 +24,7 @@ Setup / hold, slow (estimate)   +57.5 / +10.7 ps    +70.4 / +16.5 ps
 GRT usage M2 / M3               59.6% / 60.7%       62.7% / 62.7%
 GRT overflow                    0                   0
 GRT wire length                 842,015 um          861,453 um
-Cells after GRT                 83,696              82,644
+Cells (after GRT, final)        83,696              82,644
 ==============================  ==================  ==================
 
 The congestion map (``r13_grt_congestion.png``) is still darkest in the
@@ -33,14 +33,14 @@ deskew pin channel and along the west edge.
 Detailed routing
 ----------------
 
-=======  ===================  ==================  ===========
+=======  ===================  ===================  ===========
 Pass     Run 11 (12 threads)  Run 13 (14 threads)  Run 13 min
-=======  ===================  ==================  ===========
-0        37,643               28,706              40
-1        6,773                3,714               63
-2        5,731                2,752               47
-3        (stopped)            105                 23
-=======  ===================  ==================  ===========
+=======  ===================  ===================  ===========
+0        37,643               28,706               40
+1        6,773                3,714                63
+2        5,731                2,752                47
+3        (stopped)            105                  23
+=======  ===================  ===================  ===========
 
 The first pass is no better than run 12's (29,318), but the padding halves
 what the second and third passes leave, and the fourth pass, the first
