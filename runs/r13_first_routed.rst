@@ -160,9 +160,11 @@ utilization (62.3% placed, limit 75%), lockup latches are compared by
 clock tree rather than by clock net, and rows are matched by cell location.
 
 The sign-off verdict lines, the clock report and the scan result are in
-``r13_reports.txt``. Not run: the views from this database and any timing
-ECO. The DRC deck
-ran on 52 of the die's 256 windows, as sign-off draws them.
+``r13_reports.txt``. ``make views`` wrote every hand-off view from this
+database in 17 minutes, one session a corner (clock to ``ln_data[0]`` 432
+ps in the slow Liberty and 276 ps in the fast one). Not run: any timing
+ECO. The DRC deck ran on 52 of the die's 256 windows, as sign-off draws
+them.
 
 Next
 ----

@@ -58,9 +58,11 @@ Closed:
   deskew SRAMs 2 and 3 that never changed in those cycles.
 - Scan shift through all 16 chains on run 13's final database (954 shift
   cycles, no mismatch), and the four-state check on its netlist.
-- Hand-off views: `make views` writes GDS, LEF, Liberty for each corner,
-  netlists, SPEF and SDC from the final database (tried on a placed
-  database; not yet on a routed one).
+- Hand-off views: `make views` writes GDS, LEF, Liberty and SPEF for each
+  corner, netlists and SDC for both modes from the final database, one
+  session a corner. Written from run 13's routed database in 17 minutes
+  (clock to `ln_data[0]` 432 ps slow and 276 ps fast); they carry run 13's
+  misses.
 
 Open:
 - Detailed routing to zero markers. Run 13's four passes took 2.9 hours on
@@ -94,8 +96,7 @@ Open:
 - LVS: six shorts left by the router, two of them to a supply.
 - DRC: two M4 bends left by the router (on 52 of 256 windows); `routing`
   lists the router's markers. `rtl` (60 of 41,012 points on random cycles)
-  and `gatesim` pass on the routed netlist. The views have not been written
-  from a routed database.
+  and `gatesim` pass on the routed netlist.
 - Review rows T1 and T2 (a new `AM_SPACING` taken at different times by the
   lanes and alignment, and an `ln_sof` restart in mid-word) are stated in the
   interface but have no run of their own.
