@@ -75,8 +75,10 @@ and ended ``SIGNOFF FAIL``. Passing: ``lock``, ``size``, ``placement``,
 ``exceptions``, ``constrained``, ``sdc``, ``gatesim`` (24 of 24 on the
 routed netlist), ``mutants``, ``rtl`` (60 of 41,012 compare points on
 random cycles, among them 16 read-address inputs of deskew SRAM 3 behind
-``[[retimed]]``) and ``goals``. ``record`` has no ``runs/signoff.csv`` row
-yet. Our own checks: the scan shift passes
+``[[retimed]]``) and ``goals``. A second full run with ``--record``
+(``-j 10``, 56 minutes) wrote ``runs/signoff.csv`` from the same database;
+with every other miss on the pending list, it ended on ``record`` alone,
+whose pending row was then removed. Our own checks: the scan shift passes
 (16 chains, 954 shift cycles, no mismatch) and the four-state check passes.
 The misses:
 
