@@ -29,8 +29,9 @@ routed than on the estimate that hold repair used, and the same trees break
 the skew, insertion and clock slew targets. IR drop is 9.4% on VDD and
 18.8% on VSS against 3%, worst beside the FIFO SRAMs. The record is
 `runs/r13_first_routed.rst`. Every sign-off miss stands in
-`signoff/pending` with its figure, and the misses of our own clock report
-and floorplan check are listed below. The RTL is frozen at 7962aa0 and the
+`signoff/pending` with its figure (sign-off then reads them as open, and
+run 13's figures are recorded in `runs/signoff.csv`), and the misses of our
+own clock report and floorplan check are listed below. The RTL is frozen at 7962aa0 and the
 outline is fixed (below). Figures name their run.
 
 Closed:
