@@ -30,6 +30,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical corner, loaded alone in one hold repair session (flow/flow.mk)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SLVT_MAX_SHARE  = 0.28
 
 # Synthesis: flat, with adders and all other logic left to one ABC pass on the
@@ -77,7 +79,10 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Hold is repaired in flow/hold_repair.tcl, one corner at a time, and the
 # flow's own repairs leave it alone.
 export HOLD_SLACK_MARGIN  = -200
-export FLOW_HOLD_MARGIN   = 5
+# Run 13, repaired to 5 ps on the estimate, missed hold at sign-off by up to
+# 68.6 ps at FF and 47.3 ps at TT where its routed clock leaves came later
+# than estimated; the margin is now 15 ps and TT has a session of its own.
+export FLOW_HOLD_MARGIN   = 15
 export SETUP_SLACK_MARGIN = 0
 # Repair on the estimate aims 20% under the slew and load limits, since run
 # 13 routed 243 pins over 320 ps with none before routing.
@@ -91,9 +96,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
 export CLOCK_CORE_LEAD    = 40
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
+# Leaf clusters at most 30 um across: in run 13 a gated lane tree's 88 sinks
+# spread over 85 x 77 um, and its leaf nets reached loads up to 126 um from
+# their buffer (82 of 2,074 clock nets beyond 40 um), where routing on M2 and
+# M3 made the leaves 20 to 60 ps later than estimated.
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
+                            -sink_clustering_max_diameter 30 \
                             -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
                             -root_buf BUFx16f_ASAP7_75t_SL
+
+# Detailed routing
+# Antennas are repaired after global routing. The repair after detailed
+# routing would route the whole block again (about 50 minutes a pass at this
+# size, seen on run 13's database), so it is left out and sign-off judges the
+# routed result.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -34,7 +34,7 @@ flow-place:
 # Clock tree, then hold repair in sessions of one corner and one mode each
 # (flow/hold_repair.tcl), written back as the stage's result
 HOLD_STEPS = fast:func:4_1_cts:4_2_hold_fast fast:shift:4_2_hold_fast:4_3_hold_shift \
-             slow:func:4_3_hold_shift:4_4_hold_slow
+             typical:func:4_3_hold_shift:4_3_hold_typical slow:func:4_3_hold_typical:4_4_hold_slow
 
 flow-cts:
 	$(ORFS) cts
