@@ -96,12 +96,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
 export CLOCK_CORE_LEAD    = 40
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
-# Leaf clusters at most 30 um across: in run 13 a gated lane tree's 88 sinks
-# spread over 85 x 77 um, and its leaf nets reached loads up to 126 um from
-# their buffer (82 of 2,074 clock nets beyond 40 um), where routing on M2 and
-# M3 made the leaves 20 to 60 ps later than estimated.
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
-                            -sink_clustering_max_diameter 30 \
                             -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
                             -root_buf BUFx16f_ASAP7_75t_SL
 

@@ -149,11 +149,22 @@ foreach {pin tree_net} $::clock_sram_pins {
 # root. With both corners loaded, OpenSTA gives the path up to a divided
 # clock's gate slow-corner delays at the fast corner too, and one pad there
 # made 14,000 hold misses at the fast corner that one corner alone does not show.
+proc clock_pads {} {
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_pad_* [$inst getName]]} {
+      lappend pads [$inst getName]
+    }
+  }
+  return $pads
+}
+
 proc clock_pad_branch {pins sinks target location} {
   set mean [clock_mean_arrival $sinks]
   set step 0.0
   for {set round 0} {$round < 10 && $target - $mean > 9.0} {incr round} {
     set count [expr {$round >= 2 && $step > 0 ? max(1, int(0.7 * ($target - $mean) / $step)) : 1}]
+    set old_pads [clock_pads]
     for {set i 0} {$i < $count} {incr i} {
       set inst [[lindex $pins 0] getInst]
       if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -171,6 +182,37 @@ proc clock_pad_branch {pins sinks target location} {
     estimate_parasitics -placement
     set before $mean
     set mean [clock_mean_arrival $sinks]
+
+    # A round that leaves the branch further past its target than it was
+    # short is taken back. With the clock wire estimate of run 14, one pad
+    # took clk_h from short of its target to 15 ps past it, so clk_h came
+    # after clk_q at every crossing between them, and fast-corner hold
+    # repair then met 10,781 endpoints.
+    if {$mean - $target > $target - $before} {
+      set new_pads [lmap name [clock_pads] {expr {$name in $old_pads ? [continue] : $name}}]
+      if {[llength $new_pads] != $count} {
+        utl::error FLW 951 "Clock pads: [llength $new_pads] new instances found for $count pads."
+      }
+      set block [ord::get_db_block]
+      foreach name $new_pads {
+        set pad [$block findInst $name]
+        set input_net [[$pad findITerm A] getNet]
+        set output_net [[$pad findITerm Y] getNet]
+        foreach load [$output_net getITerms] {
+          if {[$load getInst] ne $pad} {
+            $load disconnect
+            $load connect $input_net
+          }
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output_net
+      }
+      estimate_parasitics -placement
+      puts [format "Clock pads: %d taken back, %.1f ps past the target against %.1f ps short" \
+        $count [expr {$mean - $target}] [expr {$target - $before}]]
+      set mean [clock_mean_arrival $sinks]
+      break
+    }
     set step [expr {($mean - $before) / $count}]
   }
   return $mean
