@@ -665,15 +665,21 @@ thirds of its capacity.
 Layers     Power grid
 =========  ==============================================================
 M1, M2     Rails along the cell rows
-M5, M6     Straps over the whole core, also over the macros, whose own
-           supply pins on M4 connect to M5
-M7         Via landings from M6 to M8, between the reserved tracks only
-M8, M9     Straps, with the block's VDD and VSS pins on M9
+M5         Straps every 5.4 um per net over the core, and every 2.16 um per
+           net over each SRAM, whose supply bars on M4 connect to them
+M6         Straps every 5.4 um per net, VDD and VSS 2.7 um apart
+M7         Via stacks from M6 to M8, one every 0.96 um along each M6 strap,
+           landing between the reserved tracks only
+M8         1.6 um straps over every M6 strap, of the same net
+M9         1.6 um straps, two per net every 21.6 um, 5.2 um apart, with the
+           block's VDD and VSS pins
 =========  ==============================================================
 
-Static IR drop must stay within 3% per rail (about 19 mV at 0.63 V). The
-analysis counts 5 mW for every SRAM, the FIFO's figure, although the deskew
-SRAMs are specified at 3 mW, because all eight are the same macro. The logic's
+Static IR drop must stay within 3% per rail (21 mV at the typical corner's
+0.7 V, where the analysis runs). The analysis adds 5 mW to every SRAM's
+model power, the FIFO's figure, although the deskew SRAMs are specified at
+3 mW, because all eight are the same macro. With the model's own power each
+SRAM then counts about 8.9 mW (run 13). The logic's
 power comes from the activity of the workload run. The strap widths and
 pitches are set in the power-grid script and confirmed by the static IR
 analysis of the routed database.

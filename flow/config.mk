@@ -58,7 +58,8 @@ export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL       = $(FLOW_DIR)/pdn_stacks.tcl
-export PDN_STACK_PITCH    = 1.92
+# One M6 to M8 stack every 0.96 um along each strap (six M7 tracks)
+export PDN_STACK_PITCH    = 0.96
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export M7_RESERVED_EVERY  = 3

@@ -10,12 +10,51 @@ synth = "build/flow/results/asap7/craton_gmp/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/craton_gmp/base/$stage.odb"
 gds = "build/flow/results/asap7/craton_gmp/base/6_final.gds"
 
-# Supply feed points: the chip top's bumps on the M9 straps, about 45 um
-# apart for each rail (3 x 3 over the block). The integration notes ask the
-# top for at least this grid.
+# Supply feed points: the chip top's bumps, about 45 um apart for each rail
+# (3 x 3 over the block). Each bump is a 16 um pad over the two M9 straps of
+# its net, given as five points 3.2 um apart along each strap. The
+# integration notes ask the top for at least this grid.
 [power]
-sources.VDD = [["M9", 36.56, 28.0], ["M9", 36.56, 78.0], ["M9", 36.56, 128.0], ["M9", 79.76, 28.0], ["M9", 79.76, 78.0], ["M9", 79.76, 128.0], ["M9", 122.96, 28.0], ["M9", 122.96, 78.0], ["M9", 122.96, 128.0]]
-sources.VSS = [["M9", 25.76, 28.0], ["M9", 25.76, 78.0], ["M9", 25.76, 128.0], ["M9", 68.96, 28.0], ["M9", 68.96, 78.0], ["M9", 68.96, 128.0], ["M9", 112.16, 28.0], ["M9", 112.16, 78.0], ["M9", 112.16, 128.0]]
+sources.VDD = [
+  ["M9", 36.56, 21.6], ["M9", 36.56, 24.8], ["M9", 36.56, 28.0], ["M9", 36.56, 31.2], ["M9", 36.56, 34.4],
+  ["M9", 41.76, 21.6], ["M9", 41.76, 24.8], ["M9", 41.76, 28.0], ["M9", 41.76, 31.2], ["M9", 41.76, 34.4],
+  ["M9", 36.56, 71.6], ["M9", 36.56, 74.8], ["M9", 36.56, 78.0], ["M9", 36.56, 81.2], ["M9", 36.56, 84.4],
+  ["M9", 41.76, 71.6], ["M9", 41.76, 74.8], ["M9", 41.76, 78.0], ["M9", 41.76, 81.2], ["M9", 41.76, 84.4],
+  ["M9", 36.56, 121.6], ["M9", 36.56, 124.8], ["M9", 36.56, 128.0], ["M9", 36.56, 131.2], ["M9", 36.56, 134.4],
+  ["M9", 41.76, 121.6], ["M9", 41.76, 124.8], ["M9", 41.76, 128.0], ["M9", 41.76, 131.2], ["M9", 41.76, 134.4],
+  ["M9", 79.76, 21.6], ["M9", 79.76, 24.8], ["M9", 79.76, 28.0], ["M9", 79.76, 31.2], ["M9", 79.76, 34.4],
+  ["M9", 84.96, 21.6], ["M9", 84.96, 24.8], ["M9", 84.96, 28.0], ["M9", 84.96, 31.2], ["M9", 84.96, 34.4],
+  ["M9", 79.76, 71.6], ["M9", 79.76, 74.8], ["M9", 79.76, 78.0], ["M9", 79.76, 81.2], ["M9", 79.76, 84.4],
+  ["M9", 84.96, 71.6], ["M9", 84.96, 74.8], ["M9", 84.96, 78.0], ["M9", 84.96, 81.2], ["M9", 84.96, 84.4],
+  ["M9", 79.76, 121.6], ["M9", 79.76, 124.8], ["M9", 79.76, 128.0], ["M9", 79.76, 131.2], ["M9", 79.76, 134.4],
+  ["M9", 84.96, 121.6], ["M9", 84.96, 124.8], ["M9", 84.96, 128.0], ["M9", 84.96, 131.2], ["M9", 84.96, 134.4],
+  ["M9", 122.96, 21.6], ["M9", 122.96, 24.8], ["M9", 122.96, 28.0], ["M9", 122.96, 31.2], ["M9", 122.96, 34.4],
+  ["M9", 128.16, 21.6], ["M9", 128.16, 24.8], ["M9", 128.16, 28.0], ["M9", 128.16, 31.2], ["M9", 128.16, 34.4],
+  ["M9", 122.96, 71.6], ["M9", 122.96, 74.8], ["M9", 122.96, 78.0], ["M9", 122.96, 81.2], ["M9", 122.96, 84.4],
+  ["M9", 128.16, 71.6], ["M9", 128.16, 74.8], ["M9", 128.16, 78.0], ["M9", 128.16, 81.2], ["M9", 128.16, 84.4],
+  ["M9", 122.96, 121.6], ["M9", 122.96, 124.8], ["M9", 122.96, 128.0], ["M9", 122.96, 131.2], ["M9", 122.96, 134.4],
+  ["M9", 128.16, 121.6], ["M9", 128.16, 124.8], ["M9", 128.16, 128.0], ["M9", 128.16, 131.2], ["M9", 128.16, 134.4],
+]
+sources.VSS = [
+  ["M9", 25.76, 21.6], ["M9", 25.76, 24.8], ["M9", 25.76, 28.0], ["M9", 25.76, 31.2], ["M9", 25.76, 34.4],
+  ["M9", 30.96, 21.6], ["M9", 30.96, 24.8], ["M9", 30.96, 28.0], ["M9", 30.96, 31.2], ["M9", 30.96, 34.4],
+  ["M9", 25.76, 71.6], ["M9", 25.76, 74.8], ["M9", 25.76, 78.0], ["M9", 25.76, 81.2], ["M9", 25.76, 84.4],
+  ["M9", 30.96, 71.6], ["M9", 30.96, 74.8], ["M9", 30.96, 78.0], ["M9", 30.96, 81.2], ["M9", 30.96, 84.4],
+  ["M9", 25.76, 121.6], ["M9", 25.76, 124.8], ["M9", 25.76, 128.0], ["M9", 25.76, 131.2], ["M9", 25.76, 134.4],
+  ["M9", 30.96, 121.6], ["M9", 30.96, 124.8], ["M9", 30.96, 128.0], ["M9", 30.96, 131.2], ["M9", 30.96, 134.4],
+  ["M9", 68.96, 21.6], ["M9", 68.96, 24.8], ["M9", 68.96, 28.0], ["M9", 68.96, 31.2], ["M9", 68.96, 34.4],
+  ["M9", 74.16, 21.6], ["M9", 74.16, 24.8], ["M9", 74.16, 28.0], ["M9", 74.16, 31.2], ["M9", 74.16, 34.4],
+  ["M9", 68.96, 71.6], ["M9", 68.96, 74.8], ["M9", 68.96, 78.0], ["M9", 68.96, 81.2], ["M9", 68.96, 84.4],
+  ["M9", 74.16, 71.6], ["M9", 74.16, 74.8], ["M9", 74.16, 78.0], ["M9", 74.16, 81.2], ["M9", 74.16, 84.4],
+  ["M9", 68.96, 121.6], ["M9", 68.96, 124.8], ["M9", 68.96, 128.0], ["M9", 68.96, 131.2], ["M9", 68.96, 134.4],
+  ["M9", 74.16, 121.6], ["M9", 74.16, 124.8], ["M9", 74.16, 128.0], ["M9", 74.16, 131.2], ["M9", 74.16, 134.4],
+  ["M9", 112.16, 21.6], ["M9", 112.16, 24.8], ["M9", 112.16, 28.0], ["M9", 112.16, 31.2], ["M9", 112.16, 34.4],
+  ["M9", 117.36, 21.6], ["M9", 117.36, 24.8], ["M9", 117.36, 28.0], ["M9", 117.36, 31.2], ["M9", 117.36, 34.4],
+  ["M9", 112.16, 71.6], ["M9", 112.16, 74.8], ["M9", 112.16, 78.0], ["M9", 112.16, 81.2], ["M9", 112.16, 84.4],
+  ["M9", 117.36, 71.6], ["M9", 117.36, 74.8], ["M9", 117.36, 78.0], ["M9", 117.36, 81.2], ["M9", 117.36, 84.4],
+  ["M9", 112.16, 121.6], ["M9", 112.16, 124.8], ["M9", 112.16, 128.0], ["M9", 112.16, 131.2], ["M9", 112.16, 134.4],
+  ["M9", 117.36, 121.6], ["M9", 117.36, 124.8], ["M9", 117.36, 128.0], ["M9", 117.36, 131.2], ["M9", 117.36, 134.4],
+]
 
 [[macro]]
 name = "fakeregfile_128x64"
