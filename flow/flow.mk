@@ -49,13 +49,33 @@ flow-cts:
 	  cp $(FLOW_OUT)/4_4_hold_slow.odb $(FLOW_OUT)/4_cts.odb; \
 	fi
 
+# Global route, then hold repair again on its parasitics in sessions of one
+# corner and one mode each (flow/hold_grt.tcl), written back as the global
+# route's result. Copies keep their times, so that a finished repair is not
+# taken for a new global route.
+HOLD_GRT_STEPS = fast:func:5_1_grt_global:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
+                 typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
+
 flow-grt: flow-cts
 	$(ORFS) $(FLOW_OUT)/5_1_grt.odb
+	if [ $(FLOW_OUT)/5_1_grt.odb -nt $(FLOW_OUT)/5_1_hold_slow.odb ]; then \
+	  cp -p $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt_global.odb; \
+	fi
+	for step in $(HOLD_GRT_STEPS); do \
+	  IFS=: read corner mode input output <<< "$$step"; \
+	  if [ ! $(FLOW_OUT)/$$output.odb -nt $(FLOW_OUT)/$$input.odb ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_grt.tcl RUN_LOG_NAME_STEM=$$output \
+	      CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input.odb HOLD_OUTPUT=$$output.odb || exit 1; \
+	  fi; \
+	done
+	if [ $(FLOW_OUT)/5_1_hold_slow.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \
+	  cp -p $(FLOW_OUT)/5_1_hold_slow.odb $(FLOW_OUT)/5_1_grt.odb; \
+	fi
 
-flow-route: flow-cts
+flow-route: flow-grt
 	$(ORFS) route
 
-flow-final: flow-cts
+flow-final: flow-grt
 	$(ORFS) finish
 
 # Timing ECO on the routed database, one corner and mode a session

@@ -17,11 +17,16 @@ estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
 
+# The kit's hold buffers (HB1xp67 to HB4xp67) are barred with every other
+# xp67 cell, but serve here: at run 14's global route they mended the fast
+# corner's func-mode hold with 2,397 cells where BUFx2 took 4,822, and
+# legalization then lengthened the nets by 7% instead of 13%.
 if {$::env(HOLD_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
   # The setup corner also mends any setup path that the fast session's
   # hold buffers have slowed.
   repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
 } else {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
 }
 set_placement_padding -global \
