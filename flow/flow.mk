@@ -50,7 +50,7 @@ flow-cts:
 	fi
 
 # Global route, then hold repair again on its parasitics in sessions of one
-# corner and one mode each (flow/hold_grt.tcl), written back as the global
+# corner and one mode each (flow/hold_repair.tcl), written back as the global
 # route's result. Copies keep their times, so that a finished repair is not
 # taken for a new global route.
 HOLD_GRT_STEPS = fast:func:5_1_grt_global:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
@@ -64,8 +64,9 @@ flow-grt: flow-cts
 	for step in $(HOLD_GRT_STEPS); do \
 	  IFS=: read corner mode input output <<< "$$step"; \
 	  if [ ! $(FLOW_OUT)/$$output.odb -nt $(FLOW_OUT)/$$input.odb ]; then \
-	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_grt.tcl RUN_LOG_NAME_STEM=$$output \
-	      CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input.odb HOLD_OUTPUT=$$output.odb || exit 1; \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=$$output \
+	      CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input.odb HOLD_OUTPUT=$$output.odb \
+	      HOLD_PARASITICS=global_routing || exit 1; \
 	  fi; \
 	done
 	if [ $(FLOW_OUT)/5_1_hold_slow.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \

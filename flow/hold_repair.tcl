@@ -1,22 +1,41 @@
-# Hold repair after the clock tree, one corner and one mode per session
+# Hold repair, one corner and one mode per session
 # With both corners loaded, OpenSTA gives a divided clock the slow corner's
 # delay up to its dividing gate at the fast corner too, which showed 14,000
 # hold misses at the fast corner where one corner alone has 3,900. The flow's
 # own repairs therefore skip hold (HOLD_SLACK_MARGIN is negative), and each
 # session here loads one corner (CORNERS) and one mode (HOLD_MODE).
+#
+# Sessions run after the clock tree on the placement estimate, and again
+# after global routing on its parasitics (HOLD_PARASITICS = global_routing),
+# where the changed nets are routed incrementally. In run 14 the placement
+# estimate showed hold met at every corner, while global-route parasitics
+# of the same database showed 1,449 fast-corner misses down to -52.5 ps: the
+# clk_h trunk between its balancing buffers came out about 30 ps longer a
+# stage than estimated.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(HOLD_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+set parasitics placement
+if {[info exists ::env(HOLD_PARASITICS)]} {
+  set parasitics $::env(HOLD_PARASITICS)
+}
+if {$parasitics eq "global_routing"} {
+  source $::env(FLOW_DIR)/fastroute.tcl
+  source $::env(FLOW_DIR)/grt_pre.tcl
+}
 
 set mode $::env(HOLD_MODE)
 source $::env(FLOW_DIR)/mode_sdc.tcl
-estimate_parasitics -placement
+estimate_parasitics -$parasitics
 report_worst_slack -min
 report_tns -min
 
+if {$parasitics eq "global_routing"} {
+  global_route -start_incremental
+}
 # The kit's hold buffers (HB1xp67 to HB4xp67) are barred with every other
 # xp67 cell, but serve here: at run 14's global route they mended the fast
 # corner's func-mode hold with 2,397 cells where BUFx2 took 4,822, and
@@ -35,7 +54,10 @@ set_placement_padding -global \
 detailed_placement
 check_placement
 global_connect
-estimate_parasitics -placement
+if {$parasitics eq "global_routing"} {
+  global_route -end_incremental
+}
+estimate_parasitics -$parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
