@@ -1,4 +1,6 @@
-# Clock trees joined and balanced, then constraints again and repair
+# Leaf buffers moved to their registers, clock trees joined and balanced,
+# then constraints again and repair
+source $::env(FLOW_DIR)/cts_leaves.tcl
 source $::env(FLOW_DIR)/cts_balance.tcl
 
 # Constraints again once the tree is built
