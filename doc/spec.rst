@@ -714,8 +714,9 @@ and ``cts_post.tcl``):
    sit side by side. The mux and every clock gate are SLVT.
 2. The dividing gates and the twelve SRAM clock pins come off their nets,
    and the tree builder builds each gated clock as a tree of its own with
-   SLVT buffers. Clock wires are estimated as M5 wires, where the router
-   puts them.
+   SLVT buffers. Clock wires are estimated with the layer mix that run 13's
+   clock nets were routed on (0.0283 resistance and 0.173 capacitance per
+   um), since the leaf nets run mostly on M2 and M3.
 3. The gates go back on the root. Each SRAM clock pin gets a buffer of its
    own beside the SRAM, driven from the net of its tree whose arrival brings
    the pin to the mean arrival of that tree's registers.
@@ -730,11 +731,18 @@ With both corners loaded, OpenSTA gives the cells up to a divided clock's
 gate slow-corner delays at the fast corner too, which showed about 10,000
 hold misses that one corner alone does not have. Hold is therefore repaired
 in sessions of one corner and one mode (``flow/hold_repair.tcl``): func and
-then shift at the fast corner with a 5 ps margin, then func at the slow
-corner with setup. After the tree of run 8 (placement estimate, slow corner)
-clk_core reached 315 to 339 ps, clk_h 336 to 389 ps and clk_q 327 to
-388 ps, and the worst offset at crossing registers was 57 ps. The routed
-figures are not measured yet.
+then shift at the fast corner, func at the typical corner, then func at the
+slow corner with setup, each to a 15 ps margin. The sessions run twice,
+after the tree on the placement estimate and again after global routing on
+its parasitics, because some clock trunk nets route about 30 ps a stage
+slower than their estimate (run 14). Sessions that repair hold only may use
+the kit's hold buffers (HB1xp67 to HB4xp67).
+
+After placement the tree builder leaves some leaf buffers far from their
+registers, so each leaf buffer more than 20 um from the centre of its
+registers is moved there before the trees are balanced. The routed
+figures of run 14 are in its run record; clk_h and clk_q miss their skew
+target there.
 
 Verification
 ------------

@@ -21,6 +21,8 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     O
 11   detailed route        7962aa0, 54b8dc9   +57.5     0        +0.2 (fast)   0 (GRT)   5,731   12,056.8     stopped after 3 passes
 12   detailed route (run)  7962aa0, 3899f92   +57.5     0        +3.3 (fast)   0 (GRT)   29,318  n/a          M2, M3 derated in GRT
 13   sign-off (dirty)      7962aa0, b39d259   +77.1     0        -68.6 (FF)    0 (GRT)   105     14,350       first routed database
+14   sign-off (make)       7962aa0, d89039a   +65.5     0        -59.3 (FF)    0 (GRT)   0       14,903       routed clean; hold, slew, IR miss
+15   global route          7962aa0, ca485bd   +45.1     0        +2.1 (FF)     0 (GRT)   n/a     14,886       new grid, hold on GRT parasitics
 ===  ====================  =================  ========  =======  ============  ========  ======  ===========  ======================
 
 RTL freeze: the RTL is frozen at 7962aa0, the RTL of runs 8 and 9.
@@ -30,8 +32,11 @@ The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 ``r01_first_synthesis.rst``, run 2 ``r02_first_placement.rst``, run 3
 ``r03_first_clock_tree.rst``, runs 4 to 6 ``r04_own_clock_hooks.rst``, run
 7 ``r07_clock_tree_rework.rst``, runs 8 to 11 ``r08_first_full_pass.rst``
-the detailed routing of runs 11 and 12 ``r11_detailed_routing.rst``, and
-run 13, the first routed database and sign-off, ``r13_first_routed.rst``.
+the detailed routing of runs 11 and 12 ``r11_detailed_routing.rst``,
+run 13, the first routed database and sign-off, ``r13_first_routed.rst``,
+run 14, routed clean by ``make signoff``, with run 15's global route,
+``r14_signoff_run.rst``. Run 15's setup and hold are one corner at a time
+on global-route parasitics, after its hold sessions there.
 The DRC column is the detailed router's own count after its last pass
 (run 11 after pass 2, run 12 after pass 0, run 13 after pass 3, where it
 was capped).
@@ -43,5 +48,5 @@ synthesized cell area without the SRAMs (2,247 um2) up to run 7, and the
 standard-cell area after global routing for runs 8, 9 and 11. Run 12 has
 run 11's cells up to global routing. Run 13's timing is sign-off's on the
 routed database with extracted parasitics, setup at SS and hold at the
-worst corner, and its area is the router's design area (standard cells and
-taps).
+worst corner, and its area is the router's design area (standard cells, taps
+and the SRAMs), as are run 14's and run 15's (after global routing).

@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Run 13 after detailed routing, 156 x 156 um, deskew SRAMs left of centre and FIFO SRAMs to the east](runs/r13_routed.png)
+![Run 14 after detailed routing, 156 x 156 um, deskew SRAMs left of centre and FIFO SRAMs to the east](runs/r14_routed.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -18,21 +18,29 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. Run 13 (RTL of 7962aa0, flow settings of
-b39d259) is the first full-size run through detailed routing, fill and GDS,
-and the whole sign-off run has been made on its final database. The result
-is dirty: the router was capped at four passes so that the database would
-exist within one session, and ended with 105 markers. Setup is met at every
-corner in both modes (+77.1 ps at SS). Hold misses by up to 80.7 ps at FF,
-because a few clock subtrees in the ingress region arrive 20 to 60 ps later
-routed than on the estimate that hold repair used, and the same trees break
-the skew, insertion and clock slew targets. IR drop is 9.4% on VDD and
-18.8% on VSS against 3%, worst beside the FIFO SRAMs. The record is
-`runs/r13_first_routed.rst`. Every sign-off miss stands in
-`signoff/pending` with its figure (sign-off then reads them as open, and
-run 13's figures are recorded in `runs/signoff.csv`), and the misses of our
-own clock report and floorplan check are listed below. The RTL is frozen at 7962aa0 and the
-outline is fixed (below). Figures name their run.
+The block is not signed off. Run 14 (RTL of 7962aa0, flow settings of
+d89039a) was made by one `make signoff` from placement to the verdict and
+routes clean: detailed routing ended with no violation, and sign-off's
+`routing`, `lvs` and `drc` pass, as do `rtl`, `gatesim`, `equiv`,
+`crossings`, `power` and the bench with its coverage and mutants. Setup is
+met at every corner in both modes (+65.5 ps at SS). Four checks miss and
+stand in `signoff/pending` with run 14's figures: hold (down to -59.3 ps
+at FF), signal slew (96 pins at SS), clock slew at TT (241.4 ps) and IR
+drop (VDD 9.2%, VSS 16.8%). The record is `runs/r14_signoff_run.rst`, and
+`runs/signoff.csv` holds run 14's figures (renewed by a second run of
+the changed checks with `--record`). Figures name their run.
+
+The flow has changed since run 14, and run 15 has been taken with it
+through global routing only:
+- Hold is repaired a second time after global routing, on its parasitics,
+  one corner and mode a session, because the placement estimate showed hold
+  met where global-route parasitics of the same database showed -52.5 ps
+  (run 14). Hold-only sessions may use the kit's hold buffers.
+- The power grid gives every M6 strap its M6-to-M8 stacks, doubles M9 and
+  puts M5 straps over the SRAMs, and each bump is a 16 um pad. Sign-off's
+  `ir` on run 13's placement with this grid gave VDD 2.01% and VSS 2.92%.
+- Clock leaf buffers move to the centre of their registers after the tree
+  (not yet in run 15).
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -46,65 +54,38 @@ Closed:
 - Clock trees by our own hooks (`flow/cts_pre.tcl`, `cts_balance.tcl`,
   `cts_post.tcl`): the mux at the clk_core pin, the dividing gates at the
   centre, SLVT buffers, the SRAM clocks by arrival and the trees balanced at
-  the root. Insertion, skew and offsets meet their targets after the tree
-  (run 8, placement estimate; table below).
-- Hold repaired one corner and one mode at a time (`flow/hold_repair.tcl`),
-  since with both corners loaded OpenSTA shows the fast corner about 10,000
-  hold misses that one corner alone does not have (run 8).
-- On run 11's global-routed netlist, sign-off's `size`, `structure`,
-  `crossings`, `equiv`, `gatesim` and `rtl` pass. For `rtl`, 23 RTL flops
-  that synthesis merged or dropped as constant are listed under
-  `[[retimed]]`, so 523 of its 40,770 compare points rest on sign-off's
-  random cycles rather than a proof, among them 18 read-address inputs of
-  deskew SRAMs 2 and 3 that never changed in those cycles.
-- Scan shift through all 16 chains on run 13's final database (954 shift
-  cycles, no mismatch), and the four-state check on its netlist.
+  the root.
+- Detailed routing to no violation in 3 h 14 min on 14 threads (run 14),
+  with sign-off's `routing`, `lvs` and `drc` passing.
+- Scan shift through all 16 chains (954 shift cycles, no mismatch), the
+  four-state check, and the floorplan and scan targets, on run 14's final
+  database.
 - Hand-off views: `make views` writes GDS, LEF, Liberty and SPEF for each
   corner, netlists and SDC for both modes from the final database, one
-  session a corner. Written from run 13's routed database in 17 minutes
-  (clock to `ln_data[0]` 432 ps slow and 276 ps fast); they carry run 13's
-  misses.
+  session a corner (last written from run 13, in 17 minutes).
 
 Open:
-- Detailed routing to zero markers. Run 13's four passes took 2.9 hours on
-  14 threads (28,706, 3,714, 2,752 and 105 markers), against 5,731 markers
-  after three passes in run 11; the SRAM pin channel went from 9 to 14 um
-  and every cell got one site of padding. The next run routes with the
-  default pass limit. A resumed route on a saved database costs as much as
-  a new one at this size, so the flow has no such stage.
-- Hold at every sign-off corner (run 13: 761 fast-corner misses in func
-  mode, worst -68.6 ps; -80.7 ps in shift mode) and the clock trees after
-  routing (our clock report fails: skew clk_h 102.5 ps and clk_q 130.3 ps,
-  clk_q insertion 436.6 ps, tree offsets up to 144.5 ps; sign-off's clock
-  slew reaches 175 ps at TT). Many gated lane-tree nets reach loads 40 to
-  126 um from their driver. The
-  trees must be balanced against routed delays, and hold repaired with a
-  margin at each corner.
-- Signal slew: 243 pins over 320 ps at SS after routing (worst 539 ps),
-  left by repair on the estimate without margin.
-- IR drop (VDD 9.4%, VSS 18.8%): the M8 straps ended at the last M9 strap
-  of their net, so the east strip was fed through M6 alone. The flow now
-  carries them to the core edges, which gave 16.8% on VSS in a trial on a
-  copy of run 13's database; the rest is spread over the grid, where
-  current reaches M6 only under the M8 straps and each source is a single
-  point.
-- Our floorplan check fails run 13 on global routing's M7 adjustment (0.25
-  against 0.20 on M6); the flow sets both to 0.20 from this landing.
-- Flow changes after run 13, run only through global placement so far:
-  repair aims 20% under the slew and load limits (`SLEW_MARGIN`,
-  `CAP_MARGIN`), the M8 extension above, and global routing gives M7 the
-  same adjustment as M4 to M6.
-- LVS: six shorts left by the router, two of them to a supply.
-- DRC: two M4 bends left by the router (on 52 of 256 windows); `routing`
-  lists the router's markers. `rtl` (60 of 41,012 points on random cycles)
-  and `gatesim` pass on the routed netlist.
+- Hold at every corner (run 14: -26.9 ps SS, -43.4 ps TT, -59.3 ps FF with
+  1,570 endpoints, in both modes). Run 15's global route, after the new
+  sessions, reads +2.1 ps at FF, +22.6 ps at TT and +30.8 ps at SS on
+  global-route parasitics; it has not been routed.
+- Clock trees after routing: our clock report misses (run 14, slow: clk_h
+  insertion 439.6 ps and skew 137.8 ps, clk_q skew 95.9 ps, crossing
+  offsets up to 117.1 ps), and
+  sign-off's clock slew reaches 241.4 ps at TT on 128 pins, at leaf buffers
+  far from their registers.
+- Signal slew: 96 pins over 320 ps at SS (run 14), worst 434 ps on the test
+  enables of the deskew slot clock gates at the ends of the scan_en net.
+- IR drop: VDD 9.2%, VSS 16.8% in run 14, on the grid before 50f1c88.
 - Review rows T1 and T2 (a new `AM_SPACING` taken at different times by the
   lanes and alignment, and an `ln_sof` restart in mid-word) are stated in the
   interface but have no run of their own.
 - The timing ECO stage (`make flow-eco`, `flow/eco.tcl`) has run only on the
-  platform's small gcd design. On this block its detailed routing would
-  rebuild every clip of the die three times before any repair, which is
-  about as long as a new route.
+  platform's small gcd design. On this block a detailed route after any
+  change rebuilds every clip of the die in its first passes.
+- The scan shift simulation prints a read-write collision of the FIFO
+  SRAM model at one instant (row 86), since the chains drive the SRAM
+  inputs at random during shift; the chains still compare clean.
 - SRAM timing rests on the kit's typical-only model and is an estimate.
 
 ### RTL freeze and outline
@@ -122,18 +103,18 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, every corner, OCV | no negative slack | +77.1 ps at SS, +224.8 ps at FF (func); shift +4.36 ns; sign-off on the routed database | run 13 (b39d259) |
-| Hold, every corner | no negative slack | func -33.1 ps SS, -47.3 ps TT, -68.6 ps FF (761 endpoints); shift down to -80.7 ps FF; sign-off | run 13 |
+| Setup, every corner, OCV | no negative slack | +65.5 ps SS, +173.0 ps TT, +228.0 ps FF (func); shift +4.37 ns; sign-off on the routed database | run 14 (d89039a) |
+| Hold, every corner | no negative slack | -26.9 ps SS (242 endpoints), -43.4 ps TT (863), -59.3 ps FF (1,570), both modes; sign-off | run 14 |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; early sign-off `sdc` passes | run 2 |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 296.1, 408.9, 436.6 ps (slow, func, routed; clk_q misses) | run 13, `make clocks` |
-| Skew per domain | 80 ps | 28.1, 102.5, 130.3 ps (slow, routed; clk_h and clk_q miss) | run 13 |
-| Tree offsets at crossings | 80 ps | up to 144.5 ps slow (clk_core to clk_q), five of six pairs miss | run 13 |
-| SLVT share | at most 28% of cells | 13.9% of 82,644 cells | run 13 |
-| Starting utilization, outline | 52%, near-square | 52.0%, die 156.06 x 156.06 um; 62.3% placed after routing | runs 8 and 13 |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 310.7, 439.6, 411.0 ps (slow, func, routed; clk_h misses) | run 14, `make clocks` |
+| Skew per domain | 80 ps | 18.6, 137.8, 95.9 ps (slow, routed; clk_h and clk_q miss) | run 14 |
+| Tree offsets at crossings | 80 ps | up to 117.1 ps slow (clk_q to clk_h), four of six pairs miss | run 14 |
+| SLVT share | at most 28% of cells | 12.7% of 89,803 cells | run 14 |
+| Starting utilization, outline | 52%, near-square | 52.0%, die 156.06 x 156.06 um; 64.7% placed after routing | runs 8 and 14 |
 | Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` | run 8 |
-| Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7, 813 of 2,438 M7 tracks kept free; 105 router markers left after four passes | run 13 |
-| Static IR drop | at most 3% per rail | VDD 9.43%, VSS 18.81% at 89.2 mW (TT, 71.4 mW in the SRAMs), nine points a rail | run 13, sign-off `ir` |
-| Placed instances | planned about 50,000 | 72,513 placed (run 8); 82,644 after hold repair and global routing, 7,135 of them hold buffers | run 13 |
+| Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7 with no violation, 813 of 2,438 M7 tracks kept free; sign-off `routing`, `lvs` and `drc` pass | run 14 |
+| Static IR drop | at most 3% per rail | VDD 9.23%, VSS 16.84% at 89.9 mW (TT, 71.4 mW in the SRAMs), nine points a rail; VDD 2.01%, VSS 2.92% with the grid and bump pads of 50f1c88 on run 13's placement | run 14, sign-off `ir` |
+| Placed instances | planned about 50,000 | 72,513 placed (run 8); 89,803 after hold repair and routing, 13,999 of them hold buffers | run 14 |
 
 ## Tools
 
@@ -152,7 +133,7 @@ package `rumur`).
 | `make bench` | The bench's twelve runs under sign-off |
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
-| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` includes the hold sessions, and `flow-grt` stops after global routing |
+| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, and `flow-grt` stops after global routing |
 | `make flow-eco` | Timing ECO on the routed database, one corner and mode a session, into the variant `eco` with its own final database and GDS |
 | `make views` | Hand-off views from the final database into `build/views` |
 | `make xcheck`, `make scan`, `make clocks` | Four-state check, scan shift through every chain, clock tree report |
