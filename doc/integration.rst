@@ -130,8 +130,9 @@ x = 36.56, 79.76 and 122.96 um, VSS at x = 25.76, 68.96 and 112.16 um, both at
 y = 28, 78 and 128 um). Each bump is taken as a 16 um pad over both M9 straps
 of its net (the strap at the given x and the one 5.2 um east of it),
 fed at five points 3.2 um apart along each strap. The analysis counts
-each SRAM at its model's own power plus 5 mW (8.9 mW a copy in run 13's
-analysis), and the logic's power at the workload activity. The chip top
+each SRAM at its model's own power plus 1.1 mW, about 5.0 mW a copy (the
+model's own figure was 3.9 mW under the workload in run 14; until run 14 the
+analysis added 5 mW and counted 8.9 mW a copy), and the logic's power at the workload activity. The chip top
 must feed each rail at least this densely. The drop in the chip top's grid up to those pins adds to
 it, so the chip's total budget per rail is the block's 3% plus the chip
 top's share. For example, a chip budget of 5% leaves the chip top 2% from its

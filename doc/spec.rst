@@ -584,6 +584,12 @@ Sixteen chains are stitched by location after placement, kept within one
 clock domain where they can be, with a lockup latch wherever a chain passes
 from one tree to another.
 
+The SRAMs are not on the chains. While ``scan_en`` is high, the SRAM wrapper
+holds each SRAM's write enable low, since the chains drive the enable, row
+and data registers at random during shift: run 14's scan shift simulation
+reported a read and a write of one FIFO SRAM row at one instant (row 86).
+Reads are left free; their data reach no chain while shifting.
+
 Registers
 ---------
 
@@ -601,9 +607,13 @@ Floorplan
 The core is a near-square at 52% starting utilization of cells and macros,
 fixed at RTL freeze. Its height is the square root of (cell area + SRAM
 area) / 0.52, rounded up to whole rows, and its width follows from the area.
-The die adds a margin of 2.16 um on each side. The outline below is the first
-synthesis's figure. The floorplan script recomputes it from each synthesized
-netlist.
+The die adds a margin of 2.16 um on each side. The outline below is the
+first synthesis's figure; at RTL freeze it was derived once more from the
+frozen netlist and fixed: die 156.06 x 156.06 um, core 151.74 x 151.74 um
+(562 rows of 0.27 um, 2,810 sites of 0.054 um) from (2.16, 2.16) um. The flow
+configuration gives these as fixed values, so that a later netlist change
+(such as the scan-shift write-enable gate of the SRAM wrapper) does not move
+the outline, and the floorplan check fails when a database's outline differs.
 
 ==========================  ====================  ================================
 Item                        First synthesis       Found from
@@ -676,10 +686,12 @@ M9         1.6 um straps, two per net every 21.6 um, 5.2 um apart, with the
 =========  ==============================================================
 
 Static IR drop must stay within 3% per rail (21 mV at the typical corner's
-0.7 V, where the analysis runs). The analysis adds 5 mW to every SRAM's
-model power, the FIFO's figure, although the deskew SRAMs are specified at
-3 mW, because all eight are the same macro. With the model's own power each
-SRAM then counts about 8.9 mW (run 13). The logic's
+0.7 V, where the analysis runs). The analysis adds 1.1 mW to every SRAM's
+model power, which is 3.9 mW a copy under the sustained workload (run 14),
+so that each copy counts at about 5.0 mW, the FIFO's figure, although the
+deskew SRAMs are specified at 3 mW, because all eight are the same macro.
+Until run 14 the analysis added 5 mW to the model's power, and each copy
+counted at 8.9 mW (71.4 mW for the eight, against the 32 mW specified). The logic's
 power comes from the activity of the workload run. The strap widths and
 pitches are set in the power-grid script and confirmed by the static IR
 analysis of the routed database.
@@ -877,4 +889,5 @@ The scan shift simulation in ``tests/scan/`` writes a netlist from the placed
 database, shifts a pseudo-random pattern through all sixteen chains in Icarus
 with the kit's cell models and expects each ``scan_out`` to follow its
 ``scan_in`` by the chain's length. On the first placed database every chain
-holds 826 flops and all sixteen pass.
+holds 826 flops and all sixteen pass. The simulation fails on any error
+message of the SRAM model, such as a row read and written at one instant.

@@ -42,8 +42,14 @@ export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
 
 # Floorplan
+# The outline is fixed at RTL freeze (specification, Floorplan): the core was
+# derived once from the synthesized cell and SRAM area at 52% utilization,
+# near-square in whole rows and sites, with a 2.16 um margin to the die. A
+# later netlist change no longer moves it; scripts/check_floorplan.tcl fails
+# when the database's outline differs.
 export CORE_TARGET_UTIL   = 0.52
-export DIE_MARGIN         = 2.16
+export DIE_AREA           = 0 0 156.06 156.06
+export CORE_AREA          = 2.16 2.16 153.90 153.90
 export MACRO_MASTER       = fakeregfile_128x64
 # The SRAM pin channel was 9 um until run 12, where routing demand was highest
 # in it and detailed routing did not converge.
@@ -51,7 +57,6 @@ export MACRO_CHANNEL      = 14.0
 export MACRO_HALO         = 1.08
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 1.08
-export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl

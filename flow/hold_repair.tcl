@@ -41,6 +41,21 @@ if {$parasitics eq "global_routing"} {
 # corner's func-mode hold with 2,397 cells where BUFx2 took 4,822, and
 # legalization then lengthened the nets by 7% instead of 13%.
 if {$::env(HOLD_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
+  if {$parasitics eq "global_routing"} {
+    # Case-held nets: scan_en, the scan inputs and test_mode are constant in
+    # both modes' constraints, so the flow's repairs after placement never
+    # see their slew. Run 14 routed 96 pins over the slew limit at SS, worst
+    # 434 ps on the test enables of the deskew slot clock gates at the ends
+    # of the scan_en net, whose tree was last repaired on the placement
+    # estimate before the clock tree and the hold buffers moved its loads.
+    # They are released here for one repair on global-route parasitics at
+    # the slow corner, then held again.
+    foreach port {test_mode scan_en scan_in[*]} {
+      unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    source $::env(FLOW_DIR)/mode_sdc.tcl
+  }
   # The setup corner also mends any setup path that the fast session's
   # hold buffers have slowed.
   repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose

@@ -104,6 +104,7 @@ module deskew
   // Block payload stores
   for (genvar ram = 0; ram < DESKEW_RAMS; ram++) begin : u_ram
     sram_2p_128x64 u_macro (
+      .scan_en      (scan_en),
       .write_clk    (half_clk),
       .write_enable (write_enable[ram]),
       .write_addr   (write_row[ram]),

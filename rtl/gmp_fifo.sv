@@ -103,6 +103,7 @@ module gmp_fifo
 
   for (genvar i = 0; i < 4; i++) begin : u_ram
     sram_2p_128x64 u_macro (
+      .scan_en      (scan_en),
       .write_clk   (half_clk),
       .write_enable(bank_write[i/2]),
       .write_addr  (bank_write_row[i/2]),

@@ -44,6 +44,19 @@ if {[list $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)] ne $signal_layers
   fail "routing layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not [join $signal_layers { to }]"
 }
 
+# Outline fixed at RTL freeze
+set fixed_die {0.00 0.00 156.06 156.06}
+set fixed_core {2.16 2.16 153.90 153.90}
+foreach {name box fixed} [list die $die $fixed_die core $core $fixed_core] {
+  set outline [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach value $outline expected $fixed {
+    if {abs($value - $expected) > 1e-6} {
+      fail "$name outline is [format {%.3f %.3f %.3f %.3f} {*}$outline] um, not the fixed [join $fixed { }] um"
+      break
+    }
+  }
+}
+
 # Outline and utilization
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]

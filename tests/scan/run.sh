@@ -27,4 +27,11 @@ make_kit_models "$out/models"
 iverilog -g2012 -o "$out/scan.vvp" -s scan_tb \
   "${kit_models[@]}" tb/models/fakeregfile_128x64.sv "$out/craton_gmp.v" tests/scan/scan_tb.sv
 vvp -n "$out/scan.vvp" +chains="$out/chains.hex" | tee "$out/scan.log"
+
+# Any error of the SRAM model (a row read and written at one instant) or of
+# the simulator fails the run, whatever the chains gave.
+if grep -E "^(ERROR|FATAL)|fakeregfile_128x64 .*read and written" "$out/scan.log" >"$out/errors.log"; then
+  echo "SCAN FAIL: $(wc -l <"$out/errors.log") error lines during shift, first: $(head -1 "$out/errors.log")"
+  exit 1
+fi
 grep -q "^SCAN PASS" "$out/scan.log"
