@@ -207,7 +207,9 @@ Found by the bench
 ------------------
 
 Two cases came up while the bench was extended to catch more mutants. Both
-are fixed in the interface text only, and neither has a run of its own.
+are fixed in the interface text only. Each now has a directed run of its own,
+listed as an extra bench of the sign-off configuration, because the design's
+list of bench runs already holds its limit of twelve.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +229,11 @@ are fixed in the interface text only, and neither has a run of its own.
      - low
      - The interface now says so, and asks software to write
        ``AM_SPACING`` only while no lane has marker lock.
-     - Not covered. Seen once in a scratch bench.
+     - ``am_spacing``: the new value written while aligned changes nothing
+       for six marker rounds, a deskew restart then faults at every marker
+       round while the lanes keep lock, and once the transmitter sends the
+       new spacing every lane locks again and the alignment holds, lossless,
+       for six rounds. ``errors`` also faults every round after a restart.
    * - T2
      - An ``ln_sof`` restart in row 1 or 3, after the first half of a GMP
        data word has gone out, drops the word's second half, so the line
@@ -235,5 +241,8 @@ are fixed in the interface text only, and neither has a run of its own.
        again.
      - low
      - The interface now states the loss.
-     - ``regmap`` slips the frame once, and passes only because its slip
-       lands on a word boundary.
+     - ``sof_restart``: restarts after the first half of a data word in
+       rows 1 and 3, where the line stream must lose exactly that word's
+       second half and go on from the next FIFO word, and one on a word
+       boundary in row 2, which must lose nothing. Each is followed by the
+       start frame, the overflow and the re-centring.

@@ -153,24 +153,41 @@ same offset. Wires on the reserved tracks must not connect into the block.
 Views delivered
 ---------------
 
-The Makefile builds every view from the routed database.
+The Makefile builds every view from the routed database into
+``build/views`` (``make views``). The small text views are also committed
+in ``views/``, and sign-off holds them equal to the ones just built.
 
-=========  ====================================================================
-View       Contents
-=========  ====================================================================
-GDS        The block's layout, with the standard cells and SRAMs merged
-LEF        Outline, pins with their layers, obstructions by layer, with the
-           reserved M7 tracks open
-Liberty    Timing model at the slow and fast corners, func mode, arcs related
-           to ``clk_core`` and ``clk_cfg``. Each corner is written in a
-           session of its own, without the input driving cells, and clk_h
-           and clk_q appear as clk_core through their dividing gates
-Netlist    Verilog of the routed block, for simulation and equivalence, and
-           a second one with supply pins and every physical cell, for LVS
-SPEF       Extracted parasitics of the routed block, one per corner (the
-           kit has one rule set, so both are the same)
-SDC        Constraints for ``func`` and for ``shift``
-=========  ====================================================================
+==============================  ================================================================
+View                            Contents
+==============================  ================================================================
+``craton_gmp.gds``              The block's layout, with the standard cells and SRAMs merged
+``craton_gmp.lef``              Outline, pins with their layers, obstructions by layer, with the
+                                reserved M7 tracks open, and the supply pins on M9
+``craton_gmp_pins.txt``         Every signal pin with its edge, layer, centre and order along
+                                the edge, as in the pin order table above
+``craton_gmp_slow.lib``,        Timing model at each sign-off corner, func mode, arcs related to
+``craton_gmp_typical.lib``,     ``clk_core`` and ``clk_cfg``. Each corner is written in a session
+``craton_gmp_fast.lib``         of its own, without driving cells on the inputs, so that no arc
+                                counts a driver. clk_h and clk_q appear as clk_core through their
+                                dividing gates. The tree's latency is in the clock pins' own arcs,
+                                which count when the top propagates its clocks
+``craton_gmp.v``,               Verilog of the routed block, for simulation and equivalence, and
+``craton_gmp_pg.v``             a second one with supply pins and every physical cell, for LVS
+``craton_gmp_CORNER.spef``      Extracted parasitics of the routed block, one per corner (the
+                                kit has one rule set, so all three are the same)
+``craton_gmp_func.sdc``,        Constraints for ``func`` and for ``shift`` that read with the kit
+``craton_gmp_shift.sdc``        alone. Each port delay is a plain number that counts from its
+                                clock's mean arrival at the registers, the slow corner's arrival
+                                for ``-max`` and the fast corner's for ``-min``. The arrivals are
+                                listed at the top of each file
+==============================  ================================================================
 
 The SRAM model of the kit has only a typical corner, so timing through the
 SRAMs in the Liberty model is an estimate at the other corners.
+
+A model's clock-to-output arc serves for hold as well as setup, so the
+chip top sees each output at its latest arrival. Where an output has a
+shorter path inside the block, the model is optimistic for hold at the top.
+``make port-timing`` times the ports of the slow and fast models against the
+flat netlist with its parasitics, fails where an arc differs by more than
+5 ps or 5%, and notes the largest such gap at the outputs.

@@ -10,7 +10,8 @@ FLOW_OUT    = $(FLOW_WORK)/results/asap7/craton_gmp/base
 # DFFHQx4 has no scan twin; every flop is mapped to DFFHQN and swapped to SDFH later.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own steps run one at a time, also under make ci's -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) \

@@ -4,6 +4,7 @@ VIEWS_ODB ?= $(FLOW_OUT)/6_final.odb
 VIEWS_GDS ?= $(FLOW_OUT)/6_final.gds
 VIEWS_DIR ?= $(FLOW_ROOT)/build/views
 VIEWS_NAME = craton_gmp
+VIEWS_CORNERS = slow typical fast
 
 # Parasitics are extracted from the routed database. A placed database has
 # nothing to extract, and "placement" then writes the placer's estimate.
@@ -15,11 +16,15 @@ VIEWS_RUN = $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/views.tcl \
 VIEWS_INPUTS = $(VIEWS_ODB) $(FLOW_ROOT)/scripts/views.tcl
 
 VIEWS_LAYOUT = $(VIEWS_DIR)/$(VIEWS_NAME).gds
-VIEWS_ABSTRACT = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.lef .v _pg.v)
-VIEWS_TIMING = $(foreach corner,slow fast,$(addprefix $(VIEWS_DIR)/$(VIEWS_NAME)_$(corner),.lib .spef))
-VIEWS_CONSTRAINTS = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.sdc _shift.sdc)
+VIEWS_ABSTRACT = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),.lef _pins.txt .v _pg.v)
+VIEWS_TIMING = $(foreach corner,$(VIEWS_CORNERS),$(addprefix $(VIEWS_DIR)/$(VIEWS_NAME)_$(corner),.lib .spef))
+VIEWS_CONSTRAINTS = $(addprefix $(VIEWS_DIR)/$(VIEWS_NAME),_func.sdc _shift.sdc)
 
-.PHONY: views views-gds views-abstract views-timing views-constraints views-clean
+# The small text views are committed in views/ and compared by sign-off
+# with the ones built here ([[rebuilt]]).
+VIEWS_COMMITTED = $(filter %.lef %_pins.txt %.lib %.sdc,$(VIEWS_ABSTRACT) $(VIEWS_TIMING) $(VIEWS_CONSTRAINTS))
+
+.PHONY: views views-gds views-abstract views-timing views-constraints views-update views-clean port-timing
 
 views: views-gds views-abstract views-timing views-constraints
 
@@ -43,11 +48,24 @@ $(VIEWS_ABSTRACT) &: $(VIEWS_INPUTS)
 $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_INPUTS) $(FLOW_ROOT)/constraints/func.sdc
 	$(VIEWS_RUN) VIEW=$* CORNERS=$* RUN_LOG_NAME_STEM=views_$*
 
-$(VIEWS_DIR)/$(VIEWS_NAME).sdc: $(VIEWS_INPUTS) $(FLOW_ROOT)/constraints/func.sdc $(filter %.spef,$(VIEWS_TIMING))
-	$(VIEWS_RUN) VIEW=func RUN_LOG_NAME_STEM=views_func
+# Constraints of each mode: the slow corner's clock arrivals first, then the
+# fast session, which writes the file
+$(VIEWS_DIR)/$(VIEWS_NAME)_%_slow.arrival: $(VIEWS_INPUTS) $(FLOW_ROOT)/constraints/%.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_slow.spef
+	$(VIEWS_RUN) VIEW=$* CORNERS=slow RUN_LOG_NAME_STEM=views_$*_slow
 
-$(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc: $(VIEWS_INPUTS) $(FLOW_ROOT)/constraints/shift.sdc $(filter %.spef,$(VIEWS_TIMING))
-	$(VIEWS_RUN) VIEW=shift RUN_LOG_NAME_STEM=views_shift
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DIR)/$(VIEWS_NAME)_%_slow.arrival $(VIEWS_DIR)/$(VIEWS_NAME)_fast.spef
+	$(VIEWS_RUN) VIEW=$* CORNERS=fast RUN_LOG_NAME_STEM=views_$*_fast
+
+.SECONDARY: $(VIEWS_CONSTRAINTS:.sdc=_slow.arrival)
+
+# Copies the small views into views/ after a release run
+views-update: $(VIEWS_COMMITTED)
+	mkdir -p $(FLOW_ROOT)/views
+	cp $^ $(FLOW_ROOT)/views/
+
+# Ports of the slow and fast models against the flat netlist with its parasitics
+port-timing: views-abstract views-timing
+	bash $(FLOW_ROOT)/scripts/port_timing.sh $(VIEWS_DIR)
 
 views-clean:
 	rm -rf $(VIEWS_DIR)

@@ -56,6 +56,13 @@ sources.VSS = [
   ["M9", 117.36, 121.6], ["M9", 117.36, 124.8], ["M9", 117.36, 128.0], ["M9", 117.36, 131.2], ["M9", 117.36, 134.4],
 ]
 
+# Directed runs beyond the twelve that design.json can list: an AM_SPACING
+# written while aligned, and ln_sof restarts in mid-word and on a word boundary
+[[extra_bench]]
+top = "craton_gmp_tb"
+files = ["tb/craton_gmp_tb.sv"]
+plusargs = ["+test=am_spacing", "+test=sof_restart"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
@@ -67,6 +74,24 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Hand-off views that the chip top reads: the committed copies must equal
+# the ones that make views has just built
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*_pins.txt"
+built = "build/views/*_pins.txt"
 
 # Scan chains and their ports are stitched into the placed netlist
 [[inserted]]

@@ -822,6 +822,7 @@ module craton_gmp_tb;
   logic [2:0] fr_hist = '0;
   bit fr_restart = 1'b0;
   bit fr_slip = 1'b0;
+  int fr_slip_pos = -1;
   bit fr_burst = 1'b0;
   real fr_row_next = 0.0;
   int fr_row_left = 0;
@@ -861,7 +862,7 @@ module craton_gmp_tb;
       fr_row_left = 0;
     end
     ln_req = req;
-    ln_sof = req && (fr_pos == 0 || fr_slip);
+    ln_sof = req && (fr_pos == 0 || (fr_slip && (fr_slip_pos < 0 || fr_pos == fr_slip_pos)));
     fr_hist = {fr_hist[1:0], req};
   endfunction
 
@@ -943,6 +944,9 @@ module craton_gmp_tb;
   int mm_half_g = 0;
   logic [63:0] mm_half = '0;
   int sof_slips_seen = 0;
+  int sof_cuts_seen = 0;
+  int cut_skip = 0;
+  bit cut_unchecked = 1'b0;
   int last_announced = -1;
   longint frames_total = 0;
 
@@ -999,6 +1003,8 @@ module craton_gmp_tb;
     ul_good = 0;
     chk_state = C_HUNT;
     chk_in_idles = 1'b0;
+    cut_skip = 0;
+    cut_unchecked = 1'b0;
   endfunction
 
   function automatic void chk_reset_epoch();
@@ -1164,16 +1170,16 @@ module craton_gmp_tb;
     ubn -= nbits;
   endfunction
 
-  function automatic void feed_word(input logic [127:0] w);
-    /*verilator unroll_disable*/
-    for (int i = 127; i >= 0; i--) begin
-      ub[ubn] = w[i];
-      ubn++;
-    end
+  function automatic void drain_blocks();
     while (ubn >= 66) begin
       logic [65:0] blk;
       logic [63:0] d;
       bit hdr_ok;
+      if (cut_skip > 0) begin
+        consume(cut_skip);
+        cut_skip = 0;
+        continue;
+      end
       blk = ub[65:0];
       hdr_ok = blk[1] ^ blk[0];
       if (!ul_lock) begin
@@ -1197,14 +1203,61 @@ module craton_gmp_tb;
         chk_relocks++;
         chk_state = C_HUNT;
         chk_in_idles = 1'b0;
+        cut_unchecked = 1'b0;
         frame_clean = 1'b0;
         consume(1);
+      end else if (cut_unchecked) begin
+        // its descrambler history was lost with the cut
+        d = descramble(blk[65:2]);
+        consume(66);
+        cut_unchecked = 1'b0;
       end else begin
         d = descramble(blk[65:2]);
         consume(66);
         check_block({d, blk[1:0]});
       end
     end
+  endfunction
+
+  function automatic void feed_word(input logic [127:0] w);
+    /*verilator unroll_disable*/
+    for (int i = 127; i >= 0; i--) begin
+      ub[ubn] = w[i];
+      ubn++;
+    end
+    drain_blocks();
+  endfunction
+
+  // A restart after the first half of a data word went out drops the second
+  // half, 64 bits of the stream. The stream then resumes at the next FIFO
+  // word, so the block boundary moves back by 64 bits. The block in which
+  // the cut falls and the next are lost, and the first whole block after it
+  // is descrambled without its history and only its header is checked.
+  function automatic void sof_cut(input logic [63:0] h);
+    longint at;
+    sof_cuts_seen++;
+    frame_clean = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = 63; i >= 0; i--) begin
+      ub[ubn] = h[i];
+      ubn++;
+    end
+    drain_blocks();
+    if (chk_state != C_TRACK || !ul_lock) begin
+      fail("frame restart in mid-word while the checker is not tracking the client stream");
+      return;
+    end
+    at = chk_exp + (chk_in_idles ? longint'(chk_rx_idles) : 0);
+    cut_skip = (68 - ubn) % 66;
+    cut_unchecked = 1'b1;
+    chk_last = at + ((ubn > 2) ? 2 : 1);
+    chk_exp = chk_last + 1;
+    chk_in_idles = 1'b0;
+    chk_rx_idles = 0;
+    note($sformatf("frame restart in mid-word at client block %0d, %0d bits of it received; the stream resumes at block %0d",
+                   at, ubn, chk_exp));
+    ub = '0;
+    ubn = 0;
   endfunction
 
   function automatic void gmp_word(input int g, input logic [127:0] w);
@@ -1298,6 +1351,7 @@ module craton_gmp_tb;
         new_frame(r.taken_at, 1'b1);
       end else if (mm_pos != FRAME_WORDS - 1) begin
         sof_slips_seen++;
+        if (mm_half_valid && mm_cm != 0 && is_data_word(mm_half_g, mm_cm)) sof_cut(mm_half);
         new_frame(r.taken_at, 1'b1);
       end else begin
         new_frame(r.taken_at, 1'b0);
@@ -1401,7 +1455,7 @@ module craton_gmp_tb;
     if (line_check_on && ln_req && ln_ready === 1'b1) begin
       req_q.push_back('{taken_at: cyc + 1, sof: ln_sof, epoch: line_epoch});
       requests_taken++;
-      if (fr_slip && ln_sof) begin
+      if (fr_slip && ln_sof && (fr_slip_pos < 0 || fr_pos == fr_slip_pos)) begin
         fr_slip = 1'b0;
         fr_pos = 1;
       end else begin
@@ -2972,6 +3026,156 @@ module craton_gmp_tb;
     check_steady();
   endtask
 
+  // AM_SPACING written while every lane holds marker lock. The lanes keep the
+  // old spacing until they lock again and the alignment until it restarts,
+  // so after a deskew restart every marker round faults. The lanes take the
+  // new spacing once the transmitter sends it and they have locked again.
+  task automatic run_am_spacing();
+    int new_spacing;
+    logic [31:0] v;
+    run_start();
+    wait_acquired(60.0);
+    wait_markers(2);
+    check_steady();
+    sticky_expect(6'b0, 6'b111111);
+
+    // written while aligned
+    new_spacing = 160;
+    reg_write(A_AM_SPACING, new_spacing);
+    reg_expect(A_AM_SPACING, new_spacing, 32'hFFFF_FFFF);
+    wait_markers(6);
+    check_steady();
+    sticky_expect(6'b0, 6'b111111);
+
+    // CAUI lanes 0 and 1 stop beyond the store under forced replacement, and
+    // the alignment restarts with the new spacing
+    lf_allowed = 1'b1;
+    skew_excess = 1'b1;
+    reg_write(A_CONTROL, 32'h1);
+    wait_replacement(10.0);
+    va_stop[0] = 130;
+    va_stop[1] = 130;
+    wait (va_stop[0] == 0);
+    lanes_in_step();
+    reg_write(A_CONTROL, 32'h0);
+    reg_write(A_STICKY, 32'h10);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      wait_gap(10.0);
+      sticky_expect(6'b010000, 6'b111111);
+      status_expect(5'b10001, 5'b10001);
+      reg_write(A_STICKY, 32'h10);
+    end
+
+    // the transmitter moves to the new spacing
+    am_spacing_tx = new_spacing;
+    am_first_round = int'(round_no) + 40;
+    note($sformatf("transmitter sends markers every %0d blocks from round %0d", new_spacing + 1, am_first_round));
+    begin
+      realtime t0;
+      t0 = $realtime;
+      do begin
+        reg_read(A_STATUS, v);
+        if ($realtime - t0 > 20000.0) begin
+          fail("no lane lost marker lock within 20 us of the new spacing");
+          finish_run();
+        end
+      end while (v[0] !== 1'b0);
+    end
+    wait_map_valid(20.0);
+    wait_markers(3);
+    wait_client(30.0);
+    sticky_expect(6'b100000, 6'b101111);
+    reg_write(A_STICKY, 32'h3F);
+    lf_allowed = 1'b0;
+
+    // lanes and alignment agree again
+    wait_markers(6);
+    check_steady();
+    sticky_expect(6'b0, 6'b111111);
+  endtask
+
+  // Frame restart by ln_sof on the request after frame word 239 row + column.
+  // The checker drops exactly the second half of a data word cut there
+  // (sof_cut), so any other loss, or none, fails the run. The FIFO words held
+  // at the restart come out after the start frame without a gap, and only
+  // then may the overflow that the start frame causes break the stream.
+  task automatic sof_restart(input int row, input int column, input bit mid_word);
+    int slips;
+    int cuts;
+    longint blocks;
+    realtime t0;
+    slips = sof_slips_seen;
+    cuts = sof_cuts_seen;
+    jump_allowed = 1'b0;
+    lf_allowed = 1'b0;
+    fr_slip_pos = 239 * row + column + 1;
+    fr_slip = 1'b1;
+    note($sformatf("ln_sof at frame word %0d (after row %0d column %0d)", fr_slip_pos, row, column));
+    t0 = $realtime;
+    while (sof_slips_seen == slips) begin
+      wait_core(1);
+      if ($realtime - t0 > 3000.0) begin
+        fail("the frame restart did not reach the line within 3 us");
+        finish_run();
+      end
+    end
+    fr_slip_pos = -1;
+    if (sof_cuts_seen != cuts + int'(mid_word)) begin
+      fail($sformatf("restart after row %0d column %0d: %0d words cut, %0d expected", row, column, sof_cuts_seen - cuts, int'(mid_word)));
+    end
+    blocks = chk_blocks;
+    while (chk_blocks < blocks + 200) begin
+      wait_core(4);
+      if ($realtime - t0 > 6000.0) begin
+        fail($sformatf("%0d client blocks on the line within 6 us of the restart, 200 expected", chk_blocks - blocks));
+        finish_run();
+      end
+    end
+    if (chk_state != C_TRACK) fail("client stream not continuous after the restart");
+
+    // then the overflow of the start frame and a re-centring
+    jump_allowed = 1'b1;
+    lf_allowed = 1'b1;
+    wait_gap(10.0);
+    wait_client(30.0);
+    sticky_expect(6'b001010, 6'b111111);
+    reg_write(A_STICKY, 32'h3F);
+    jump_allowed = 1'b0;
+    lf_allowed = 1'b0;
+    wait_frames(2);
+    sticky_expect(6'b0, 6'b111111);
+  endtask
+
+  // A data word in every frame whatever the Cm, so a restart after its first
+  // half always cuts it
+  function automatic bit data_in_every_frame(input int g);
+    /*verilator unroll_disable*/
+    for (int cm = 935; cm <= 947; cm++) begin
+      if (!is_data_word(g, cm)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_sof_restart();
+    int column;
+    run_start();
+    wait_acquired(60.0);
+    wait_frames(2);
+    check_steady();
+
+    // in rows 1 and 3, after the first half of a data word
+    do column = rnd_range(1, 237); while (!data_in_every_frame(237 + column));
+    sof_restart(1, column, 1'b1);
+    do column = rnd_range(1, 237); while (!data_in_every_frame(475 + 237 + column));
+    sof_restart(3, column, 1'b1);
+
+    // on a word boundary nothing is lost
+    sof_restart(2, rnd_range(1, 236), 1'b0);
+    if (sof_slips_seen != 3) fail($sformatf("%0d frame restarts seen on the line, 3 sent", sof_slips_seen));
+    check_steady();
+  endtask
+
   // Watchdog
   initial begin : watchdog
     wait (clocks_on);
@@ -3084,6 +3288,18 @@ module craton_gmp_tb;
         lane_odd_phase = 1'b1;
         watchdog_us = 150.0;
       end
+      "am_spacing": begin
+        am_spacing_tx = 96;
+        am_first_round = 300;
+        lane_skew_ns = 30.0;
+        lane_odd_phase = 1'b0;
+        watchdog_us = 150.0;
+      end
+      "sof_restart": begin
+        lane_skew_ns = 10.0;
+        lane_odd_phase = 1'b0;
+        watchdog_us = 100.0;
+      end
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $display("FIGURE line_latency_cycles %0d", 99);
@@ -3108,6 +3324,8 @@ module craton_gmp_tb;
       "div_sync": run_div_sync();
       "regmap": run_regmap();
       "framer_pause": run_framer_pause();
+      "am_spacing": run_am_spacing();
+      "sof_restart": run_sof_restart();
       default: begin end
     endcase
     finish_run();

@@ -60,9 +60,12 @@ Closed:
 - Scan shift through all 16 chains (954 shift cycles, no mismatch), the
   four-state check, and the floorplan and scan targets, on run 14's final
   database.
-- Hand-off views: `make views` writes GDS, LEF, Liberty and SPEF for each
-  corner, netlists and SDC for both modes from the final database, one
-  session a corner (last written from run 13, in 17 minutes).
+- Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
+  SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
+  for both modes from the final database, one session a corner (last
+  written in full from run 13, in 17 minutes). The small text views in
+  `views/` were written from run 16's clock tree database with placement
+  parasitics, and must be written again from the release database.
 
 Open:
 - Hold at every corner (run 14: -26.9 ps SS, -43.4 ps TT, -59.3 ps FF with
@@ -135,7 +138,8 @@ package `rumur`).
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
 | `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, and `flow-grt` stops after global routing |
 | `make flow-eco` | Timing ECO on the routed database, one corner and mode a session, into the variant `eco` with its own final database and GDS |
-| `make views` | Hand-off views from the final database into `build/views` |
+| `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
+| `make port-timing` | Ports of the slow and fast timing models against the flat netlist with its parasitics (5 ps or 5%) |
 | `make xcheck`, `make scan`, `make clocks` | Four-state check, scan shift through every chain, clock tree report |
 | `make signoff` | The whole flow to GDS, the full sign-off run, the floorplan and scan targets on the final database, and the three checks above |
 
