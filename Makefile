@@ -39,11 +39,11 @@ xcheck: flow-synth
 	bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v
 
 scan:
-	bash tests/scan/run.sh $(FLOW_OUT)/6_final.odb
+	bash tests/scan/run.sh $(FINAL_OUT)/6_final.odb
 
 # Insertion delay, skew and cross-tree offsets, both modes and corners
 clocks:
-	bash scripts/clock_report.sh $(FLOW_OUT)/6_final.odb build/signoff/craton_gmp/parasitics
+	bash scripts/clock_report.sh $(FINAL_OUT)/6_final.odb build/signoff/craton_gmp/parasitics
 
 # Every landing: bench with mutants beside the flow through global placement,
 # then early sign-off beside the two checks of the placed design. Each part
@@ -54,18 +54,18 @@ CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) function flow-ci early
 
-# Whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout, on the database after the timing ECO
 # Each of our own checks runs whatever the verdict before it, and any failure
 # fails the target. The views come first, since sign-off compares the
 # committed ones with them.
-signoff: flow-final
+signoff: flow-eco
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory floorplan-check FLOW_CHECK_ODB=$(FLOW_OUT)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOW_CHECK_ODB=$(FINAL_OUT)/6_final.odb || status=1; \
 	bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v || status=1; \
-	bash tests/scan/run.sh $(FLOW_OUT)/6_final.odb || status=1; \
-	bash scripts/clock_report.sh $(FLOW_OUT)/6_final.odb build/signoff/craton_gmp/parasitics || status=1; \
+	bash tests/scan/run.sh $(FINAL_OUT)/6_final.odb || status=1; \
+	bash scripts/clock_report.sh $(FINAL_OUT)/6_final.odb build/signoff/craton_gmp/parasitics || status=1; \
 	bash scripts/port_timing.sh $(VIEWS_DIR) || status=1; \
 	exit $$status
 

@@ -14,9 +14,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # clk_h and clk_q
 # The dividing gates are the half and quarter clock gate wrappers of the clock
-# and reset unit, which sit beside the always-open core gate on the muxed root.
-set half_gate [get_pins u_clock_reset.u_half_gate.u_icg/GCLK]
-set quarter_gate [get_pins u_clock_reset.u_quarter_gate.u_icg/GCLK]
+# and reset unit. The flow clones each gate once per region of the core
+# (u_icg_region_N), and every clone carries the clock of its original.
+set half_gate [get_pins u_clock_reset.u_half_gate.u_icg*/GCLK]
+set quarter_gate [get_pins u_clock_reset.u_quarter_gate.u_icg*/GCLK]
 
 # clk_h rises on every second clk_core edge and is high for half a clk_core period.
 create_generated_clock -name clk_h -source [get_ports clk_core] -edges {1 2 5} $half_gate

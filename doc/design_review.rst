@@ -246,3 +246,101 @@ list of bench runs already holds its limit of twelve.
        second half and go on from the next FIFO word, and one on a word
        boundary in row 2, which must lose nothing. Each is followed by the
        start frame, the overflow and the re-centring.
+
+Clock regions review
+--------------------
+
+The change that clones the dividing gates per clock region (specification,
+"Clock trees", steps 2, 4 and 5) was reviewed against the specification and
+the change alone, before it had been routed. Eleven cases came back. Rows
+that say "trial" were judged on the clock tree and the global route of run
+16's placement (run record of run 16), not on a routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Each gate stood at the centre of its own loads, so the trunk buffer
+       drove the west clk_q gate 51 um away and the west clk_h gate 13 um
+       away, and the trees still parted at the trunk buffer.
+     - high
+     - A region's gates stand side by side at the centre of all its loads.
+     - Trial only. It cost about 20 ps of insertion on the placement
+       estimate.
+   * - C2
+     - The register group gates were moved before the regions were chosen,
+       so a gate could take the wrong region's clone.
+     - medium
+     - The move before the tree was dropped, since the tree builder places
+       the gates itself (the trial gave the same tree to 0.1 ps). Gates more
+       than 10 um from their loads move after the tree.
+     - Trial: two gates moved.
+   * - C3
+     - The split at the core's middle cut the deskew group, so the east
+       deskew SRAMs were on the east tree and their channel logic on the
+       west. The clock and reset unit's registers could be split.
+     - medium
+     - The split is at x = 90 um, east of the deskew group. Loads go by pin,
+       and the unit's registers stay together in the region where the unit
+       stands.
+     - Trial only.
+   * - C4
+     - The rule for small regions counted load pins, not registers.
+     - medium
+     - Registers are counted through the register group gates.
+     - Not tested on a case near the bar of eight.
+   * - C5
+     - A chain passing from the west to the east copy of one clock has no
+       lockup latch, and the floorplan check accepts it.
+     - medium
+     - The specification counts a gate's copies as one tree for the chains,
+       and shift-mode hold repair covers the step.
+     - Scan shift simulation of the final database. Not yet run on a
+       database with clones.
+   * - C6
+     - A clone with the wrong enable or test enable, or left off the trunk,
+       passed the clock report.
+     - medium
+     - The clock report fails a clone whose enable or test enable net
+       differs from its original's. Sign-off's equivalence and gate-level
+       runs read the final netlist with the clones.
+     - Not yet run on a routed database with clones.
+   * - C7
+     - The trunk buffer is created at one point, maybe over an SRAM, without
+       legalization or supplies.
+     - medium-low
+     - It stands midway between the gates and is legalized with the pads;
+       the post-tree script connects supplies.
+     - Trial placement legal (check_placement in the hold sessions).
+   * - C8
+     - A buffer now stands ahead of every dividing gate, which with both
+       corners loaded gives the fast corner slow delays up to the gate.
+     - medium-low
+     - Hold is repaired, and the clock report measured, one corner a
+       session.
+     - Hold sessions and clock report as they are.
+   * - C9
+     - Reading the functional SDC again in the pre-tree script could undo
+       earlier constraints, and other names of the single gate could remain.
+     - medium
+     - The flow's constraints are the functional SDC itself, read again as
+       in the post-tree script. No other script names the gate's pin.
+     - Not covered by a test.
+   * - C10
+     - The clock report's wildcard matched any name with the gate's prefix
+       and could stop on a cell without GCLK.
+     - low
+     - The report takes the original and names ending in _region_N only.
+     - Not covered by a test.
+   * - C11
+     - Shared variable names in the pre-tree script and a single-number
+       region setting.
+     - low
+     - Region edges are one list of x positions. Variables left as they are.
+     - Not covered by a test.

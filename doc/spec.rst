@@ -711,7 +711,9 @@ Offset between trees at crossing registers     80 ps      routed database, both 
 Insertion delay counts from the clk_core pin through the scan mux and the
 clock gate. All three trees share that path and differ only in the loads
 behind their gate, so we build them to one target latency and the offset at
-crossing registers is the skew of one tree. A flop divider with the scan mux
+crossing registers is the skew of one tree. The dividing gates are cloned
+once per clock region, so that the trees share the trunk as well and part
+only inside a region, near their registers. A flop divider with the scan mux
 after it would have put about 180 ps of cells ahead of the divided trees only,
 and about 130 ps of offset between the trees in shift. Port budgets count
 from the mean clock arrival of their clock's registers, so the port registers
@@ -722,22 +724,49 @@ The trees are built as follows (``flow/cts_pre.tcl``, ``cts_balance.tcl``
 and ``cts_post.tcl``):
 
 1. The scan mux moves beside the clk_core pin, with an SLVT root buffer that
-   drives the root to the centre of the core, where the three dividing gates
-   sit side by side. The mux and every clock gate are SLVT.
-2. The dividing gates and the twelve SRAM clock pins come off their nets,
-   and the tree builder builds each gated clock as a tree of its own with
-   SLVT buffers. Clock wires are estimated with the layer mix that run 13's
-   clock nets were routed on (0.0283 resistance and 0.173 capacitance per
-   um), since the leaf nets run mostly on M2 and M3.
-3. The gates go back on the root. Each SRAM clock pin gets a buffer of its
-   own beside the SRAM, driven from the net of its tree whose arrival brings
-   the pin to the mean arrival of that tree's registers.
-4. Each root branch is padded behind its gate until its mean register
-   arrival is within half a buffer of the latest branch. clk_core and the
-   registers on the root are held 40 ps ahead of the divided trees, because
-   clk_core's insertion limit is 70 ps lower and the offset may reach 80 ps.
-   The clk_cfg tree is padded to the divided trees' arrival, since scan_clk
-   drives it with the others in shift mode.
+   drives the root to the centre of the core. The mux and every clock gate
+   are SLVT.
+2. The core is split into two clock regions, west and east of x = 90 um,
+   so that the marker locks and the deskew group lie in the west region
+   and the FIFO and the mapper in the east. Each dividing gate (core, half
+   and quarter) keeps its cell in the region with most of its registers and
+   gets a clone in the other region when that region holds at least eight
+   of its registers (counted through the register group gates). A clone
+   shares the gate's enable and test enable and takes the loads
+   (registers, register group gates and SRAM clock pins) whose pins lie in
+   its region. The clock and reset unit's own registers stay together, in
+   the region where the unit stands. A region's gates stand side by side at the centre of all
+   its loads. The constraints define clk_h and clk_q on the outputs of the
+   half and quarter gates and their clones, so each clone carries its
+   original's clock, and the regional copies of one gate count as one tree
+   for the scan chains (a chain passes from one region's copy to the
+   other's without a lockup latch, and shift-mode hold repair covers that
+   step).
+3. The dividing gates and the twelve SRAM clock pins come off their nets,
+   and the tree builder builds each gated clock of each region as a tree of
+   its own with SLVT buffers. Clock wires are estimated with the layer mix
+   that run 13's clock nets were routed on (0.0283 resistance and 0.173
+   capacitance per um), since the leaf nets run mostly on M2 and M3.
+4. A trunk takes the root to the regions. A buffer midway between the
+   regions' gates, fed from the root buffer, drives the gates of every
+   region, so the three trees of a region share their way there. Each SRAM clock pin gets a buffer of its own beside the
+   SRAM, driven from the net of its region's tree whose arrival brings the
+   pin to the mean arrival of that tree's registers.
+5. Each gate of each region is padded behind its output until its mean
+   register arrival is within half a buffer of the latest gate. clk_core and
+   the registers on the root are held 40 ps ahead of the divided trees,
+   because clk_core's insertion limit is 70 ps lower and the offset may
+   reach 80 ps. The clk_cfg tree is padded to the divided trees' arrival,
+   since scan_clk drives it with the others in shift mode.
+
+With one central gate for each divided clock (up to run 16), the three
+trees parted at the centre of the core and each crossed the whole die on
+its own. In run 14, after routing, clk_h had 137.8 ps of skew and crossing
+registers of clk_q and clk_h were up to 117.1 ps apart, where trunk nets of
+one tree were routed slower than their estimate and those of the other were
+not. Within a region, the trees now differ only by their local branches.
+A crossing between regions also sees the trunk's skew between them, which
+is common to all three trees and balanced by the padding.
 
 With both corners loaded, OpenSTA gives the cells up to a divided clock's
 gate slow-corner delays at the fast corner too, which showed about 10,000
@@ -752,7 +781,8 @@ the kit's hold buffers (HB1xp67 to HB4xp67).
 
 After placement the tree builder leaves some leaf buffers far from their
 registers, so each leaf buffer more than 20 um from the centre of its
-registers is moved there before the trees are balanced. The routed
+registers is moved there before the trees are balanced, and so is each
+register group gate more than 10 um from the centre of its loads. The routed
 figures of run 14 are in its run record; clk_h and clk_q miss their skew
 target there.
 
@@ -820,13 +850,24 @@ Run               Checks
                   and lead each other by 20 blocks inside the deskew store
 ``framer_pause``  A framer pause that overflows the FIFO, and the framer at its
                   bound with the largest Cm, which runs it empty
+``am_spacing``    A new ``AM_SPACING`` written while aligned, which changes
+                  nothing until a deskew restart, then a fault at every marker
+                  round until the transmitter sends the new spacing and every
+                  lane has locked again, then lossless
+``sof_restart``   ``ln_sof`` restarts after the first half of a data word in
+                  rows 1 and 3, where the stream must lose exactly the word's
+                  second half, and one on a word boundary that loses nothing
 ================  =============================================================
 
-Every run also checks that the clk_core outputs hold from a falling edge to
-the next rising edge. All twelve runs pass. Sign-off's mutant check catches
-30 of 30 mutants over the whole design and 20 of 20 in the control logic,
-and the runs cover 99.8% of the RTL's lines and 97.6% of its branches,
-against a bar of 90% for both.
+The last two runs are the sign-off configuration's extra bench, because
+design.json lists twelve runs at most. Sign-off runs them in its coverage and
+mutant checks, where every run must pass with no mutant on, but not in its
+bench check, and they do not count at a release. Every run also checks that
+the clk_core outputs hold from a falling edge to the next rising edge. All
+fourteen runs pass. Sign-off's mutant check catches 30 of 30 mutants over
+the whole design and 20 of 20 in the control logic, and the runs cover 99.8%
+of the RTL's lines and 97.6% of its branches, against a bar of 90% for both.
+The two directed runs change none of these figures.
 
 The RTL carries these assertions:
 

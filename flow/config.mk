@@ -101,6 +101,10 @@ export CAP_MARGIN         = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL        = $(FLOW_DIR)/cts_pre.tcl
 export CLOCK_CORE_LEAD    = 40
+# Clock regions, each with its own dividing gates: west and east of x = 90
+# um, which keeps the marker locks and the deskew group in the west region,
+# and the FIFO with the mapper in the east
+export CLOCK_REGION_EDGES = 90
 export POST_CTS_TCL       = $(FLOW_DIR)/cts_post.tcl
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
                             -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \

@@ -63,9 +63,31 @@ proc clock_mean_arrival {sinks} {
   return [expr {$sum / $count}]
 }
 
-# Dividing gates back on the root
+# Trunk to the regions
+# A buffer midway between the regions' gates takes the root from the root
+# buffer at the pin and drives the gates of every region. A second level of
+# buffers, one a region, cost about 20 ps on every tree in a trial on run
+# 16's placement and is left out. The buffer is legalized with the pads at
+# the end.
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set low_x ""
 foreach pin $::clock_divider_pins {
-  $pin connect $::clock_root_net
+  lassign [[$pin getInst] getLocation] x y
+  if {$low_x eq ""} {
+    lassign [list $x $x $y $y] low_x high_x low_y high_y
+  }
+  lassign [list [expr {min($low_x, $x)}] [expr {max($high_x, $x)}] [expr {min($low_y, $y)}] [expr {max($high_y, $y)}]] \
+    low_x high_x low_y high_y
+}
+set trunk_buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer]
+$trunk_buffer setLocation [expr {($low_x + $high_x - [$trunk_master getWidth]) / 2}] [expr {($low_y + $high_y) / 2}]
+$trunk_buffer setPlacementStatus PLACED
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+[$trunk_buffer findITerm A] connect $::clock_root_net
+[$trunk_buffer findITerm Y] connect $trunk_net
+foreach pin $::clock_divider_pins {
+  $pin connect $trunk_net
 }
 delete_clock [get_clocks clk_core_gated]
 set_propagated_clock [all_clocks]
@@ -134,9 +156,9 @@ foreach {pin tree_net} $::clock_sram_pins {
     [get_property [clock_sta_pin $pin] arrival_max_rise] $target]
 }
 
-# Trees balanced at the root
-# Every branch of the root (the three gates, and the registers on the root
-# itself as one group) is padded with buffers ahead of it until the mean
+# Trees balanced at the gates
+# Every gate of every region, and the registers on the root itself as one
+# group, is padded with buffers ahead of it until the mean
 # arrival of its registers is within half a buffer of the latest branch.
 # clk_core, with the registers on the root, is held CLOCK_CORE_LEAD ahead of
 # the divided trees, because its insertion limit is 70 ps below theirs and the
@@ -145,8 +167,8 @@ foreach {pin tree_net} $::clock_sram_pins {
 # second pad is measured, and each later round puts in 70% of the pads that
 # the last step asks for. Sized from the first pad, clk_cfg overshot its
 # target by 200 ps in run 9 and by 70 ps in run 10.
-# A gate's pads follow the gate, so every dividing gate hangs directly on the
-# root. With both corners loaded, OpenSTA gives the path up to a divided
+# A gate's pads follow the gate, and every dividing gate hangs on the trunk
+# net. With both corners loaded, OpenSTA gives the path up to a divided
 # clock's gate slow-corner delays at the fast corner too, and one pad there
 # made 14,000 hold misses at the fast corner that one corner alone does not show.
 proc clock_pads {} {
@@ -219,6 +241,9 @@ proc clock_pad_branch {pins sinks target location} {
 }
 
 set branches {}
+foreach pin $::clock_divider_pins {
+  lappend branches [list $pin] [clock_branch_sinks $pin]
+}
 set root_registers {}
 set root_sinks {}
 set target 0.0
@@ -228,7 +253,9 @@ foreach pin [$::clock_root_net getITerms] {
   # A scan lockup latch on the root only passes a chain on, and is left as it is.
   if {[string match DLL* [$master getName]]} continue
   if {[string match ICG* [$master getName]] || [regexp {^(BUF|INV)} [$master getName]]} {
-    lappend branches [list $pin] [clock_branch_sinks $pin]
+    if {[[$pin getInst] getName] ne "clock_trunk_buffer"} {
+      lappend branches [list $pin] [clock_branch_sinks $pin]
+    }
   } else {
     lappend root_registers $pin
     lappend root_sinks [clock_sta_pin $pin]
@@ -246,7 +273,7 @@ foreach {pins sinks} $branches {
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set branch_target $target
-  if {[$inst getName] ni {u_clock_reset.u_half_gate.u_icg u_clock_reset.u_quarter_gate.u_icg}} {
+  if {![regexp {^u_clock_reset\.u_(half|quarter)_gate\.u_icg} [$inst getName]]} {
     set branch_target [expr {$target - $::env(CLOCK_CORE_LEAD)}]
   }
   set mean [clock_pad_branch $pins $sinks $branch_target $location]

@@ -15,9 +15,9 @@ foreach inst [$block getInsts] {
 
 # Clock root
 # The placer leaves the scan mux near the middle of the core, about 90 um from
-# the clk_core pin, and the three dividing gates up to 50 um apart. The mux
-# moves beside the pin, a root buffer beside it drives the root to the centre
-# of the core, and the gates sit there side by side.
+# the clk_core pin. The mux moves beside the pin, and a root buffer beside it
+# drives the root to the centre of the core, where the trunk to the regions
+# starts (flow/cts_balance.tcl).
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -29,36 +29,34 @@ $mux setLocation $root_x $root_y
 insert_buffer -net [get_nets [[[$mux findITerm Y] getNet] getName]] -buffer_cell BUFx16f_ASAP7_75t_SL \
   -location [list [expr {double($root_x) / $dbu + 1.0}] [expr {double($root_y) / $dbu}]] \
   -buffer_name clock_root_buffer -net_name clock_root
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set offset -3
-foreach gate {u_core_gate u_half_gate u_quarter_gate} {
-  [$block findInst u_clock_reset.$gate.u_icg] setLocation [expr {$centre_x + $offset * $dbu}] $centre_y
-  incr offset 3
-}
+source $::env(FLOW_DIR)/cts_regions.tcl
+
 detailed_placement
 
+# The constraints name the clones with their original gates.
+read_sdc $::env(FUNC_SDC)
+
 # Dividing gates off the root
-# Left on the root net, the three gates are macro sinks to the tree builder,
+# Left on the root net, the gates are macro sinks to the tree builder,
 # which then puts a chain of about 600 ps of delay buffers ahead of them and
-# leaves the three trees unbalanced. Each gated clock is built here as a tree
-# of its own, and the gates go back on the root in the post-tree script,
-# where the trees are balanced by padding.
+# leaves the trees unbalanced. Each gated clock of each region is built here
+# as a tree of its own, and the gates go back on the trunk in the post-tree
+# script, where the trees are balanced by padding.
 foreach load [[[$mux findITerm Y] getNet] getITerms] {
   if {[$load isInputSignal]} {
     set ::clock_root_net [[[$load getInst] findITerm Y] getNet]
   }
 }
 set ::clock_divider_pins {}
-foreach gate {u_core_gate u_half_gate u_quarter_gate} {
-  set pin [[$block findInst u_clock_reset.$gate.u_icg] findITerm CLK]
+foreach gate $::clock_gates {
+  set pin [$gate findITerm CLK]
   $pin disconnect
   lappend ::clock_divider_pins $pin
 }
 
-# clk_core has no clock of its own at its gate, so the builder needs one there
-# while the gate is off the root.
-create_clock -name clk_core_gated -period 888.9 [get_pins u_clock_reset.u_core_gate.u_icg/GCLK]
+# clk_core has no clock of its own at its gates, so the builder needs one
+# there while the gates are off the root.
+create_clock -name clk_core_gated -period 888.9 [get_pins u_clock_reset.u_core_gate.u_icg*/GCLK]
 
 # SRAM clock pins off
 # The builder would put the SRAMs on the macro trees beside the register

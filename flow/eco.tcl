@@ -69,10 +69,14 @@ foreach net [dict values $touched] {
 utl::info FLW 990 "ECO reroutes [dict size $touched] nets."
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas
+# A session that changed nothing leaves the routing alone, since any
+# detailed route of this block walks the whole die.
+if {[dict size $touched]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_drc.rpt -verbose 1
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_antennas.log
 filler_placement $::env(FILL_CELLS)

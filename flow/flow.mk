@@ -84,8 +84,11 @@ flow-final: flow-grt
 # (flow/eco.tcl, each after its own extraction), in the variant "eco",
 # whose finish stage then writes its 6_final database and GDS.
 ECO_OUT = $(FLOW_WORK)/results/asap7/craton_gmp/eco
-ECO_STEPS = fast:func:hold:eco_0:eco_1 fast:shift:hold:eco_1:eco_2 slow:func:setup:eco_2:eco_3
-ECO_LAST = eco_3
+ECO_STEPS = fast:func:hold:eco_0:eco_1 fast:shift:hold:eco_1:eco_2 typical:func:hold:eco_2:eco_3 \
+            slow:func:setup:eco_3:eco_4
+ECO_LAST = eco_4
+# The ECO's finish stage gives the block's final database
+FINAL_OUT = $(ECO_OUT)
 
 flow-eco: flow-final
 	mkdir -p $(ECO_OUT)

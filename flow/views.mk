@@ -1,7 +1,7 @@
 # Hand-off views, included by the top Makefile after flow/flow.mk
 
-VIEWS_ODB ?= $(FLOW_OUT)/6_final.odb
-VIEWS_GDS ?= $(FLOW_OUT)/6_final.gds
+VIEWS_ODB ?= $(FINAL_OUT)/6_final.odb
+VIEWS_GDS ?= $(FINAL_OUT)/6_final.gds
 VIEWS_DIR ?= $(FLOW_ROOT)/build/views
 VIEWS_NAME = craton_gmp
 VIEWS_CORNERS = slow typical fast
@@ -33,9 +33,9 @@ views-abstract: $(VIEWS_ABSTRACT)
 views-timing: $(VIEWS_TIMING)
 views-constraints: $(VIEWS_CONSTRAINTS)
 
-# The flow's own database comes from its last stage
-$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds &:
-	$(MAKE) --no-print-directory flow-final
+# The final database comes from the timing ECO after routing
+$(FINAL_OUT)/6_final.odb $(FINAL_OUT)/6_final.gds &:
+	$(MAKE) --no-print-directory flow-eco
 
 $(VIEWS_LAYOUT): $(VIEWS_GDS)
 	mkdir -p $(@D)

@@ -377,8 +377,9 @@ if {$crossings} {
 # Scan chains, once stitched
 
 # Clock tree of a flop, named by its root: walking up from the clock pin through
-# clock gates and buffers, the last gate of the clock and reset unit passed, or
-# else the clock mux where the walk stops.
+# clock gates and buffers, the last gate of the clock and reset unit passed
+# (a region's clone named as its original), or else the clock mux where the
+# walk stops.
 proc clock_tree {flop} {
   set net [[$flop findITerm CLK] getNet]
   set root ""
@@ -393,7 +394,7 @@ proc clock_tree {flop} {
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
       if {[string match u_clock_reset.* [$driver getName]]} {
-        set root [$driver getName]
+        regsub {_region_\d+$} [$driver getName] {} root
       }
       set net [[$driver findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Clock tree report at both corners in both modes
-# Usage: scripts/clock_report.sh [ODB] [SPEF or folder of CORNER.spef]
+# Usage: scripts/clock_report.sh [ODB] [SPEF, folder of CORNER.spef, or global_routing]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,7 +18,7 @@ declare -A corner_file=([slow]=SS [fast]=FF)
 for corner in slow fast; do
   file=$spef
   [[ -d $spef ]] && file=$spef/${corner_file[$corner]}.spef
-  if [[ -n $spef && ! -f $file ]]; then
+  if [[ -n $spef && $spef != global_routing && ! -f $file ]]; then
     echo "CLOCKS FAIL: no parasitics $file"
     exit 1
   fi

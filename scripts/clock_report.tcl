@@ -5,7 +5,8 @@ set insertion_limit [dict create clk_core 350 clk_h 420 clk_q 420]
 set skew_limit 80
 set offset_limit 80
 
-# Tree roots, by the clock and reset unit's cells
+# Tree roots, by the clock and reset unit's cells; each dividing gate's
+# clones in the clock regions (u_icg_region_N) are roots of its tree too
 set tree_roots [dict create \
   clk_core {u_clock_reset.u_core_gate.u_icg/GCLK u_clock_reset.u_core_mux.u_select/Y} \
   clk_h    {u_clock_reset.u_half_gate.u_icg/GCLK} \
@@ -81,7 +82,13 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 # Database and parasitics
 read_db $::env(ODB)
 set block [ord::get_db_block]
-if {$spef ne ""} {
+if {$spef eq "global_routing"} {
+  # A globally routed database, judged on its global routes
+  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+  source [file dirname [info script]]/../flow/set_rc.tcl
+  estimate_parasitics -global_routing
+  set parasitics "global-route estimate"
+} elseif {$spef ne ""} {
   read_spef $spef
   set parasitics "SPEF [file tail $spef]"
 } else {
@@ -159,17 +166,35 @@ set root_nets [dict create]
 dict for {tree pins} $tree_roots {
   foreach name $pins {
     set slash [string last / $name]
-    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
-    if {$inst eq "NULL"} {
+    set original [string range $name 0 [expr {$slash - 1}]]
+    set pin [string range $name [expr {$slash + 1}] end]
+    set base [$block findInst $original]
+    if {$base eq "NULL"} {
       judge 0 "$tree root $name not found"
       continue
     }
-    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL"} {
-      judge 0 "$tree root $name is not connected"
-      continue
+    set insts [list $base]
+    foreach inst [$block getInsts] {
+      if {[regexp "^[string map {. \\.} $original]_region_\\d+\$" [$inst getName]]} {
+        lappend insts $inst
+      }
     }
-    dict lappend root_nets $tree $net
+    foreach inst $insts {
+      # A region's clone of a dividing gate shares its enable and test enable.
+      if {$inst ne $base} {
+        foreach enable {ENA SE} {
+          if {[[$inst findITerm $enable] getNet] ne [[$base findITerm $enable] getNet]} {
+            judge 0 "$tree clone [$inst getName] has another $enable net than [$base getName]"
+          }
+        }
+      }
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        judge 0 "$tree root [$inst getName]/$pin is not connected"
+        continue
+      }
+      dict lappend root_nets $tree $net
+    }
   }
 }
 if {$failures} {

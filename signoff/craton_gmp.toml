@@ -2,13 +2,16 @@ include = "signoff/craton_gmp.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database is the timing ECO's (make flow-eco), in the flow
+# variant "eco"
 [vars]
 stage = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/craton_gmp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/craton_gmp/base/$stage.odb"
-gds = "build/flow/results/asap7/craton_gmp/base/6_final.gds"
+odb = "build/flow/results/asap7/craton_gmp/$variant/$stage.odb"
+gds = "build/flow/results/asap7/craton_gmp/$variant/6_final.gds"
 
 # Supply feed points: the chip top's bumps, about 45 um apart for each rail
 # (3 x 3 over the block). Each bump is a 16 um pad over the two M9 straps of
