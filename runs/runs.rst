@@ -5,27 +5,31 @@ One line per run that decided something; the record of each is beside this
 table. Timing is the slow corner unless stated; WNS and TNS are the worst
 over the clocks.
 
-===  ====================  =================  ========  =======  ============  ========  ======  ===========  ======================
-Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     Overflow  DRC     Area (um2)   Outcome
-===  ====================  =================  ========  =======  ============  ========  ======  ===========  ======================
-1    synthesis             de791a9            n/a       n/a      n/a           n/a       n/a     9,742 cells  ADAPT_BLOCKS stays 4
-2    detailed placement    32ad7e7, 2c44a78   +100.5    0        -54 (fast)    0 (GRT)   n/a     9,756 cells  placed timing met
-3    clock tree (stopped)  32ad7e7            -725.5    -930 ns  n/a           n/a       n/a     n/a          trees 600 ps apart
-4    clock tree trials     32ad7e7            n/a       n/a      n/a           n/a       n/a     n/a          own hooks, trees 131 ps apart
-5    detailed placement    7962aa0            +128.0    0        n/a           0 (GRT)   n/a     n/a          placed timing met
-6    clock tree (stopped)  7962aa0            -1.6      n/a      -104.3        n/a       n/a     n/a          hold repair stalled
-7    clock tree trials     7ca6d99            n/a       n/a      -38.6 (fast)  n/a       n/a     n/a          trees within limits but clk_core
-8    detailed route (run)  7962aa0, 58d42fd   +57.5     0        +10.7 (fast)  0 (GRT)   n/a     13,046.8     21,647 hold buffers
-9    global route          7962aa0, fa31479   +57.5     0        +0.9 (fast)   0 (GRT)   n/a     12,087.1     8,304 hold buffers
-10   clock tree and hold   7962aa0, 575ec0d   +57.5     0        +10.7 (slow)  n/a       n/a     n/a          clk_cfg padding overshoots
-11   detailed route        7962aa0, 54b8dc9   +57.5     0        +0.2 (fast)   0 (GRT)   5,731   12,056.8     stopped after 3 passes
-12   detailed route (run)  7962aa0, 3899f92   +57.5     0        +3.3 (fast)   0 (GRT)   29,318  n/a          M2, M3 derated in GRT
-13   sign-off (dirty)      7962aa0, b39d259   +77.1     0        -68.6 (FF)    0 (GRT)   105     14,350       first routed database
-14   sign-off (make)       7962aa0, d89039a   +65.5     0        -59.3 (FF)    0 (GRT)   0       14,903       routed clean; hold, slew, IR miss
-15   global route          7962aa0, ca485bd   +45.1     0        +2.1 (FF)     0 (GRT)   n/a     14,886       new grid, hold on GRT parasitics
-===  ====================  =================  ========  =======  ============  ========  ======  ===========  ======================
+===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
+Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     Hold buf.  Overflow  DRC     Area (um2)   Outcome
+===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
+1    synthesis             de791a9            n/a       n/a      n/a           n/a        n/a       n/a     9,742 cells  ADAPT_BLOCKS stays 4
+2    detailed placement    32ad7e7, 2c44a78   +100.5    0        -54 (fast)    none       0 (GRT)   n/a     9,756 cells  placed timing met
+3    clock tree (stopped)  32ad7e7            -725.5    -930 ns  n/a           n/a        n/a       n/a     n/a          trees 600 ps apart
+4    clock tree trials     32ad7e7            n/a       n/a      n/a           n/a        n/a       n/a     n/a          own hooks, trees 131 ps apart
+5    detailed placement    7962aa0            +128.0    0        n/a           none       0 (GRT)   n/a     n/a          placed timing met
+6    clock tree (stopped)  7962aa0            -1.6      n/a      -104.3        n/a        n/a       n/a     n/a          hold repair stalled
+7    clock tree trials     7ca6d99            n/a       n/a      -38.6 (fast)  n/a        n/a       n/a     n/a          trees within limits but clk_core
+8    detailed route (run)  7962aa0, 58d42fd   +57.5     0        +10.7 (fast)  21,647     0 (GRT)   n/a     13,046.8     21,647 hold buffers
+9    global route          7962aa0, fa31479   +57.5     0        +0.9 (fast)   8,304      0 (GRT)   n/a     12,087.1     8,304 hold buffers
+10   clock tree and hold   7962aa0, 575ec0d   +57.5     0        +10.7 (slow)  n/a        n/a       n/a     n/a          clk_cfg padding overshoots
+11   detailed route        7962aa0, 54b8dc9   +57.5     0        +0.2 (fast)   n/a        0 (GRT)   5,731   12,056.8     stopped after 3 passes
+12   detailed route (run)  7962aa0, 3899f92   +57.5     0        +3.3 (fast)   n/a        0 (GRT)   29,318  n/a          M2, M3 derated in GRT
+13   sign-off (dirty)      7962aa0, b39d259   +77.1     0        -68.6 (FF)    7,135      0 (GRT)   105     14,350       first routed database
+14   sign-off (make)       7962aa0, d89039a   +65.5     0        -59.3 (FF)    13,999     0 (GRT)   0       14,903       routed clean; hold, slew, IR miss
+15   global route          7962aa0, ca485bd   +45.1     0        +2.1 (FF)     9,868      0 (GRT)   n/a     14,886       new grid, hold on GRT parasitics
+16   detailed route (run)  737cf23            +34.2     0        -22.3 (FF)    11,240     0 (GRT)   n/a     n/a          from synthesis; GRT figures
+16E  global route (trial)  4d7e97c            +11.8     0        +13.4 (FF)    9,202      0 (GRT)   n/a     n/a          clock regions, offsets met
+===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
-RTL freeze: the RTL is frozen at 7962aa0, the RTL of runs 8 and 9.
+RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
+changed once since, at 737cf23, where the SRAM wrapper holds the write
+enables low while ``scan_en`` is high (run 14's scan shift simulation).
 
 The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 3 ran while those scripts were still being edited. Records: run 1
@@ -35,8 +39,13 @@ The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 the detailed routing of runs 11 and 12 ``r11_detailed_routing.rst``,
 run 13, the first routed database and sign-off, ``r13_first_routed.rst``,
 run 14, routed clean by ``make signoff``, with run 15's global route,
-``r14_signoff_run.rst``. Run 15's setup and hold are one corner at a time
-on global-route parasitics, after its hold sessions there.
+``r14_signoff_run.rst``, and run 16 with the clock region trials
+``r16_clock_regions.rst``. Runs 15, 16 and 16E give setup and hold one
+corner at a time on global-route parasitics, after their hold sessions
+there; run 16's commit is its RTL's and flow's, and 16E is run 16's
+placement through global routing with the clock regions. The hold buffer
+column counts every hold session's buffers (run 13: the fast sessions
+only). Stage times are in each run's record.
 The DRC column is the detailed router's own count after its last pass
 (run 11 after pass 2, run 12 after pass 0, run 13 after pass 3, where it
 was capped).

@@ -1,0 +1,167 @@
+Run 16: full flow from synthesis, and the clock region trials
+=============================================================
+
+Run 16 is the first run since RTL freeze made from synthesis with nothing
+reused (RTL and flow of 737cf23, in a copy of the sources, 12 threads). It
+carries the changes made since run 14:
+
+- The outline is fixed in the flow configuration (die 156.06 x 156.06 um,
+  core 151.74 x 151.74 um). The floorplan check of run 16's placement passes
+  with it, and fails on a copy whose die was widened to 156.6 um
+  (``die outline is 0.000 0.000 156.600 156.060 um, not the fixed ...``).
+- The SRAM wrapper holds each write enable low while ``scan_en`` is high.
+- Hold is repaired again after global routing on its parasitics, with the
+  kit's hold buffers allowed in hold-only sessions.
+- The power grid of 50f1c88 and the leaf buffer move of 76db380.
+- The slow session after global routing releases the case-held scan ports
+  for one ``repair_design``.
+
+Stage times
+-----------
+
+From the flow's logs and the times of its results (12 threads, shared with
+the trials below from 12:50 on):
+
+=============================  ==========
+Stage                          Minutes
+=============================  ==========
+Synthesis                      4
+Floorplan and power grid       2
+Placement                      10
+Clock tree                     11
+Hold sessions (4)              11
+Global route                   15
+Hold sessions after GRT (4)    15
+Detailed route                 see below
+=============================  ==========
+
+Hold and slew on global routes
+------------------------------
+
+=======================================  ================  ================
+Session                                  Run 15            Run 16
+=======================================  ================  ================
+Fast func after the tree: endpoints      n/a               9,941
+Hold buffers after the tree              8,245 + 667       8,509 + 571
+Fast func after GRT: worst before        n/a               -89.6 ps
+Hold buffers after GRT                   921 + 35          2,099 + 61
+Fast func after GRT, left                n/a               -22.3 ps
+=======================================  ================  ================
+
+The fast session after global routing ended at +15.0 ps in the resizer's
+own count, but read -22.3 ps (TNS -58.8 ps) once the new cells had been
+legalized and their nets routed again. The typical and slow sessions read
++22.1 and +15.6 ps. The slow session's ``repair_design`` on the released
+scan nets found 15 slew and 1 capacitance violations and put 23 buffers on
+15 nets::
+
+    [INFO RSZ-0034] Found 15 slew violations.
+    [INFO RSZ-0036] Found 1 capacitance violations.
+    [INFO RSZ-0038] Inserted 23 buffers in 15 nets.
+
+Clock trees on global routes
+----------------------------
+
+``scripts/clock_report.sh`` now also reads a globally routed database on its
+global routes. On run 16 it gives, at the slow corner in func mode, nearly
+what run 14 gave after detailed routing:
+
+==========================  ==============  ==================  ============
+Figure (slow, func)         Run 16 placed   Run 16 global route Run 14 routed
+==========================  ==============  ==================  ============
+clk_h insertion, skew       378.9, 59.2     508.4, 179.3        439.6, 137.8
+clk_q insertion, skew       394.5, 88.2     412.7, 89.1         411.0, 95.9
+clk_q to clk_h offset       -63.3           -111.3              -117.1
+==========================  ==============  ==================  ============
+
+The clk_h outlier is one leaf net of the deskew read's output registers
+(``clknet_leaf_18_u_deskew.u_read.out_clk``). It takes 351 to 557 ps on
+global routes, against about 30 ps on the estimate. Its buffer stands in the
+deskew channel at x = 58.6 um, and one of its seven registers stands east of
+the east SRAM column (x = 73.3 um, the column spans 63.4 to 71.7 um). Its
+global route is 135 um long for a 38 um bounding box, mostly on M3. The
+global router keeps leaf clock nets in the signal layer range (M2 to M7); only
+the trunk nets get the clock range from M4. Over the 2,127 clock nets the
+global route is 42.4 mm against 33.4 mm of bounding boxes, and the worst
+excesses are all deskew nets around the SRAM columns (a slot clock leaf of
+hold 7 with 310 um for 55 um). This is the cause of the gap between the
+estimate and the route, and it is not fixed.
+
+Clock region trials
+-------------------
+
+Each trial took run 16's placement through the clock tree (and trial E on
+through global routing), with 3 or 4 threads:
+
+======  ==========================================================
+Trial   Structure
+======  ==========================================================
+A       2 x 2 regions, one buffer a region, gates at their own loads
+B       as A without the region buffers (stopped, target 412.8 ps)
+C       2 x 1 regions split at the core's middle, one trunk buffer
+D       as C with the register group gates moved before the tree
+E       split at x = 90 um, a region's gates side by side, register
+        group gates moved after the tree (the flow of 4d7e97c, before
+        the clock and reset unit's registers were kept in the unit's
+        region)
+======  ==========================================================
+
+On the placement estimate, slow, func:
+
+================  ========  ========  ========  ========
+Figure (ps)       Run 16    A         C         E
+================  ========  ========  ========  ========
+Branch target     369.9     434.0     367.7     389.8
+clk_core ins.     306.8     373.1     317.5     344.3
+clk_h ins., skew  378.9/59  433/48    354/40    385/45
+clk_q ins., skew  395/88    432/52    378/90    407/93
+clk_q to clk_h    -63.3     -37.2     -56.0     -57.2
+clk_core to clk_h -64.7     -60.7     -35.9     -35.4
+================  ========  ========  ========  ========
+
+Trial A's trunk (root, centre and region buffers) put the gates at 150 to
+165 ps, and padding then lifted every branch to the slowest one's mean, so
+the trees came out 65 ps later. Trial D gave the same tree as C to 0.1 ps,
+since the tree builder places the register group gates itself. The
+reviewer's first case (C1 in the review table) moved the gates side by side,
+which costs about 20 ps.
+
+Trial E on global routes against run 16 on global routes (slow and fast,
+func):
+
+=========================  ===================  ===================
+Figure                     Run 16               Trial E
+=========================  ===================  ===================
+clk_core insertion (SS)    331.9                361.3 (misses)
+clk_h insertion, skew      508.4, 179.3         519.2, 174.1
+clk_q insertion, skew      412.7, 89.1          421.9, 103.0
+clk_q to clk_h, SS / FF    -111.3 / -89.7       -65.5 / -47.1
+Offsets over 80 ps         2                    0
+Hold buffers, all sessions 11,240               9,202
+Fast func after GRT        -89.6 to -22.3 ps    -143.0 to +13.4 ps
+Setup after GRT (SS)       +34.2 ps             +11.8 ps
+GRT usage, overflow        45.07%, 0            44.84%, 0
+=========================  ===================  ===================
+
+The regions bring every crossing offset inside 80 ps on global routes and
+take 18% of the hold buffers away, and the sessions after global routing
+close. They cost 20 to 30 ps of insertion, so clk_core now misses its
+350 ps. The clk_h skew is the deskew leaf net above in both. The flow keeps
+the regions (4d7e97c). Still to do: the deskew leaf nets that cross an SRAM
+column, and the insertion delay.
+
+Scan shift with the SRAM collision check
+----------------------------------------
+
+On run 16's placement, the scan shift simulation passes (16 chains, 954
+cycles) with no SRAM error. On a copy in which every SRAM writes whenever it
+reads, at the row it reads (the write enable and row driven by the chains,
+as without the wrapper's gate), it fails::
+
+    SCAN FAIL: 404 error lines during shift, first: ERROR:
+    tb/models/fakeregfile_128x64.sv:54: fakeregfile_128x64
+    scan_tb.dut.u_fifo.u_ram[2].u_macro.u_mem: row 17 read and written at one instant
+
+A copy in which the write enable only followed the read enable, with the
+rows left apart, did not show a collision in 954 cycles, since most chain
+registers of the rows are still unknown for most of the run.
