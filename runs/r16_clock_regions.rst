@@ -104,6 +104,8 @@ E       split at x = 90 um, a region's gates side by side, register
         group gates moved after the tree (the flow of 4d7e97c, before
         the clock and reset unit's registers were kept in the unit's
         region)
+F       as E with the unit's registers in the unit's region, and
+        registers across an SRAM from their leaf moved to another leaf
 ======  ==========================================================
 
 On the placement estimate, slow, func:
@@ -143,10 +145,39 @@ Setup after GRT (SS)       +34.2 ps             +11.8 ps
 GRT usage, overflow        45.07%, 0            44.84%, 0
 =========================  ===================  ===================
 
+Trial F added one step to trial E: after the tree, a register whose leaf
+buffer stands across an SRAM column from it moved to the nearest leaf of the
+same gate on its side (123 registers), and the tree builder's dummy loads
+were left out of the leaf buffer move (66 buffers moved). It made things
+worse on global routes and was dropped:
+
+=========================  ===================  ===================
+Figure                     Trial E              Trial F
+=========================  ===================  ===================
+clk_core insertion (SS)    361.3                338.3
+clk_h insertion, skew      519.2, 174.1         503.6, 178.2
+clk_q skew                 103.0                100.5
+clk_q to clk_h, SS / FF    -65.5 / -47.1        -92.6 / +81.4
+Hold buffers, all sessions 9,202                10,338
+Fast func after GRT, left  +13.4 ps             -11.3 ps
+=========================  ===================  ===================
+
+The clk_h outlier stayed: the deskew read leaf kept its seven channel
+registers and still took 222 ps on global routes without the register east
+of the column, so that register was not its cause. Its 147 um global route
+for a 24 x 16 um box runs through the deskew channel, whose logic, reorder
+muxes and hold buffers make it the most crowded part of the die. Whether
+detailed routing gives the same delay is not yet known: run 14's routed clk_h
+skew was 137.8 ps.
+
 The regions bring every crossing offset inside 80 ps on global routes and
 take 18% of the hold buffers away, and the sessions after global routing
 close. They cost 20 to 30 ps of insertion, so clk_core now misses its
-350 ps. The clk_h skew is the deskew leaf net above in both. The flow keeps
+350 ps. The clk_h skew is the deskew leaf net above in both.
+The flow of 4d7e97c is trial E with the unit's registers kept in the unit's
+region. That change alone has not been run. Trial F carried it, and there
+the unit's own crossings (clk_core to clk_h and clk_q) came to -27.6 and
+-46.6 ps at SS, against -36.3 and -63.1 ps in trial E. The flow keeps
 the regions (4d7e97c). Still to do: the deskew leaf nets that cross an SRAM
 column, and the insertion delay.
 

@@ -18,29 +18,29 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. Run 14 (RTL of 7962aa0, flow settings of
-d89039a) was made by one `make signoff` from placement to the verdict and
-routes clean: detailed routing ended with no violation, and sign-off's
-`routing`, `lvs` and `drc` pass, as do `rtl`, `gatesim`, `equiv`,
-`crossings`, `power` and the bench with its coverage and mutants. Setup is
-met at every corner in both modes (+65.5 ps at SS). Four checks miss and
-stand in `signoff/pending` with run 14's figures: hold (down to -59.3 ps
-at FF), signal slew (96 pins at SS), clock slew at TT (241.4 ps) and IR
-drop (VDD 9.2%, VSS 16.8%). The record is `runs/r14_signoff_run.rst`, and
-`runs/signoff.csv` holds run 14's figures (renewed by a second run of
-the changed checks with `--record`). Figures name their run.
+The block is not signed off. The last sign-off verdict is run 14's (RTL of
+7962aa0, flow of d89039a, one `make signoff` from placement): it routes
+clean, and sign-off's `routing`, `lvs`, `drc`, `rtl`, `gatesim`, `equiv`,
+`crossings`, `power` and the bench with its coverage and mutants pass.
+Setup is met at every corner in both modes (+65.5 ps at SS). Hold (down to
+-59.3 ps at FF), signal slew (96 pins at SS), clock slew at TT (241.4 ps)
+and IR drop (VDD 9.2%, VSS 16.8%) miss and stand in `signoff/pending`, as
+do our clock report and the views' comparison. The record is
+`runs/r14_signoff_run.rst`, and `runs/signoff.csv` holds run 14's figures.
 
-The flow has changed since run 14, and run 15 has been taken with it
-through global routing only:
-- Hold is repaired a second time after global routing, on its parasitics,
-  one corner and mode a session, because the placement estimate showed hold
-  met where global-route parasitics of the same database showed -52.5 ps
-  (run 14). Hold-only sessions may use the kit's hold buffers.
-- The power grid gives every M6 strap its M6-to-M8 stacks, doubles M9 and
-  puts M5 straps over the SRAMs, and each bump is a 16 um pad. Sign-off's
-  `ir` on run 13's placement with this grid gave VDD 2.01% and VSS 2.92%.
-- Clock leaf buffers move to the centre of their registers after the tree
-  (not yet in run 15).
+Run 16 (RTL and flow of 737cf23) is the first run from synthesis with
+nothing reused since RTL freeze. It reached detailed routing; its figures up
+to global routing are in `runs/r16_clock_regions.rst`, with the clock
+region trials made on its placement. The flow of main (4d7e97c and later)
+has changed since run 16, and no run has yet been routed with it:
+- Clock regions. Each dividing gate is cloned for the west and east halves
+  of the core on one trunk. On run 16's placement through global routing
+  (trial E) every crossing offset is within 80 ps (clk_q to clk_h -65.5 ps
+  against -111.3 ps), hold took 9,202 buffers against 11,240, and the hold
+  sessions after global routing closed. Insertion rose by 20 to 30 ps, so
+  clk_core misses its 350 ps there (361.3 ps).
+- The timing ECO runs inside `make signoff` (fast func, fast shift, typical
+  hold; slow setup) and sign-off judges its final database.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -50,51 +50,54 @@ Closed:
 - Every unit of the plan at its full count; `ADAPT_BLOCKS` = 4 (run 1).
 - The self-checking bench (twelve runs, 23 s together under sign-off),
   which passes with mutants (30 of 30 over the design, 20 of 20 in control
-  logic) and coverage (99.8% of lines, 97.6% of branches), in CI.
-- Clock trees by our own hooks (`flow/cts_pre.tcl`, `cts_balance.tcl`,
-  `cts_post.tcl`): the mux at the clk_core pin, the dividing gates at the
-  centre, SLVT buffers, the SRAM clocks by arrival and the trees balanced at
-  the root.
+  logic) and coverage (99.8% of lines, 97.6% of branches), in CI. Review
+  rows T1 and T2 each have a directed run (`am_spacing`, `sof_restart`),
+  which sign-off's coverage and mutant checks run and its bench check does
+  not.
+- The outline is fixed in the flow configuration, and the floorplan check
+  fails on any other (shown on a widened copy of run 16's placement).
+- The SRAM write enables are held low during shift, and the scan shift
+  simulation fails on any SRAM model error (404 errors on a copy of run
+  16's placement in which each SRAM writes where it reads; clean on run
+  16's placement).
 - Detailed routing to no violation in 3 h 14 min on 14 threads (run 14),
   with sign-off's `routing`, `lvs` and `drc` passing.
-- Scan shift through all 16 chains (954 shift cycles, no mismatch), the
-  four-state check, and the floorplan and scan targets, on run 14's final
-  database.
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
-  for both modes from the final database, one session a corner (last
-  written in full from run 13, in 17 minutes). The small text views in
-  `views/` were written from run 16's clock tree database with placement
-  parasitics, and must be written again from the release database.
+  for both modes, one session a corner, and `scripts/port_timing.sh`
+  compares the models' port arcs with the flat netlist and its SPEF (passes
+  on run 16's clock-tree views, fails on models from another database). The
+  small text views in `views/` come from run 16's clock-tree database and
+  must be written again from the release database.
 
 Open:
 - Hold at every corner (run 14: -26.9 ps SS, -43.4 ps TT, -59.3 ps FF with
-  1,570 endpoints, in both modes). Run 15's global route, after the new
-  sessions, reads +2.1 ps at FF, +22.6 ps at TT and +30.8 ps at SS on
-  global-route parasitics; it has not been routed.
-- Clock trees after routing: our clock report misses (run 14, slow: clk_h
-  insertion 439.6 ps and skew 137.8 ps, clk_q skew 95.9 ps, crossing
-  offsets up to 117.1 ps), and
-  sign-off's clock slew reaches 241.4 ps at TT on 128 pins, at leaf buffers
-  far from their registers.
-- Signal slew: 96 pins over 320 ps at SS (run 14), worst 434 ps on the test
-  enables of the deskew slot clock gates at the ends of the scan_en net.
-- IR drop: VDD 9.2%, VSS 16.8% in run 14, on the grid before 50f1c88.
-- Review rows T1 and T2 (a new `AM_SPACING` taken at different times by the
-  lanes and alignment, and an `ln_sof` restart in mid-word) are stated in the
-  interface but have no run of their own.
-- The timing ECO stage (`make flow-eco`, `flow/eco.tcl`) has run only on the
-  platform's small gcd design. On this block a detailed route after any
-  change rebuilds every clip of the die in its first passes.
-- The scan shift simulation prints a read-write collision of the FIFO
-  SRAM model at one instant (row 86), since the chains drive the SRAM
-  inputs at random during shift; the chains still compare clean.
+  1,570 endpoints, in both modes). Run 16 left -22.3 ps at FF on global
+  routes after its last fast session; trial E closed there.
+- Clock trees: insertion (clk_core 361.3 ps in trial E on global routes),
+  clk_h skew (174.1 ps, one deskew read leaf in the crowded deskew channel,
+  222 ps on its own on global routes) and clk_q skew (103.0 ps). Our clock
+  report misses. Moving registers across an SRAM to another leaf (trial F)
+  made the offsets and hold worse and was dropped.
+- Clock slew at TT (run 14: 241.4 ps) and signal slew (run 14: 96 pins);
+  run 16 repaired the scan nets on global routes (23 buffers on 15 nets),
+  not yet confirmed after routing.
+- IR drop: VDD 9.2%, VSS 16.8% in run 14, on the grid before 50f1c88; the
+  new grid is not yet judged on a routed database.
+- The ECO stage has not yet run on this block to its end.
+- Run time: run 16's detailed routing ran much longer than run 14's, on 12
+  threads shared with the trials (see its record).
+- CI runs the bench beside the flow (`make -j 4`); its time on the CI
+  machine is not yet measured.
 - SRAM timing rests on the kit's typical-only model and is an estimate.
 
 ### RTL freeze and outline
 
-The RTL is frozen at 7962aa0, the RTL of run 8. A later RTL change needs a
-reason from a report, a review row or a failing test, named in its commit.
+The RTL was frozen at 7962aa0, the RTL of run 8. It changed once since
+(737cf23): the SRAM wrapper holds the write enables low during shift, for
+the collision that run 14's scan shift simulation reported. A later RTL
+change needs a reason from a report, a review row or a failing test, named
+in its commit.
 The outline is fixed at a die of 156.06 x 156.06 um (24,354.7 um2) with a
 core of 151.74 x 151.74 um, from 52% starting utilization.
 
@@ -137,11 +140,11 @@ package `rumur`).
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
 | `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, and `flow-grt` stops after global routing |
-| `make flow-eco` | Timing ECO on the routed database, one corner and mode a session, into the variant `eco` with its own final database and GDS |
+| `make flow-eco` | Timing ECO on the routed database, one corner and mode a session, into the variant `eco`, whose final database and GDS are the block's |
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
 | `make port-timing` | Ports of the slow and fast timing models against the flat netlist with its parasitics (5 ps or 5%) |
 | `make xcheck`, `make scan`, `make clocks` | Four-state check, scan shift through every chain, clock tree report |
-| `make signoff` | The whole flow to GDS, the full sign-off run, the floorplan and scan targets on the final database, and the three checks above |
+| `make signoff` | The whole flow to GDS with the timing ECO, the views, the full sign-off run on the ECO's final database, the floorplan and scan targets, the three checks above and the port timing script |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
