@@ -41,7 +41,10 @@ Clocks and phase
 
 clk_core comes from the chip PLL at 1.125 GHz and is the only functional
 clock for the datapath. clk_h and clk_q are made inside the block by clock
-gates, so they exist only inside it. The PHY divides the same PLL output to
+gates, so they exist only inside it. From 4d7e97c on, each dividing gate has
+a copy in the west and in the east half of the core (``u_icg_region_N``
+beside the original), and the block's constraints declare clk_h and clk_q on
+every copy. The PHY divides the same PLL output to
 make its own clk_q. The chip top must drive ``div_sync`` of every copy and the
 sync of the PHY's dividers from one clk_core register, so that each copy's
 clk_q rises with the PHY's. ``div_phase`` is high in the clk_core cycle that
