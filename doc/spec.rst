@@ -720,8 +720,8 @@ from the mean clock arrival of their clock's registers, so the port registers
 are placed near that mean. ``scripts/clock_report.tcl`` reports each tree's
 insertion delay and skew and the offsets at crossing registers.
 
-The trees are built as follows (``flow/cts_pre.tcl``, ``cts_balance.tcl``
-and ``cts_post.tcl``):
+The trees are built as follows (``flow/cts_pre.tcl``, ``cts_regions.tcl``,
+``cts_leaves.tcl``, ``cts_balance.tcl`` and ``cts_post.tcl``):
 
 1. The scan mux moves beside the clk_core pin, with an SLVT root buffer that
    drives the root to the centre of the core. The mux and every clock gate
@@ -735,8 +735,8 @@ and ``cts_post.tcl``):
    shares the gate's enable and test enable and takes the loads
    (registers, register group gates and SRAM clock pins) whose pins lie in
    its region. The clock and reset unit's own registers stay together, in
-   the region where the unit stands. A region's gates stand side by side at the centre of all
-   its loads. The constraints define clk_h and clk_q on the outputs of the
+   the region where the unit stands. A region's gates stand side by side
+   at the centre of all its loads. The constraints define clk_h and clk_q on the outputs of the
    half and quarter gates and their clones, so each clone carries its
    original's clock, and the regional copies of one gate count as one tree
    for the scan chains (a chain passes from one region's copy to the
@@ -749,8 +749,8 @@ and ``cts_post.tcl``):
    capacitance per um), since the leaf nets run mostly on M2 and M3.
 4. A trunk takes the root to the regions. A buffer midway between the
    regions' gates, fed from the root buffer, drives the gates of every
-   region, so the three trees of a region share their way there. Each SRAM clock pin gets a buffer of its own beside the
-   SRAM, driven from the net of its region's tree whose arrival brings the
+   region, so the three trees of a region share their way there. Each
+   SRAM clock pin gets a buffer of its own beside the SRAM, driven from the net of its region's tree whose arrival brings the
    pin to the mean arrival of that tree's registers.
 5. Each gate of each region is padded behind its output until its mean
    register arrival is within half a buffer of the latest gate. clk_core and
@@ -766,7 +766,11 @@ registers of clk_q and clk_h were up to 117.1 ps apart, where trunk nets of
 one tree were routed slower than their estimate and those of the other were
 not. Within a region, the trees now differ only by their local branches.
 A crossing between regions also sees the trunk's skew between them, which
-is common to all three trees and balanced by the padding.
+is common to all three trees and balanced by the padding. On run 16's
+placement through global routing, every crossing offset came within 80 ps
+with the regions (clk_q to clk_h -65.5 ps against -111.3 ps), but the
+insertion delay rose by 20 to 30 ps and clk_core missed its 350 ps (361.3
+ps), as recorded with run 16.
 
 With both corners loaded, OpenSTA gives the cells up to a divided clock's
 gate slow-corner delays at the fast corner too, which showed about 10,000
