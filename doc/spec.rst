@@ -726,20 +726,20 @@ The trees are built as follows (``flow/cts_pre.tcl``, ``cts_regions.tcl``,
 1. The scan mux moves beside the clk_core pin, with an SLVT root buffer that
    drives the root to the centre of the core. The mux and every clock gate
    are SLVT.
-2. The core is split into two clock regions, west and east of x = 90 um,
-   so that the marker locks and the deskew group lie in the west region
-   and the FIFO and the mapper in the east. Each dividing gate (core, half
-   and quarter) keeps its cell in the region with most of its registers and
+2. The core is split into two clock regions, west and east of x = 90 um, so
+   that the marker locks and the deskew group lie in the west region and
+   the FIFO and the mapper in the east. Each dividing gate (core, half and
+   quarter) keeps its cell in the region with most of its registers and
    gets a clone in the other region when that region holds at least eight
    of its registers (counted through the register group gates). A clone
-   shares the gate's enable and test enable and takes the loads
-   (registers, register group gates and SRAM clock pins) whose pins lie in
-   its region. The clock and reset unit's own registers stay together, in
-   the region where the unit stands. A region's gates stand side by side
-   at the centre of all its loads. The constraints define clk_h and clk_q on the outputs of the
-   half and quarter gates and their clones, so each clone carries its
-   original's clock, and the regional copies of one gate count as one tree
-   for the scan chains (a chain passes from one region's copy to the
+   shares the gate's enable and test enable and takes the loads (registers,
+   register group gates and SRAM clock pins) whose pins lie in its region.
+   The clock and reset unit's own registers stay together, in the region
+   where the unit stands. A region's gates stand side by side at the centre
+   of all its loads. The constraints define clk_h and clk_q on the outputs
+   of the half and quarter gates and their clones, so each clone carries
+   its original's clock, and the regional copies of one gate count as one
+   tree for the scan chains (a chain passes from one region's copy to the
    other's without a lockup latch, and shift-mode hold repair covers that
    step).
 3. The dividing gates and the twelve SRAM clock pins come off their nets,
@@ -749,12 +749,13 @@ The trees are built as follows (``flow/cts_pre.tcl``, ``cts_regions.tcl``,
    capacitance per um), since the leaf nets run mostly on M2 and M3.
 4. A trunk takes the root to the regions. A buffer midway between the
    regions' gates, fed from the root buffer, drives the gates of every
-   region, so the three trees of a region share their way there. Each
-   SRAM clock pin gets a buffer of its own beside the SRAM, driven from the net of its region's tree whose arrival brings the
-   pin to the mean arrival of that tree's registers.
+   region, so the three trees of a region share their way there. Each SRAM
+   clock pin gets a buffer of its own beside the SRAM, driven from the net
+   of its region's tree whose arrival brings the pin to the mean arrival of
+   that tree's registers.
 5. Each gate of each region is padded behind its output until its mean
-   register arrival is within half a buffer of the latest gate. clk_core and
-   the registers on the root are held 40 ps ahead of the divided trees,
+   register arrival is within half a buffer of the latest gate. clk_core
+   and the registers on the root are held 40 ps ahead of the divided trees,
    because clk_core's insertion limit is 70 ps lower and the offset may
    reach 80 ps. The clk_cfg tree is padded to the divided trees' arrival,
    since scan_clk drives it with the others in shift mode.
