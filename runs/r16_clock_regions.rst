@@ -181,6 +181,12 @@ the unit's own crossings (clk_core to clk_h and clk_q) came to -27.6 and
 the regions (4d7e97c). Still to do: the deskew leaf nets that cross an SRAM
 column, and the insertion delay.
 
+.. image:: r16e_placement.png
+
+Trial E after global routing (``r16e_placement.png``, 156 x 156 um): the
+deskew SRAM columns left of centre with their 14 um channel, the FIFO
+columns to the east. Run 16 itself has no routed picture yet.
+
 Scan shift with the SRAM collision check
 ----------------------------------------
 
