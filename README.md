@@ -112,15 +112,15 @@ Figures name the run and commit that made them; run records are in `runs/`.
 | Setup, every corner, OCV | no negative slack | +65.5 ps SS, +173.0 ps TT, +228.0 ps FF (func); shift +4.37 ns; sign-off on the routed database | run 14 (d89039a) |
 | Hold, every corner | no negative slack | -26.9 ps SS (242 endpoints), -43.4 ps TT (863), -59.3 ps FF (1,570), both modes; sign-off | run 14 |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; early sign-off `sdc` passes | run 2 |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 310.7, 439.6, 411.0 ps (slow, func, routed; clk_h misses) | run 14, `make clocks` |
-| Skew per domain | 80 ps | 18.6, 137.8, 95.9 ps (slow, routed; clk_h and clk_q miss) | run 14 |
-| Tree offsets at crossings | 80 ps | up to 117.1 ps slow (clk_q to clk_h), four of six pairs miss | run 14 |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 310.7, 439.6, 411.0 ps (slow, func, routed; clk_h misses); with the clock regions on global routes 361.3, 519.2, 421.9 ps | run 14, `make clocks`; run 16 trial E (4d7e97c) |
+| Skew per domain | 80 ps | 18.6, 137.8, 95.9 ps (slow, routed; clk_h and clk_q miss); 28.7, 174.1, 103.0 ps with the regions on global routes | run 14; run 16 trial E |
+| Tree offsets at crossings | 80 ps | up to 117.1 ps slow (clk_q to clk_h), four of six pairs miss; with the regions on global routes all six within 80 ps (worst -65.5 ps slow, -75.7 ps fast) | run 14; run 16 trial E |
 | SLVT share | at most 28% of cells | 12.7% of 89,803 cells | run 14 |
 | Starting utilization, outline | 52%, near-square | 52.0%, die 156.06 x 156.06 um; 64.7% placed after routing | runs 8 and 14 |
 | Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` | run 8 |
 | Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7 with no violation, 813 of 2,438 M7 tracks kept free; sign-off `routing`, `lvs` and `drc` pass | run 14 |
 | Static IR drop | at most 3% per rail | VDD 9.23%, VSS 16.84% at 89.9 mW (TT, 71.4 mW in the SRAMs), nine points a rail; VDD 2.01%, VSS 2.92% with the grid and bump pads of 50f1c88 on run 13's placement | run 14, sign-off `ir` |
-| Placed instances | planned about 50,000 | 72,513 placed (run 8); 89,803 after hold repair and routing, 13,999 of them hold buffers | run 14 |
+| Placed instances | planned about 50,000 | 72,513 placed (run 8); 89,803 after hold repair and routing, 13,999 of them hold buffers (run 14); 84,361 after global routing with 9,202 hold buffers (run 16 trial E) | runs 14 and 16 |
 
 ## Tools
 
