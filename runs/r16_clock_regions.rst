@@ -32,8 +32,27 @@ Clock tree                     11
 Hold sessions (4)              11
 Global route                   15
 Hold sessions after GRT (4)    15
-Detailed route                 see below
+Detailed route                 over 240 (not ended at the landing)
 =============================  ==========
+
+Detailed routing ran on 12 threads, with the trials beside it on 3 to 4
+more, and the machine's load stood at about 21 for its first pass. It did
+not converge as run 14's did (violations after each pass):
+
+========  ==========  ==========
+Pass      Run 14      Run 16
+========  ==========  ==========
+0         30,396      48,510
+1         4,061       13,392
+2         3,461       about 11,200 (at 90%)
+========  ==========  ==========
+
+Pass 0 took 93 minutes (11 h 24 min of processor time). Its violations
+were mostly end-of-line keep-out and shorts on M2 (9,297 and 3,599) and cut
+spacing on V3 and V4 (878 and 909), which run 14 did not have in such
+numbers. The grid of 50f1c88 is new in this run (M6 to M8 stacks every
+0.96 um along every M6 strap, M5 straps every 2.16 um over the SRAMs), and
+is the first place to look.
 
 Hold and slew on global routes
 ------------------------------
