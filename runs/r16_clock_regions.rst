@@ -44,7 +44,8 @@ Pass      Run 14      Run 16
 ========  ==========  ==========
 0         30,396      48,510
 1         4,061       13,392
-2         3,461       about 11,200 (at 90%)
+2         3,461       10,938
+3         125         about 6,000 (at 60%, 18:00)
 ========  ==========  ==========
 
 Pass 0 took 93 minutes (11 h 24 min of processor time). Its violations
