@@ -287,8 +287,10 @@ that say "trial" were judged on the clock tree and the global route of run
        west. The clock and reset unit's registers could be split.
      - medium
      - The split is at x = 90 um, east of the deskew group. Loads go by pin,
-       and the unit's registers stay together in the region where the unit
-       stands.
+       and the unit's registers stay together on each original gate.
+       Keeping them in the unit's own region instead (trial G) made the
+       clk_q to clk_h offsets miss on global routes (+91.9 ps) and was
+       taken back.
      - Trial only.
    * - C4
      - The rule for small regions counted load pins, not registers.

@@ -734,8 +734,8 @@ The trees are built as follows (``flow/cts_pre.tcl``, ``cts_regions.tcl``,
    of its registers (counted through the register group gates). A clone
    shares the gate's enable and test enable and takes the loads (registers,
    register group gates and SRAM clock pins) whose pins lie in its region.
-   The clock and reset unit's own registers stay together, in the region
-   where the unit stands. A region's gates stand side by side at the centre
+   The clock and reset unit's own registers stay together on each
+   original gate. A region's gates stand side by side at the centre
    of all its loads. The constraints define clk_h and clk_q on the outputs
    of the half and quarter gates and their clones, so each clone carries
    its original's clock, and the regional copies of one gate count as one

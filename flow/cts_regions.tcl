@@ -67,8 +67,8 @@ foreach gate {u_core_gate u_half_gate u_quarter_gate} {
     dict incr sinks $region [clock_load_sinks $load]
   }
 
-  # The region with most registers keeps the original gate. A region with
-  # only a few registers gives them to it, since a
+  # The region with most registers keeps the original gate and the unit's
+  # registers. A region with only a few registers gives them to it, since a
   # clone there would need a long chain of pads to reach the others' arrival.
   set largest ""
   dict for {region count} $sinks {
@@ -79,25 +79,12 @@ foreach gate {u_core_gate u_half_gate u_quarter_gate} {
   if {$largest eq ""} {
     set largest 0
   }
+  dict lappend loads $largest {*}$unit_loads
   dict for {region count} $sinks {
     if {$region != $largest && $count < 8} {
       dict lappend loads $largest {*}[dict get $loads $region]
       dict unset loads $region
     }
-  }
-
-  # The unit's registers join the region where the unit stands
-  if {[llength $unit_loads]} {
-    set sum_x 0.0
-    foreach load $unit_loads {
-      lassign [$load getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-    }
-    set region [clock_region [expr {$sum_x / [llength $unit_loads]}] $region_edges]
-    if {![dict exists $loads $region]} {
-      set region $largest
-    }
-    dict lappend loads $region {*}$unit_loads
   }
 
   dict for {region members} $loads {

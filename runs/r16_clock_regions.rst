@@ -124,8 +124,10 @@ E       split at x = 90 um, a region's gates side by side, register
         group gates moved after the tree (the flow of 4d7e97c, before
         the clock and reset unit's registers were kept in the unit's
         region)
-F       as E with the unit's registers in the unit's region, and
-        registers across an SRAM from their leaf moved to another leaf
+F       as G, and registers across an SRAM from their leaf moved to
+        another leaf
+G       as E with the clock and reset unit's registers kept in the
+        unit's region (the flow of 4d7e97c)
 ======  ==========================================================
 
 On the placement estimate, slow, func:
@@ -194,10 +196,16 @@ The regions bring every crossing offset inside 80 ps on global routes and
 take 18% of the hold buffers away, and the sessions after global routing
 close. They cost 20 to 30 ps of insertion, so clk_core now misses its
 350 ps. The clk_h skew is the deskew leaf net above in both.
-The flow of 4d7e97c is trial E with the unit's registers kept in the unit's
-region. That change alone has not been run. Trial F carried it, and there
-the unit's own crossings (clk_core to clk_h and clk_q) came to -27.6 and
--46.6 ps at SS, against -36.3 and -63.1 ps in trial E. The flow keeps
+The flow of 4d7e97c was trial E with the unit's registers kept in the
+unit's region. Run as trial G, it missed on global routes where trial E had
+met: clk_q to clk_h +91.9 ps at SS and +96.5 ps at FF (a marker lock into a
+deskew write arbiter), 10,000 hold buffers, and -24.2 ps left at FF after
+the sessions after global routing (setup +11.2 ps). The unit's own
+crossings improved (clk_core to clk_q -48.3 ps at SS against -63.1 ps). The
+flow went back to trial E's rule (the unit's registers on each original
+gate). That one change of a few registers moved the worst offset by about
+30 ps, so the margins above are not large, and a routed run must confirm
+them. The flow keeps
 the regions (4d7e97c). Still to do: the deskew leaf nets that cross an SRAM
 column, and the insertion delay.
 

@@ -26,6 +26,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 16   detailed route (run)  737cf23            +34.2     0        -22.3 (FF)    11,240     0 (GRT)   n/a     n/a          from synthesis; GRT figures
 16E  global route (trial)  4d7e97c            +11.8     0        +13.4 (FF)    9,202      0 (GRT)   n/a     n/a          clock regions, offsets met
 16F  global route (trial)  4d7e97c + leaves  +14.3     0        -11.3 (FF)    10,338     0 (GRT)   n/a     n/a          SRAM-side leaves: worse, dropped
+16G  global route (trial)  4d7e97c            +11.2     0        -24.2 (FF)    10,000     0 (GRT)   n/a     n/a          unit's registers moved: worse
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
