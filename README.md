@@ -38,7 +38,10 @@ has changed since run 16, and no run has yet been routed with it:
   (trial E) every crossing offset is within 80 ps (clk_q to clk_h -65.5 ps
   against -111.3 ps), hold took 9,202 buffers against 11,240, and the hold
   sessions after global routing closed. Insertion rose by 20 to 30 ps, so
-  clk_core misses its 350 ps there (361.3 ps).
+  clk_core misses its 350 ps there (361.3 ps). The flow of fb6a781 is trial
+  E's. Trial G, which differed only in where the clock and reset unit's
+  registers went, missed clk_q to clk_h by 12 to 17 ps and left -24.2 ps of
+  hold at FF, so the margins are thin until a routed run confirms them.
 - The timing ECO runs inside `make signoff` (fast func, fast shift, typical
   hold; slow setup) and sign-off judges its final database.
 
