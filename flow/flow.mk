@@ -2,6 +2,10 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# Committed sources carry their commit's time, so that a build folder kept
+# from another checkout is redone only where an input has changed
+$(shell bash $(FLOW_ROOT)/scripts/source_times.sh)
 FLOW_WORK  ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 6
 FLOW_OUT    = $(FLOW_WORK)/results/asap7/craton_gmp/base
