@@ -32,7 +32,7 @@ Clock tree                     11
 Hold sessions (4)              11
 Global route                   15
 Hold sessions after GRT (4)    15
-Detailed route                 over 240 (not ended at the landing)
+Detailed route                 over 374 (not ended)
 =============================  ==========
 
 Detailed routing ran on 12 threads, with the trials beside it on 3 to 4
@@ -45,8 +45,16 @@ Pass      Run 14      Run 16
 0         30,396      48,510
 1         4,061       13,392
 2         3,461       10,938
-3         125         about 6,000 (at 60%, 18:00)
+3         125         1,708
+4         9           632
+5         2           393
+6         0           276
+7-12                  187, 171, 81, 28, 27, 27
 ========  ==========  ==========
+
+At 19:52, after 6 h 14 min of detailed routing, 27 violations were left
+and passes no longer reduced them; the run was still going when the session
+ended, so run 16 has no routed database, fill, GDS or sign-off verdict.
 
 Pass 0 took 93 minutes (11 h 24 min of processor time). Its violations
 were mostly end-of-line keep-out and shorts on M2 (9,297 and 3,599) and cut
@@ -230,3 +238,15 @@ as without the wrapper's gate), it fails::
 A copy in which the write enable only followed the read enable, with the
 rows left apart, did not show a collision in 954 cycles, since most chain
 registers of the rows are still unknown for most of the run.
+
+Run 17: the committed flow from a fresh checkout
+------------------------------------------------
+
+Run 17 is main at f19afba (trial E's rule), cloned afresh and taken from
+synthesis through global routing on 3 threads. It reproduced trial E
+exactly: the same hold buffers in every session (8,327, 122, 728, 19 and
+6), 44.84% global-route usage, setup +11.78 ps at SS, and the same clock
+report on global routes (clk_core 361.3 ps, clk_h 519.2 ps and 174.1 ps of
+skew, clk_q 421.9 ps and 103.0 ps, every crossing offset within 80 ps). So
+the flow gives the same database to global routing at 3 and at 12 threads.
+Run 17 was not routed.

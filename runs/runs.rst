@@ -23,10 +23,11 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 13   sign-off (dirty)      7962aa0, b39d259   +77.1     0        -68.6 (FF)    7,135      0 (GRT)   105     14,350       first routed database
 14   sign-off (make)       7962aa0, d89039a   +65.5     0        -59.3 (FF)    13,999     0 (GRT)   0       14,903       routed clean; hold, slew, IR miss
 15   global route          7962aa0, ca485bd   +45.1     0        +2.1 (FF)     9,868      0 (GRT)   n/a     14,886       new grid, hold on GRT parasitics
-16   detailed route (run)  737cf23            +34.2     0        -22.3 (FF)    11,240     0 (GRT)   n/a     n/a          from synthesis; GRT figures
+16   detailed route (run)  737cf23            +34.2     0        -22.3 (FF)    11,240     0 (GRT)   27      n/a          27 left after pass 12; stopped
 16E  global route (trial)  4d7e97c            +11.8     0        +13.4 (FF)    9,202      0 (GRT)   n/a     n/a          clock regions, offsets met
 16F  global route (trial)  4d7e97c + leaves  +14.3     0        -11.3 (FF)    10,338     0 (GRT)   n/a     n/a          SRAM-side leaves: worse, dropped
 16G  global route (trial)  4d7e97c            +11.2     0        -24.2 (FF)    10,000     0 (GRT)   n/a     n/a          unit's registers moved: worse
+17   global route          f19afba            +11.8     0        +13.4 (FF)    9,202      0 (GRT)   n/a     n/a          fresh checkout; equals trial E
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It

@@ -29,9 +29,11 @@ do our clock report and the views' comparison. The record is
 `runs/r14_signoff_run.rst`, and `runs/signoff.csv` holds run 14's figures.
 
 Run 16 (RTL and flow of 737cf23) is the first run from synthesis with
-nothing reused since RTL freeze. It reached detailed routing; its figures up
-to global routing are in `runs/r16_clock_regions.rst`, with the clock
-region trials made on its placement. The flow of main (4d7e97c and later)
+nothing reused since RTL freeze. Its detailed routing did not converge in
+the session (27 violations left after 12 passes and 6 h 14 min, against 0
+after 7 passes in run 14), so it has no sign-off verdict. Its figures up to
+global routing are in `runs/r16_clock_regions.rst`, with the clock region
+trials made on its placement. The flow of main (4d7e97c and later)
 has changed since run 16, and no run has yet been routed with it:
 - Clock regions. Each dividing gate is cloned for the west and east halves
   of the core on one trunk. On run 16's placement through global routing
@@ -41,7 +43,9 @@ has changed since run 16, and no run has yet been routed with it:
   clk_core misses its 350 ps there (361.3 ps). The flow of fb6a781 is trial
   E's. Trial G, which differed only in where the clock and reset unit's
   registers went, missed clk_q to clk_h by 12 to 17 ps and left -24.2 ps of
-  hold at FF, so the margins are thin until a routed run confirms them.
+  hold at FF, so the margins are thin until a routed run confirms them. Run
+  17, main at f19afba from a fresh checkout, reproduced trial E exactly
+  through global routing.
 - The timing ECO runs inside `make signoff` (fast func, fast shift, typical
   hold; slow setup) and sign-off judges its final database.
 
@@ -88,8 +92,10 @@ Open:
 - IR drop: VDD 9.2%, VSS 16.8% in run 14, on the grid before 50f1c88; the
   new grid is not yet judged on a routed database.
 - The ECO stage has not yet run on this block to its end.
-- Run time: run 16's detailed routing ran much longer than run 14's, on 12
-  threads shared with the trials (see its record).
+- Run time: run 16's detailed routing ran over 6 h and stopped converging
+  at 27 violations (48,510 after its first pass, against 30,396 in run 14),
+  on 12 threads shared with the trials. The power grid of 50f1c88 is the
+  first suspect (see its record).
 - CI runs the bench beside the flow (`make -j 4`); its time on the CI
   machine is not yet measured.
 - SRAM timing rests on the kit's typical-only model and is an estimate.
