@@ -53,8 +53,8 @@ Pass      Run 14      Run 16
 ========  ==========  ==========
 
 At 19:52, after 6 h 14 min of detailed routing, 27 violations were left
-and passes no longer reduced them; the run was still going when the session
-ended, so run 16 has no routed database, fill, GDS or sign-off verdict.
+and passes no longer reduced them. The run was stopped as not converging,
+so run 16 has no routed database, fill, GDS or sign-off verdict.
 
 Pass 0 took 93 minutes (11 h 24 min of processor time). Its violations
 were mostly end-of-line keep-out and shorts on M2 (9,297 and 3,599) and cut
