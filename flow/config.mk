@@ -116,6 +116,11 @@ export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets \
 # size, seen on run 13's database), so it is left out and sign-off judges the
 # routed result.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing stops after 16 passes, so that a route that stalls on a few
+# markers still writes its database for the ECO stage and sign-off to judge.
+# Run 16 went from 28 to 27 violations over passes 10 to 12 (31 minutes), and
+# the router's default of 64 passes would have spent hours more there.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
