@@ -33,14 +33,31 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 if {$::env(ECO_REPAIR) eq "hold"} {
+  # The kit's hold buffers, as in the hold sessions of flow/hold_repair.tcl
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
 } else {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that only nets on those are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists routed_at($name)] && [lindex $routed_at($name) 2] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 991 "ECO legalized with [llength $locked] unchanged cells locked."
 check_placement
 
 # Nets to reroute
@@ -71,11 +88,16 @@ global_route -end_incremental
 
 # A session that changed nothing leaves the routing alone, since any
 # detailed route of this block walks the whole die.
+# The pass limit is the flow's (DETAILED_ROUTE_END_ITERATION).
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 if {[dict size $touched]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_drc.rpt -verbose 1
+  detailed_route {*}$route_args
   if {[check_antennas]} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_drc.rpt -verbose 1
+    detailed_route {*}$route_args
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_antennas.log
