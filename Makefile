@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all ci bench function early model cases model-test xcheck scan clocks signoff clean
+.PHONY: all ci bench function early model cases model-test xcheck scan clocks overview signoff clean
 
 all: views
 
@@ -44,6 +44,17 @@ scan:
 # Insertion delay, skew and cross-tree offsets, both modes and corners
 clocks:
 	bash scripts/clock_report.sh $(FINAL_OUT)/6_final.odb build/signoff/craton_gmp/parasitics
+
+# Overview picture of the final database: SRAMs, the units' registers by
+# colour, and the clock trunk and branches (scripts/overview_*)
+OVERVIEW_ODB ?= $(FINAL_OUT)/6_final.odb
+OVERVIEW_PNG ?= build/overview.png
+
+overview:
+	mkdir -p $(dir $(OVERVIEW_PNG))
+	OVERVIEW_ODB=$(OVERVIEW_ODB) OVERVIEW_TXT=$(OVERVIEW_PNG:.png=.txt) OVERVIEW_TRUNK_LEVELS=4 \
+	  openroad -threads 1 -exit -no_init scripts/overview_dump.tcl
+	python3 scripts/overview_image.py $(OVERVIEW_PNG:.png=.txt) $(OVERVIEW_PNG) 5
 
 # Every landing: bench with mutants beside the flow through global placement,
 # then early sign-off beside the two checks of the placed design. Each part
