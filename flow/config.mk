@@ -121,6 +121,14 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Run 16 went from 28 to 27 violations over passes 10 to 12 (31 minutes), and
 # the router's default of 64 passes would have spent hours more there.
 export DETAILED_ROUTE_END_ITERATION = 16
+# The ECO stage's first step spreads the cells within 3 um of each violation
+# that the route left, with two sites of padding a side, while the cells up
+# to 5 um around may move to make room (flow/drc_repair.tcl). On run 17's
+# placement and its 111 violations after pass 5 this moved 810 cells by
+# 5.5 um on average, at most 24.5 um.
+export DRC_REPAIR_MARGIN = 3
+export DRC_REPAIR_PAD    = 2
+export DRC_REPAIR_RING   = 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

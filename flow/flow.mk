@@ -84,11 +84,13 @@ flow-route: flow-grt
 flow-final: flow-grt
 	$(ORFS) finish
 
-# Timing ECO on the routed database, one corner and mode a session
-# (flow/eco.tcl, each after its own extraction), in the variant "eco",
-# whose finish stage then writes its 6_final database and GDS.
+# ECO stage on the routed database, in the variant "eco", whose finish
+# stage then writes its 6_final database and GDS: first the repair of the
+# route's last violations (flow/drc_repair.tcl, which copies the database
+# where there are none), then the timing ECO, one corner and mode a session
+# (flow/eco.tcl, each after its own extraction).
 ECO_OUT = $(FLOW_WORK)/results/asap7/craton_gmp/eco
-ECO_STEPS = fast:func:hold:eco_0:eco_1 fast:shift:hold:eco_1:eco_2 typical:func:hold:eco_2:eco_3 \
+ECO_STEPS = fast:func:hold:eco_r:eco_1 fast:shift:hold:eco_1:eco_2 typical:func:hold:eco_2:eco_3 \
             slow:func:setup:eco_3:eco_4
 ECO_LAST = eco_4
 # The ECO's finish stage gives the block's final database
@@ -98,6 +100,11 @@ flow-eco: flow-final
 	mkdir -p $(ECO_OUT)
 	if [ ! $(ECO_OUT)/eco_0.odb -nt $(FLOW_OUT)/5_route.odb ]; then \
 	  cp $(FLOW_OUT)/5_route.odb $(ECO_OUT)/eco_0.odb; \
+	fi
+	if [ ! $(ECO_OUT)/eco_r.odb -nt $(ECO_OUT)/eco_0.odb ]; then \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/drc_repair.tcl RUN_LOG_NAME_STEM=eco_r \
+	    DRC_INPUT=eco_0.odb DRC_OUTPUT=eco_r.odb \
+	    DRC_REPORT=$(FLOW_WORK)/reports/asap7/craton_gmp/base/5_route_drc.rpt || exit 1; \
 	fi
 	for step in $(ECO_STEPS); do \
 	  IFS=: read corner mode repair input output <<< "$$step"; \
