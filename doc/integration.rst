@@ -51,6 +51,27 @@ clk_q rises with the PHY's. ``div_phase`` is high in the clk_core cycle that
 ends on the block's clk_q edge, and the chip top can compare it with the PHY's
 clk_q to check the alignment.
 
+Insertion delay, from the clock pin to the registers' clock pins (mean of
+early and late arrival), on run 17's routed and extracted database, func
+mode; the views' SDC and Liberty carry the same tree. The chip top balances
+its clk_core and clk_cfg trees to the mean:
+
+==========  =====================  =====================
+Tree        Slow: min, mean, max   Fast: min, mean, max
+==========  =====================  =====================
+clk_core    323.7, 335.6, 353.8    196.9, 220.2, 241.6
+clk_h       340.2, 360.6, 501.4    222.4, 238.9, 375.0
+clk_q       313.9, 358.9, 419.7    218.7, 246.0, 292.8
+clk_cfg     362.1, 367.2, 368.6    213.1, 215.7, 216.4
+==========  =====================  =====================
+
+clk_h and clk_q start at the clk_core pin. At the registers where two trees
+meet, the offsets are within 80 ps (worst clk_q to clk_h -66.3 ps at the slow
+corner, clk_core to clk_q -76.6 ps at the fast). Run 17 is not the released
+database: its clk_h latest registers (the deskew read's, 501.4 ps) and the
+clk_core maximum (353.8 ps against 350) stand open in the README. The
+typical corner is not reported by the clock report.
+
 clk_cfg (100 MHz) is asynchronous to clk_core. scan_clk (100 MHz) is used
 only in shift, where ``test_mode`` and ``scan_en`` are both 1.
 
@@ -118,6 +139,28 @@ The chip top resets a copy in this order:
 until the client has locked and aligned, about 420 us at the standard marker
 spacing, or one marker period more when the first alignment after lock fails. ``rst_cfg_n`` is independent of ``rst_n`` and may be asserted at any
 time. It affects only the register port.
+
+Scan
+----
+
+Shift is entered with ``test_mode`` and ``scan_en`` both high; scan_clk then
+clocks every register through the block's own trees (a clock select at the
+clk_core and clk_cfg pins), and every clock gate is held open by its test
+enable. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it, for i = 0
+to 15, on the south edge as in the pin order above. The chains are stitched
+by location after placement, so their order is that of the released
+database's ``scan_chains.txt`` (``build/flow/results``, one line a
+register, with its chain, position, cell and clock tree).
+
+Every chain holds 826 scan registers and shifts in 826 scan_clk cycles. A
+lockup latch (``DLLx1``) stands wherever a chain passes from one tree to
+another: chains 0, 3 and 15 have one and chain 11 has two (13,216 registers
+and 5 latches in all, run 17); a latch adds no cycle. The scan shift
+simulation (``make scan``) gives each chain's length and whether it
+inverts: on run 17's routed database every chain shifts 826 cycles and
+none inverts (``SCAN PASS``, 16 chains, 954 cycles). Shift is timed at 100 MHz with 4 ns budgets each way on the
+scan ports. The SRAMs are on no chain, and their write enables are held
+low while ``scan_en`` is high.
 
 Power
 -----

@@ -694,7 +694,7 @@ Until run 14 the analysis added 5 mW to the model's power, and each copy
 counted at 8.9 mW (71.4 mW for the eight, against the 32 mW specified). The logic's
 power comes from the activity of the workload run. The strap widths and
 pitches are set in the power-grid script and confirmed by the static IR
-analysis of the routed database.
+analysis of the routed database: on run 17's, VDD 2.58% and VSS 2.89%.
 
 Clock trees
 -----------
@@ -771,7 +771,9 @@ is common to all three trees and balanced by the padding. On run 16's
 placement through global routing, every crossing offset came within 80 ps
 with the regions (clk_q to clk_h -65.5 ps against -111.3 ps), but the
 insertion delay rose by 20 to 30 ps and clk_core missed its 350 ps (361.3
-ps), as recorded with run 16.
+ps), as recorded with run 16. Routed and extracted (run 17), every offset
+is within 80 ps at both corners (worst -66.3 ps slow, -76.6 ps fast), and
+clk_core's insertion is 353.8 ps at the slow corner.
 
 With both corners loaded, OpenSTA gives the cells up to a divided clock's
 gate slow-corner delays at the fast corner too, which showed about 10,000

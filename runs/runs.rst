@@ -27,7 +27,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 16E  global route (trial)  4d7e97c            +11.8     0        +13.4 (FF)    9,202      0 (GRT)   n/a     n/a          clock regions, offsets met
 16F  global route (trial)  4d7e97c + leaves  +14.3     0        -11.3 (FF)    10,338     0 (GRT)   n/a     n/a          SRAM-side leaves: worse, dropped
 16G  global route (trial)  4d7e97c            +11.2     0        -24.2 (FF)    10,000     0 (GRT)   n/a     n/a          unit's registers moved: worse
-17   global route          f19afba            +11.8     0        +13.4 (FF)    9,202      0 (GRT)   n/a     n/a          fresh checkout; equals trial E
+17   sign-off (routed)     f19afba, 7e92f1d   +24.1     0        -2.4 (shift)  9,202      0 (GRT)   0       14,859       routed clean; IR, func hold met
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -42,8 +42,9 @@ The commit is the RTL's; run 2's flow scripts are those of 2c44a78, and run
 the detailed routing of runs 11 and 12 ``r11_detailed_routing.rst``,
 run 13, the first routed database and sign-off, ``r13_first_routed.rst``,
 run 14, routed clean by ``make signoff``, with run 15's global route,
-``r14_signoff_run.rst``, and run 16 with the clock region trials
-``r16_clock_regions.rst``. Runs 15, 16 and 16E give setup and hold one
+``r14_signoff_run.rst``, run 16 with the clock region trials
+``r16_clock_regions.rst``, and run 17, the clock regions routed with
+sign-off on the routed database before the ECO, ``r17_routed.rst``. Runs 15, 16 and 16E give setup and hold one
 corner at a time on global-route parasitics, after their hold sessions
 there; run 16's commit is its RTL's and flow's, and 16E is run 16's
 placement through global routing with the clock regions. The hold buffer
@@ -61,4 +62,8 @@ standard-cell area after global routing for runs 8, 9 and 11. Run 12 has
 run 11's cells up to global routing. Run 13's timing is sign-off's on the
 routed database with extracted parasitics, setup at SS and hold at the
 worst corner, and its area is the router's design area (standard cells, taps
-and the SRAMs), as are run 14's and run 15's (after global routing).
+and the SRAMs), as are run 14's, run 15's (after global routing) and run
+17's. Run 17 ran main at f19afba to global routing, and detailed routing
+with the pass limit of 7e92f1d; its timing is sign-off's on the routed
+database before the ECO: setup at SS, and hold at the worst corner and
+mode (func hold is met at every corner, +3.6 ps at FF).
