@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all ci bench function early model cases model-test xcheck scan clocks overview signoff clean
+.PHONY: all ci bench function early model cases model-test xcheck scan clocks clones overview signoff clean
 
 all: views
 
@@ -45,6 +45,11 @@ scan:
 clocks:
 	bash scripts/clock_report.sh $(FINAL_OUT)/6_final.odb build/signoff/craton_gmp/parasitics
 
+# Clock region copies against their gates, which sign-off's rtl check does
+# not pair (scripts/check_clones.tcl)
+clones:
+	CHECK_ODB=$(FINAL_OUT)/6_final.odb openroad -threads 1 -exit -no_init scripts/check_clones.tcl
+
 # Overview picture of the final database: SRAMs, the units' registers by
 # colour, and the clock trunk and branches (scripts/overview_*)
 OVERVIEW_ODB ?= $(FINAL_OUT)/6_final.odb
@@ -78,6 +83,7 @@ signoff: flow-eco
 	bash tests/scan/run.sh $(FINAL_OUT)/6_final.odb || status=1; \
 	bash scripts/clock_report.sh $(FINAL_OUT)/6_final.odb build/signoff/craton_gmp/parasitics || status=1; \
 	bash scripts/port_timing.sh $(VIEWS_DIR) || status=1; \
+	$(MAKE) --no-print-directory clones || status=1; \
 	exit $$status
 
 clean: flow-clean views-clean

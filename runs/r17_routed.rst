@@ -30,7 +30,7 @@ Global route                   13          3
 Hold sessions after GRT (4)    8           3
 Detailed route                 225         15
 Fill and final report          8           15
-Sign-off (``-j 12``)           about 40    12
+Sign-off (``-j 12``)           46          12
 =============================  ==========  =======
 
 The flow reached detailed routing in 65 minutes on 3 threads. Hold took
@@ -100,14 +100,16 @@ the report) and on a missing report.
 Sign-off on the routed database
 -------------------------------
 
-Verdict: ``SIGNOFF FAIL`` (variant ``base``, before the ECO). By check:
+Verdict: ``SIGNOFF FAIL craton_gmp (not signed off): 23 passed; failed:
+rtl, ir, record; open: slack, clocks, electrical, rebuilt`` (variant
+``base``, before the ECO, 46 minutes on 12 cores). By check:
 
 - Pass: ``lock``, ``size``, ``placement``, ``design``, ``structure``,
   ``grid``, ``macros``, ``crossings``, ``coverage`` (99.8% of lines, 97.6%
   of branches), ``bench`` (17 of 17), ``parasitics``, ``corners``,
   ``lvs``, ``power``, ``gatesim`` (24 of 24), ``drc`` (3 of 3),
   ``mutants``, ``routing`` (6 of 6), ``exceptions``, ``constrained``,
-  ``sdc``.
+  ``sdc``, ``equiv``, ``goals``.
 - ``ir``: VDD 2.58% and VSS 2.89% (limit 3%), the first routed database
   with the grid of 50f1c88. The check fails only because its pending row
   (run 14's 9.2% and 16.8%) has nothing left to fail: the row is removed.
@@ -129,6 +131,33 @@ Verdict: ``SIGNOFF FAIL`` (variant ``base``, before the ECO). By check:
 - ``rebuilt``: no views had been built when the check ran (they were
   being written beside it). The views were then built from this database
   and committed (below).
+- ``rtl`` (new failure; run 14 passed it): "470 of 13150 registers' next
+  states differ from the RTL" and "22 of 1168 macro inputs differ", among
+  them ``u_csr.u_read_gate.u_icg``, ``u_mapper.accumulator[0]`` and the
+  read addresses and clocks of deskew SRAMs 2 and 3. The check lists
+  ``u_clock_reset.u_half_gate.u_icg_region_0`` and
+  ``u_clock_reset.u_quarter_gate.u_icg_region_1`` (the clock regions'
+  copies of the dividing gates, new since run 14) as "only in the final
+  netlist", and every deskew SRAM's clocks come from the clk_h copy. It
+  also lists 19 RTL registers without a partner (``u_deskew.read_row``
+  bits, under ``[[retimed]]``) and 28 undecided registers. ``equiv``, which
+  compares the same final netlist with the synthesized one, passes. To find
+  the cause, a copy of the final database was made with the two copies
+  folded back into their gates (their loads moved to the gate's output,
+  the copies deleted) and ``signoff run ... --only rtl`` run on it (flow
+  variant ``unclone``, 19 minutes): ``PASS rtl 7 of 7`` (499 of 40,770
+  points on random cycles, the deskew SRAM 3 read addresses behind
+  ``[[retimed]]``). The copies are therefore what the check cannot pair.
+  They are real copies: ``scripts/check_clones.tcl`` (``make clones``, now
+  in ``make signoff``) checks that each has its gate's cell, enable and
+  test enable nets, and a clock input traced to the same source with the
+  same inversion parity; on run 17 ``CLONES PASS: 2 copies match their
+  gates``, and on a copy with one copy's enable moved to another net
+  ``CLONES FAIL: 1 of 2 copies differ from their gates``. The two ``rtl``
+  items stand in ``signoff/pending`` with reasons starting ``tool:``.
+- ``record``: run 17's figures differ from run 14's in ``runs/signoff.csv``
+  (setup, hold, power 58.4 against 89.9 mW, wire length); the file is
+  renewed only by a run with ``--record``.
 
 The two deskew read leaf buffers hang on one net,
 ``clknet_1_1__leaf_u_deskew.u_read.out_clk``: a BUFx16f at x = 58.4 um,
@@ -192,6 +221,20 @@ flops on 16 chains with 5 lockup latches).
 Layout pictures: ``r17_overview.png`` (``make overview``: SRAMs, the units'
 registers by colour, the clock trunk and branches) and ``r17_routed.png``
 (``scripts/layout_images.tcl``, the routed wires).
+
+The ECO's first session
+-----------------------
+
+``make flow-eco`` (8 threads) was started on this database after sign-off.
+Its first step found no violation to repair and copied the database. The
+fast func hold session then found 220 endpoints under its 15 ps margin,
+put in 109 hold buffers with 85,177 unchanged cells locked, and marked 442
+nets for rerouting. Its detailed route reached 10% of its first pass after
+7 min 47 s (16.1 GB): the router walks the whole die in that pass although
+few nets lack wires, so one session would take over an hour (pass 0 alone
+about 78 minutes at that rate) and the stage's four sessions about six
+hours. It was stopped, and no ECO
+database exists. The timing ECO must route once for all its sessions.
 
 Next
 ----

@@ -1,0 +1,97 @@
+# Clock region copies against their gates
+# The clock regions (flow/cts_regions.tcl) copy each dividing gate for the
+# other half of the core as NAME_region_N. Sign-off's rtl check does not
+# pair such a copy with the RTL's gate (run 17), so this check stands in for
+# that pairing: each copy must be the gate's own cell with the same enable
+# and test enable nets, and its clock input must trace back through buffers
+# and inverters to the same source as the gate's, with the same number of
+# inversions.
+# Inputs: CHECK_ODB
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+
+# Source of a clock input: the first pin back through buffers and
+# inverters that is neither, and the count of inverters on the way
+proc clock_source {iterm} {
+  set inversions 0
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list "unconnected" $inversions]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms]} {
+        return [list "port [[lindex $bterms 0] getName]" $inversions]
+      }
+      return [list "undriven [$net getName]" $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set iterm [$inst findITerm A]
+      incr inversions
+    } else {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inversions]
+    }
+  }
+  return [list "too deep" $inversions]
+}
+
+proc net_name {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return "none"
+  }
+  return [[$iterm getNet] getName]
+}
+
+set copies 0
+set failures 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.+)_region_\d+$} [$inst getName] -> original_name]} continue
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  incr copies
+  set original [$block findInst $original_name]
+  set problems {}
+  if {$original eq "NULL"} {
+    lappend problems "no gate $original_name"
+  } else {
+    if {[[$inst getMaster] getName] ne [[$original getMaster] getName]} {
+      lappend problems "cell [[$inst getMaster] getName], gate's [[$original getMaster] getName]"
+    }
+    foreach pin {ENA SE} {
+      if {[net_name $inst $pin] ne [net_name $original $pin]} {
+        lappend problems "$pin on [net_name $inst $pin], gate's on [net_name $original $pin]"
+      }
+    }
+    set copy_source [clock_source [$inst findITerm CLK]]
+    set gate_source [clock_source [$original findITerm CLK]]
+    if {[lindex $copy_source 0] ne [lindex $gate_source 0]
+        || [lindex $copy_source 1] % 2 != [lindex $gate_source 1] % 2} {
+      lappend problems "clock from [lindex $copy_source 0] ([lindex $copy_source 1] inversions),\
+        gate's from [lindex $gate_source 0] ([lindex $gate_source 1])"
+    }
+    if {[net_name $inst GCLK] eq "none"} {
+      lappend problems "output unconnected"
+    }
+  }
+  if {[llength $problems]} {
+    incr failures
+    puts "FAIL [$inst getName]: [join $problems {; }]"
+  } else {
+    puts "PASS [$inst getName]: copy of $original_name, clock from [lindex $copy_source 0]"
+  }
+}
+if {$copies == 0} {
+  puts "CLONES FAIL: no clock region copy in the database"
+  exit 1
+}
+if {$failures} {
+  puts "CLONES FAIL: $failures of $copies copies differ from their gates"
+  exit 1
+}
+puts "CLONES PASS: $copies copies match their gates"

@@ -33,6 +33,14 @@ verdict is `SIGNOFF FAIL`, with these items left:
 - Our clock report: clk_core insertion 353.8 ps (limit 350), clk_h
   insertion 501.4 ps and skew 161.3 ps (the same deskew read leaves), clk_q
   skew 105.8 ps. Every crossing offset is within 80 ps.
+- `rtl` fails (run 14 passed it): 470 registers and 22 SRAM inputs are
+  not matched to the RTL, all behind the clock regions' copies of the two
+  dividing gates, which the check does not pair with the RTL's gates. On a
+  copy of run 17's netlist with the copies folded back into their gates,
+  `rtl` passes; `equiv` passes as routed. Listed as `tool:` rows in
+  `signoff/pending`; our `scripts/check_clones.tcl` (`make clones`, in
+  `make signoff`) stands in by checking that each copy matches its gate
+  (passes on run 17, fails on a copy with a moved enable).
 - `ir` failed only on its stale pending row: the drop is now VDD 2.58% and
   VSS 2.89% (limit 3%), and the row is removed. `rebuilt` had no views to
   compare when it ran; the views are now committed from run 17's database.
@@ -42,7 +50,8 @@ Everything else in sign-off passes on run 17, among them `drc`, `lvs`,
 `mutants`; our own scan shift simulation (16 chains, 954 cycles), floorplan
 and scan targets and port timing script pass too. The record is
 `runs/r17_routed.rst`. `runs/signoff.csv` still holds run 14's figures,
-since run 17's sign-off ran without `--record`.
+since run 17's sign-off ran without `--record` (its `record` check fails
+on the difference).
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -78,7 +87,9 @@ Closed:
 
 Open:
 - The timing ECO has not yet run to its end on this block. Its first
-  session on run 17 was started after sign-off; see the run record.
+  session on run 17 (109 hold buffers, 442 nets) was stopped in its
+  detailed route, whose first pass walks the whole die (10% in 7.8
+  minutes on 8 threads): the four sessions must share one route.
 - Shift hold (2.4 ps at one endpoint), signal slew (11 pins) and clock
   slew (30 pins): each is to be mended by the ECO on the routed database.
 - Clock trees: clk_h's latest registers hang on one deskew read clock net
@@ -149,7 +160,7 @@ package `rumur`).
 | `make overview` | The picture above, from the final database (`OVERVIEW_ODB` for another) |
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
 | `make port-timing` | Ports of the slow and fast timing models against the flat netlist with its parasitics (5 ps or 5%) |
-| `make xcheck`, `make scan`, `make clocks` | Four-state check, scan shift through every chain, clock tree report |
+| `make xcheck`, `make scan`, `make clocks`, `make clones` | Four-state check, scan shift through every chain, clock tree report, clock region copies against their gates |
 | `make signoff` | The whole flow to GDS with the timing ECO, the views, the full sign-off run on the ECO's final database, the floorplan and scan targets, the three checks above and the port timing script |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
