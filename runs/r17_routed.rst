@@ -1,5 +1,5 @@
 Run 17: the clock regions routed, and sign-off on the routed database
-====================================================================
+=====================================================================
 
 Run 17 is main at f19afba, made from synthesis in a fresh clone with
 nothing reused, through global routing on 3 threads (it reproduced trial E

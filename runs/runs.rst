@@ -25,7 +25,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 15   global route          7962aa0, ca485bd   +45.1     0        +2.1 (FF)     9,868      0 (GRT)   n/a     14,886       new grid, hold on GRT parasitics
 16   detailed route (run)  737cf23            +34.2     0        -22.3 (FF)    11,240     0 (GRT)   27      n/a          27 left after pass 12; stopped
 16E  global route (trial)  4d7e97c            +11.8     0        +13.4 (FF)    9,202      0 (GRT)   n/a     n/a          clock regions, offsets met
-16F  global route (trial)  4d7e97c + leaves  +14.3     0        -11.3 (FF)    10,338     0 (GRT)   n/a     n/a          SRAM-side leaves: worse, dropped
+16F  global route (trial)  4d7e97c + leaves   +14.3     0        -11.3 (FF)    10,338     0 (GRT)   n/a     n/a          SRAM-side leaves: worse, dropped
 16G  global route (trial)  4d7e97c            +11.2     0        -24.2 (FF)    10,000     0 (GRT)   n/a     n/a          unit's registers moved: worse
 17   sign-off (routed)     f19afba, 7e92f1d   +24.1     0        -2.4 (shift)  9,202      0 (GRT)   0       14,859       routed clean; IR, func hold met
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================

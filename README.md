@@ -98,7 +98,7 @@ Open:
   clk_q skew 105.8 ps.
 - Run time: one `make signoff` from a clean checkout is estimated at over
   6 hours (65 minutes to detailed routing on 3 threads, 3 h 43 min of
-  routing, about 40 minutes of sign-off, and the ECO's sessions). Passes 4
+  routing, 46 minutes of sign-off, and the ECO's sessions). Passes 4
   to 12 of the route ran on one thread in one spot at the north end of the
   deskew channel (see the run record).
 - The release: views from the release database, `--release` and the
