@@ -239,6 +239,9 @@ database exists. The timing ECO must route once for all its sessions.
 Next
 ----
 
+- The ECO's sessions (one corner and mode each, for the reason in
+  ``flow/hold_repair.tcl``) edit and route globally only, and one detailed
+  route follows the last of them.
 - The timing ECO on this database: the fast shift session for the one
   hold endpoint, and the slew misses at their cause. The deskew read leaf
   net wants its dummy load removed or a buffer for its north leaves, which
