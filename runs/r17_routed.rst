@@ -196,6 +196,14 @@ The figures follow the global-route report of trial E within 8 ps on
 every insertion, so the clock report on global routes served as the
 judge here.
 
+Shift mode: the trees' figures were printed (from scan_clk: clk_core 384.4,
+clk_h 532.0, clk_q 450.3 ps at the slow corner; the skews as in func, clk_h
+161.3 and clk_q 105.8 ps failing, 152.6 ps clk_h at the fast corner), but
+the search for crossing endpoints in shift mode had not ended after 69
+minutes at either corner and was stopped. The shift sessions therefore have
+no verdict, and their crossing offsets are not measured on run 17; the
+search is to be bounded before the next run.
+
 Views and port timing
 ---------------------
 

@@ -32,7 +32,9 @@ verdict is `SIGNOFF FAIL`, with these items left:
 - Clock slew at TT: 30 of 13,221 clock pins over 60 ps, worst 184.2 ps.
 - Our clock report: clk_core insertion 353.8 ps (limit 350), clk_h
   insertion 501.4 ps and skew 161.3 ps (the same deskew read leaves), clk_q
-  skew 105.8 ps. Every crossing offset is within 80 ps.
+  skew 105.8 ps. Every crossing offset is within 80 ps in func; the
+  shift-mode sessions printed the trees but their crossing search had not
+  ended after 69 minutes and was stopped, so shift offsets are unmeasured.
 - `rtl` fails (run 14 passed it): 470 registers and 22 SRAM inputs are
   not matched to the RTL, all behind the clock regions' copies of the two
   dividing gates, which the check does not pair with the RTL's gates. On a
