@@ -1,8 +1,22 @@
 # Timing ECO on the routed database, one corner and one mode per session
-# Each session extracts the routed wires, repairs hold (ECO_REPAIR = hold)
-# or setup (setup), places the new cells, and reroutes only the nets whose
-# pins were added, resized or moved. Hold buffers from the fast session
-# are then seen by the slow session's setup repair.
+# A session edits cells and routes the changed nets globally only; the
+# sessions then share one detailed route (flow/eco_route.tcl), since any
+# detailed route of this block walks the whole die (run 17: its first pass
+# on a routed database took as long as on an empty one).
+#
+# Parasitics: nets that keep their detailed wires take the extraction of
+# the routed database before the ECO (ECO_SPEF); nets that lost them in an
+# earlier session take the global-route estimate (flow/spef_merge.py).
+#
+# ECO_REPAIR is one of
+#   clock  clock nets whose far loads see a slow edge get a buffer at those
+#          loads (flow/eco_clock.tcl); made in the database, so the session
+#          ends there (the parasitics estimator does not follow such edits:
+#          EST-0104 in a repair after them)
+#   design signal nets' slew and capacitance, with the case-held ports
+#          released
+#   hold   hold repair with the kit's hold buffers
+#   setup  setup repair, keeping the hold margin
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -11,40 +25,94 @@ source $::env(LAYER_PARASITICS_FILE)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_DIR)/fastroute.tcl
+source $::env(FLOW_DIR)/grt_pre.tcl
 
 set mode $::env(ECO_MODE)
 source $::env(FLOW_DIR)/mode_sdc.tcl
+set block [ord::get_db_block]
+set stem [file rootname $::env(ECO_OUTPUT)]
 
-# Routed timing before the repair
-read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+# Parasitics as described above.
+proc eco_unrouted_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    lappend names [$net getName]
+  }
+  return $names
+}
+proc eco_read_parasitics {block stem} {
+  set dir $::env(RESULTS_DIR)
+  estimate_parasitics -global_routing -spef_file $dir/${stem}_est.spef
+  set names [eco_unrouted_nets $block]
+  set f [open $dir/${stem}_nets.txt w]
+  puts $f [join $names "\n"]
+  close $f
+  exec python3 $::env(FLOW_DIR)/spef_merge.py $dir/$::env(ECO_SPEF) $dir/${stem}_est.spef \
+    $dir/${stem}_nets.txt $dir/${stem}.spef >@ stdout
+  # Nets that a repair changes are estimated from their placement: the
+  # routed nets' guides miss some of their pins (EST-0026), and a repair
+  # on global-route parasitics stopped on one of them (RSZ-0074).
+  estimate_parasitics -placement
+  read_spef $dir/${stem}.spef
+  file delete $dir/${stem}_est.spef
+  utl::info FLW 992 "ECO parasitics: [llength $names] nets without detailed wires take the global-route estimate."
+}
+eco_read_parasitics $block ${stem}_in
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
 
-# Cells as routed
-set block [ord::get_db_block]
-array set routed_at {}
+# Cells as they stand
+array set placed_at {}
 foreach inst [$block getInsts] {
-  set routed_at([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  set placed_at([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
 remove_fillers
-source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-if {$::env(ECO_REPAIR) eq "hold"} {
-  # The kit's hold buffers, as in the hold sessions of flow/hold_repair.tcl
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
-} else {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+switch $::env(ECO_REPAIR) {
+  clock {
+    source $::env(FLOW_DIR)/eco_clock.tcl
+    eco_clock_split $block $stem
+  }
+  design {
+    # Case-held nets (scan_en, the scan inputs, test_mode) are released for
+    # the slew repair, as in flow/hold_repair.tcl, then held again.
+    foreach port {test_mode scan_en scan_in[*]} {
+      unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    source $::env(FLOW_DIR)/mode_sdc.tcl
+  }
+  hold {
+    # The kit's hold buffers, as in the hold sessions of flow/hold_repair.tcl
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  setup {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+      -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  default {
+    utl::error FLW 993 "ECO_REPAIR is $::env(ECO_REPAIR), not clock, design, hold or setup."
+  }
 }
+
 # Cells that the repair left as they were are locked while the new and
 # resized ones are legalized, so that only nets on those are routed again.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists routed_at($name)] && [lindex $routed_at($name) 2] eq [[$inst getMaster] getName]
+  if {[info exists placed_at($name)] && [lindex $placed_at($name) 2] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -60,14 +128,13 @@ foreach inst $locked {
 utl::info FLW 991 "ECO legalized with [llength $locked] unchanged cells locked."
 check_placement
 
-# Nets to reroute
-# The detailed router keeps a net's old wires, so every net on a new,
-# resized or moved cell loses them here and is routed afresh.
+# Nets on new, resized or moved cells lose their detailed wires; the
+# detailed router keeps a net's old wires otherwise.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[info exists routed_at($name)] && $routed_at($name) eq $now} {
+  if {[info exists placed_at($name)] && $placed_at($name) eq $now} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -83,30 +150,13 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 990 "ECO reroutes [dict size $touched] nets."
+utl::info FLW 990 "ECO session changes [dict size $touched] nets."
 global_route -end_incremental
-
-# A session that changed nothing leaves the routing alone, since any
-# detailed route of this block walks the whole die.
-# The pass limit is the flow's (DETAILED_ROUTE_END_ITERATION).
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-if {[dict size $touched]} {
-  detailed_route {*}$route_args
-  if {[check_antennas]} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_$::env(ECO_REPAIR)_antennas.log
-filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
-# Routed timing after the repair, once the database is written
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Timing after the session; the changed nets carry the repair's placement
+# estimate (the next session reads them from the global routes)
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -87,12 +87,24 @@ flow-final: flow-grt
 # ECO stage on the routed database, in the variant "eco", whose finish
 # stage then writes its 6_final database and GDS: first the repair of the
 # route's last violations (flow/drc_repair.tcl, which copies the database
-# where there are none), then the timing ECO, one corner and mode a session
-# (flow/eco.tcl, each after its own extraction).
+# where there are none) and the extraction of its result; then the timing
+# ECO, one corner, mode and repair a session (flow/eco.tcl), each editing
+# cells and routing the changed nets globally; then one detailed route for
+# all of them (flow/eco_route.tcl).
 ECO_OUT = $(FLOW_WORK)/results/asap7/craton_gmp/eco
-ECO_STEPS = fast:func:hold:eco_r:eco_1 fast:shift:hold:eco_1:eco_2 typical:func:hold:eco_2:eco_3 \
-            slow:func:setup:eco_3:eco_4
-ECO_LAST = eco_4
+# The clock session runs twice: nets that it shortens are timed on the
+# first pass from their old routes (run 17: a register 64 ps at TT on a
+# lane 9 leaf net after the first pass, from the global-route estimate).
+ECO_STEPS = slow:func:clock:eco_r:eco_1 slow:func:design:eco_1:eco_2 slow:func:clock:eco_2:eco_3 \
+            fast:func:hold:eco_3:eco_4 typical:func:hold:eco_4:eco_5 slow:func:hold:eco_5:eco_6 \
+            fast:shift:hold:eco_6:eco_7 typical:shift:hold:eco_7:eco_8 slow:shift:hold:eco_8:eco_9 \
+            slow:func:setup:eco_9:eco_10
+ECO_GLOBAL = eco_10
+ECO_LAST = eco_11
+# Clock pins: sign-off's clock slew limit is 60 ps at TT; tree pins are
+# restored by their cell's own output (flow/eco_clock.tcl)
+ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_HOLD_MARGIN ?= 15
 # The ECO's finish stage gives the block's final database
 FINAL_OUT = $(ECO_OUT)
 
@@ -106,16 +118,22 @@ flow-eco: flow-final
 	    DRC_INPUT=eco_0.odb DRC_OUTPUT=eco_r.odb \
 	    DRC_REPORT=$(FLOW_WORK)/reports/asap7/craton_gmp/base/5_route_drc.rpt || exit 1; \
 	fi
+	if [ ! $(ECO_OUT)/eco_r.spef -nt $(ECO_OUT)/eco_r.odb ]; then \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_r_extract \
+	    CORNERS=slow ECO_INPUT=eco_r.odb ECO_SPEF=eco_r.spef || exit 1; \
+	fi
 	for step in $(ECO_STEPS); do \
 	  IFS=: read corner mode repair input output <<< "$$step"; \
 	  if [ ! $(ECO_OUT)/$$output.odb -nt $(ECO_OUT)/$$input.odb ]; then \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$${input}_extract \
-	      CORNERS=$$corner ECO_INPUT=$$input.odb ECO_SPEF=$$input.spef || exit 1; \
 	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$$output \
 	      CORNERS=$$corner ECO_MODE=$$mode ECO_REPAIR=$$repair ECO_INPUT=$$input.odb \
-	      ECO_SPEF=$$input.spef ECO_OUTPUT=$$output.odb || exit 1; \
+	      ECO_SPEF=eco_r.spef ECO_OUTPUT=$$output.odb $(ECO_ARGS) || exit 1; \
 	  fi; \
 	done
+	if [ ! $(ECO_OUT)/$(ECO_LAST).odb -nt $(ECO_OUT)/$(ECO_GLOBAL).odb ]; then \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_LAST) \
+	    ECO_INPUT=$(ECO_GLOBAL).odb ECO_OUTPUT=$(ECO_LAST).odb || exit 1; \
+	fi
 	if [ $(ECO_OUT)/$(ECO_LAST).odb -nt $(ECO_OUT)/5_route.odb ]; then \
 	  cp $(ECO_OUT)/$(ECO_LAST).odb $(ECO_OUT)/5_route.odb; \
 	  cp $(FLOW_OUT)/5_route.sdc $(FLOW_OUT)/scan_chains.txt $(ECO_OUT)/; \

@@ -403,7 +403,24 @@ foreach launch_tree $datapath_trees {
       lappend capture_cells [string range $name 0 [expr {[string last / $name] - 1}]]
     }
     set endpoints [dict create]
-    if {[llength $launch_clock_pins] && [llength $capture_cells]} {
+    if {$mode eq "shift"} {
+      # In shift mode the crossings are the chains' steps from one tree to
+      # another: the scan inputs of the capture tree's registers whose chain
+      # predecessor belongs to the launch tree. A search of the timing graph
+      # as in func mode had not ended after 69 minutes on run 17 (every
+      # register is then one clock's), so the chains are walked instead. A
+      # step through a lockup latch, which holds its bit for half a cycle,
+      # is not counted: the walk stops at the latch.
+      foreach name [dict get $sinks $capture_tree] {
+        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$inst eq "NULL"} continue
+        set si [$inst findITerm SI]
+        if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+        if {[launch_range [$si getNet]] ne {}} {
+          dict set endpoints $si $name
+        }
+      }
+    } elseif {[llength $launch_clock_pins] && [llength $capture_cells]} {
       set from [lmap name $launch_clock_pins {dict get $timing_pins $name}]
       set to [lmap name [lsort -unique $capture_cells] {dict get $timing_cells $name}]
       set ends [find_timing_paths -from $from -to $to -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
