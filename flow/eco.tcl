@@ -6,7 +6,10 @@
 #
 # Parasitics: nets that keep their detailed wires take the extraction of
 # the routed database before the ECO (ECO_SPEF); nets that lost them in an
-# earlier session take the global-route estimate (flow/spef_merge.py).
+# earlier session take the placement estimate (flow/spef_merge.py), as do
+# the nets that a repair changes. The global-route estimate serves neither:
+# it needs every net's guides, which the sessions do not keep (below), and
+# a repair on it stopped on a routed net whose guides miss a pin (RSZ-0074).
 #
 # ECO_REPAIR is one of
 #   clock  clock nets whose far loads see a slow edge get a buffer at those
@@ -49,20 +52,16 @@ proc eco_unrouted_nets {block} {
 }
 proc eco_read_parasitics {block stem} {
   set dir $::env(RESULTS_DIR)
-  estimate_parasitics -global_routing -spef_file $dir/${stem}_est.spef
+  estimate_parasitics -placement -spef_file $dir/${stem}_est.spef
   set names [eco_unrouted_nets $block]
   set f [open $dir/${stem}_nets.txt w]
   puts $f [join $names "\n"]
   close $f
   exec python3 $::env(FLOW_DIR)/spef_merge.py $dir/$::env(ECO_SPEF) $dir/${stem}_est.spef \
     $dir/${stem}_nets.txt $dir/${stem}.spef >@ stdout
-  # Nets that a repair changes are estimated from their placement: the
-  # routed nets' guides miss some of their pins (EST-0026), and a repair
-  # on global-route parasitics stopped on one of them (RSZ-0074).
-  estimate_parasitics -placement
   read_spef $dir/${stem}.spef
   file delete $dir/${stem}_est.spef
-  utl::info FLW 992 "ECO parasitics: [llength $names] nets without detailed wires take the global-route estimate."
+  utl::info FLW 992 "ECO parasitics: [llength $names] nets without detailed wires take the placement estimate."
 }
 eco_read_parasitics $block ${stem}_in
 
@@ -70,6 +69,48 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
+
+# Scan inputs in shift mode
+# Port budgets refer to the register nearest the mean clock arrival
+# (at_mean_arrival in the SDC). The flow's shift sessions leave scan_en
+# free, so that OpenSTA passes the clock through the gates, while sign-off
+# holds it at 1 and times the gated registers its own way; the two chose
+# different registers. Run 17: scan_in[6] to its chain's first register
+# read +13.9 ps of hold in the fast shift session and -2.1 ps in sign-off.
+# Each scan input whose hold slack here is under ECO_SCAN_PORT_MARGIN gets
+# one of the kit's hold buffers in front of its first register. Shift setup
+# on these paths has over 4 ns to spare.
+proc eco_scan_port_hold {block stem} {
+  set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach port [get_ports scan_in*] {
+    set path [find_timing_paths -from $port -path_delay min]
+    if {$path eq ""} {
+      utl::error FLW 997 "No shift path from [get_full_name $port]."
+    }
+    set slack [get_property $path slack]
+    if {$slack >= $::env(ECO_SCAN_PORT_MARGIN)} {
+      continue
+    }
+    set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+    set load [$endpoint getInst]
+    set name ${stem}_scanhold_$count
+    set inst [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block ${stem}_scanhold_net_$count]
+    set old_net [$endpoint getNet]
+    [$inst findITerm A] connect $old_net
+    [$inst findITerm Y] connect $new_net
+    $endpoint disconnect
+    $endpoint connect $new_net
+    $inst setLocation {*}[$load getLocation]
+    $inst setPlacementStatus PLACED
+    utl::info FLW 998 [format "%s before %s/%s: %s hold slack %.1f ps" $name [$load getName] \
+      [[$endpoint getMTerm] getName] [get_full_name $port] $slack]
+    incr count
+  }
+  utl::info FLW 999 "ECO scan inputs: $count hold buffers."
+}
 
 # Cells as they stand
 array set placed_at {}
@@ -79,6 +120,21 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# The incremental global route writes more guides than it read: on run 17
+# the database doubled in each session (213 MB to 4.1 GB over seven) while
+# the guides were kept, and still grew by half (1.82 to 2.69 million) where
+# they were cleared before it wrote them. Nets that keep their detailed
+# wires need none (their parasitics are extracted, and the ECO's route
+# leaves them alone), so only the nets without wires keep guides when the
+# session writes its database.
+proc eco_guide_count {block} {
+  set count 0
+  foreach net [$block getNets] {
+    incr count [llength [$net getGuides]]
+  }
+  return $count
+}
+utl::info FLW 980 "ECO guides at the start: [eco_guide_count $block]."
 switch $::env(ECO_REPAIR) {
   clock {
     source $::env(FLOW_DIR)/eco_clock.tcl
@@ -97,6 +153,9 @@ switch $::env(ECO_REPAIR) {
     # The kit's hold buffers, as in the hold sessions of flow/hold_repair.tcl
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    if {$mode eq "shift"} {
+      eco_scan_port_hold $block $stem
+    }
   }
   setup {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
@@ -152,6 +211,65 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 990 "ECO session changes [dict size $touched] nets."
 global_route -end_incremental
+# Nets without detailed wires need guides for the ECO's route. The
+# incremental route does not route a changed net whose old guides were
+# cleared (3 of 478 in run 17's fast func session, also after a pin was
+# reconnected): such a net gets guides over its pins' bounding box, one
+# gcell wider, on M1 to M5.
+proc eco_unguided {block} {
+  set nets {}
+  foreach name [eco_unrouted_nets $block] {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc eco_box_guides {block net} {
+  set tech [[ord::get_db] getTech]
+  set step 570
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set xs {}; set ys {}
+  foreach b $boxes {
+    lappend xs [$b xMin] [$b xMax]
+    lappend ys [$b yMin] [$b yMax]
+  }
+  set die [$block getDieArea]
+  set x1 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $step - 1) * $step)}]
+  set y1 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $step - 1) * $step)}]
+  set x2 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $step + 2) * $step)}]
+  set y2 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $step + 2) * $step)}]
+  set layers {M1 M2 M3 M4 M5}
+  foreach layer $layers via {M2 M3 M4 M5 M5} {
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0]
+    if {$layer eq "M1"} {
+      $guide setIsConnectedToTerm 1
+    }
+  }
+}
+set unguided [eco_unguided $block]
+foreach net $unguided {
+  eco_box_guides $block $net
+}
+utl::info FLW 983 "ECO box guides for [llength $unguided] nets without detailed wires or guides."
+if {[llength [eco_unguided $block]]} {
+  utl::error FLW 981 "Nets without detailed wires and guides remain after the global route."
+}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+utl::info FLW 982 "ECO guides at the end: [eco_guide_count $block]."
 global_connect
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 

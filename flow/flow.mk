@@ -103,7 +103,10 @@ ECO_GLOBAL = eco_10
 ECO_LAST = eco_11
 # Clock pins: sign-off's clock slew limit is 60 ps at TT; tree pins are
 # restored by their cell's own output (flow/eco_clock.tcl)
-ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+# Scan inputs: 15 ps of margin plus the 16 ps by which sign-off's reference
+# register differed from the session's on run 17 (flow/eco.tcl)
+ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+           ECO_SCAN_PORT_MARGIN=35
 ECO_HOLD_MARGIN ?= 15
 # The ECO's finish stage gives the block's final database
 FINAL_OUT = $(ECO_OUT)

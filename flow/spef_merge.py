@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Parasitics for a timing ECO session: routed nets from extraction, the rest
-from the global-route estimate.
+from an estimate.
 
 Usage: spef_merge.py ROUTED.spef ESTIMATE.spef NETS.txt OUT.spef
 
 ROUTED.spef is the extraction of the routed database before the ECO
-(flow/eco_extract.tcl), ESTIMATE.spef the global-route estimate of the
-current database (estimate_parasitics -global_routing -spef_file), and
+(flow/eco_extract.tcl), ESTIMATE.spef the placement estimate of the
+current database (estimate_parasitics -placement -spef_file), and
 NETS.txt the nets that have lost or never had detailed wires since then,
 one name a line, as the database spells them. OUT.spef is the routed file
 without those nets' sections, followed by the estimate's sections for them,
