@@ -1,10 +1,11 @@
 # Detailed route of the timing ECO: one for all its sessions (flow/eco.tcl)
-# Nets that kept their detailed wires lose their global-route guides here,
-# so that the router leaves them as they are and the extraction that the
-# sessions timed them with still holds; nets without wires keep their
-# guides and are routed. The router still walks the whole die in its first
-# pass (an hour on 12 threads in a probe on run 17), then only the windows
-# with violations.
+# The sessions keep guides only on the nets without wires, since their
+# incremental global routes multiply guides. Run 18 routed with the other
+# nets' guides cleared, and the router stopped in its third pass with
+# DRT-1231 on three of those nets' pins. Here every net that keeps its wires
+# gets its guides back as they were before the ECO (ECO_GUIDES, written by
+# flow/eco_extract.tcl from the routed database), one copy each; nets
+# without wires keep the sessions' guides.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,6 +13,7 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(FLOW_DIR)/fastroute.tcl
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set routed 0
 set open {}
 foreach net [$block getNets] {
@@ -25,7 +27,24 @@ foreach net [$block getNets] {
     lappend open [$net getName]
   }
 }
-utl::info FLW 996 "ECO route: $routed nets keep their wires, [llength $open] nets to route."
+set restored 0
+set f [open $::env(RESULTS_DIR)/$::env(ECO_GUIDES)]
+while {[gets $f line] >= 0} {
+  lassign [split $line "\t"] name layer via x1 y1 x2 y2 term
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set rect [odb::Rect]
+  $rect init $x1 $y1 $x2 $y2
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
+  }
+  incr restored
+}
+close $f
+utl::info FLW 996 "ECO route: $routed nets keep their wires ($restored guides restored), [llength $open] nets to route."
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {

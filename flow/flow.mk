@@ -121,9 +121,9 @@ flow-eco: flow-final
 	    DRC_INPUT=eco_0.odb DRC_OUTPUT=eco_r.odb \
 	    DRC_REPORT=$(FLOW_WORK)/reports/asap7/craton_gmp/base/5_route_drc.rpt || exit 1; \
 	fi
-	if [ ! $(ECO_OUT)/eco_r.spef -nt $(ECO_OUT)/eco_r.odb ]; then \
+	if [ ! $(ECO_OUT)/eco_r.spef -nt $(ECO_OUT)/eco_r.odb ] || [ ! $(ECO_OUT)/eco_r_guides.txt -nt $(ECO_OUT)/eco_r.odb ]; then \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_r_extract \
-	    CORNERS=slow ECO_INPUT=eco_r.odb ECO_SPEF=eco_r.spef || exit 1; \
+	    CORNERS=slow ECO_INPUT=eco_r.odb ECO_SPEF=eco_r.spef ECO_GUIDES=eco_r_guides.txt || exit 1; \
 	fi
 	for step in $(ECO_STEPS); do \
 	  IFS=: read corner mode repair input output <<< "$$step"; \
@@ -135,7 +135,7 @@ flow-eco: flow-final
 	done
 	if [ ! $(ECO_OUT)/$(ECO_LAST).odb -nt $(ECO_OUT)/$(ECO_GLOBAL).odb ]; then \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(ECO_LAST) \
-	    ECO_INPUT=$(ECO_GLOBAL).odb ECO_OUTPUT=$(ECO_LAST).odb || exit 1; \
+	    ECO_INPUT=$(ECO_GLOBAL).odb ECO_OUTPUT=$(ECO_LAST).odb ECO_GUIDES=eco_r_guides.txt || exit 1; \
 	fi
 	if [ $(ECO_OUT)/$(ECO_LAST).odb -nt $(ECO_OUT)/5_route.odb ]; then \
 	  cp $(ECO_OUT)/$(ECO_LAST).odb $(ECO_OUT)/5_route.odb; \

@@ -28,6 +28,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 16F  global route (trial)  4d7e97c + leaves   +14.3     0        -11.3 (FF)    10,338     0 (GRT)   n/a     n/a          SRAM-side leaves: worse, dropped
 16G  global route (trial)  4d7e97c            +11.2     0        -24.2 (FF)    10,000     0 (GRT)   n/a     n/a          unit's registers moved: worse
 17   sign-off (routed)     f19afba, 7e92f1d   +24.1     0        -2.4 (shift)  9,202      0 (GRT)   0       14,859       routed clean; IR, func hold met
+18   ECO route (stopped)   run 17, cd64c42    +24.1     0        +15.0 (ECO)   9,516      n/a       1,547   n/a          route stopped (DRT-1231)
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -67,3 +68,10 @@ and the SRAMs), as are run 14's, run 15's (after global routing) and run
 with the pass limit of 7e92f1d; its timing is sign-off's on the routed
 database before the ECO: setup at SS, and hold at the worst corner and
 mode (func hold is met at every corner, +3.6 ps at FF).
+Run 18 is the timing ECO on run 17's routed database (``r18_eco.rst``),
+with the ECO scripts of cd64c42: its timing is its own sessions' (setup at
+slow, hold at least 15 ps at every corner in both modes, on the routed
+extraction with the placement estimate for changed nets), its hold buffer
+count is run 17's and the ECO's 301 and 13 before scan inputs, and its DRC
+column is the router's count after pass 1; pass 2 stopped with DRT-1231 and
+no database was written.

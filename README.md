@@ -18,7 +18,15 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. The latest sign-off run is run 17's, on its
+The block is not signed off. The timing ECO (run 18, `runs/r18_eco.rst`)
+ran on this block: its ten sessions on run 17's routed database
+edited the cells and routed the changed nets globally, and their one
+shared detailed route stopped in its third pass with DRT-1231 (a pin
+without access point, on three untouched scan-enable nets), after 1 h 38 min
+and with 1,547 violations left after the second pass; it wrote no database.
+Sign-off has not run on an ECO database.
+
+The latest sign-off run is run 17's, on its
 routed database before the timing ECO (`signoff run ... -D variant=base`,
 checkout of main at 73b68c0 with the lock compared; flow of f19afba to
 global routing, detailed routing with the pass limit of 7e92f1d). Its
@@ -32,9 +40,10 @@ verdict is `SIGNOFF FAIL`, with these items left:
 - Clock slew at TT: 30 of 13,221 clock pins over 60 ps, worst 184.2 ps.
 - Our clock report: clk_core insertion 353.8 ps (limit 350), clk_h
   insertion 501.4 ps and skew 161.3 ps (the same deskew read leaves), clk_q
-  skew 105.8 ps. Every crossing offset is within 80 ps in func; the
-  shift-mode sessions printed the trees but their crossing search had not
-  ended after 69 minutes and was stopped, so shift offsets are unmeasured.
+  skew 105.8 ps. Every crossing offset is within 80 ps in func. In shift
+  the report now walks the scan chains (1.5 minutes where the graph search
+  had not ended in 69): no chain steps from one tree to another except
+  through a lockup latch, so there is no shift offset to judge.
 - `rtl` fails (run 14 passed it): 470 registers and 22 SRAM inputs are
   not matched to the RTL, all behind the clock regions' copies of the two
   dividing gates, which the check does not pair with the RTL's gates. On a
@@ -81,6 +90,12 @@ Closed:
   passes in 3 h 43 min on 15 threads (run 17), where run 16 stalled at 27.
 - CI (`make ci`, bench beside the flow) passed in 959 s at the previous
   landing, where the closure issue quotes 1,582 s.
+- ECO sessions (run 18): one corner, mode and repair each, sharing one
+  detailed route; a clock session buffers clock nets whose far loads see a
+  slow edge (the deskew read leaves went from 452 ps to 12 to 14 ps at TT
+  on the sessions' own parasitics); scan inputs whose shift hold is under
+  35 ps get a hold buffer (sign-off and the flow measure port budgets from
+  different reference registers in shift).
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner. The small text views in `views/`
@@ -88,12 +103,22 @@ Closed:
   passes (1,540 arcs a corner, largest difference 7.7 ps).
 
 Open:
-- The timing ECO has not yet run to its end on this block. Its first
-  session on run 17 (109 hold buffers, 442 nets) was stopped in its
-  detailed route, whose first pass walks the whole die (10% in 7.8
-  minutes on 8 threads): the four sessions must share one route.
+- The timing ECO's route and sign-off on its database (run 18). Its
+  sessions (slow corner clock and slew repairs, hold at every corner in
+  both modes, setup at slow) put in 15 clock buffers (among them two that
+  split the deskew read net whose leaves saw 452 ps), 42 slew-repair
+  buffers, 301 hold buffers and 13 before scan inputs, and left 737 nets to
+  route; on their own timing setup stayed at +24.1 ps (slow) and hold at
+  15 ps or more everywhere. Their detailed route walks the whole die in
+  each of its first three passes (about 42 minutes each on 15 threads) and
+  stopped with DRT-1231 in the third; the untouched nets had their guides
+  cleared for it, which is the likeliest cause (see the run record). The
+  route now puts every untouched net's guides back from the routed
+  database before the ECO (shown on a probe that stops before the router);
+  a route with them has not finished.
 - Shift hold (2.4 ps at one endpoint), signal slew (11 pins) and clock
-  slew (30 pins): each is to be mended by the ECO on the routed database.
+  slew (30 pins) are mended in the ECO's sessions; sign-off on its
+  database has yet to show them met.
 - Clock trees: clk_h's latest registers hang on one deskew read clock net
   that spans 74 um of the deskew channel with one of the tree builder's
   1,030 dummy loads at its driver; clk_core insertion misses by 3.8 ps;
