@@ -51,7 +51,9 @@ verdict is `SIGNOFF FAIL`, with these items left:
   `rtl` passes; `equiv` passes as routed. Listed as `tool:` rows in
   `signoff/pending`; our `scripts/check_clones.tcl` (`make clones`, in
   `make signoff`) stands in by checking that each copy matches its gate
-  (passes on run 17, fails on a copy with a moved enable).
+  (passes on run 17, fails on a copy with a moved enable). Tried again
+  with signoff 1.6d on run 17 (`--only rtl`): the same 470 registers and
+  22 SRAM inputs.
 - `ir` failed only on its stale pending row: the drop is now VDD 2.58% and
   VSS 2.89% (limit 3%), and the row is removed. `rebuilt` had no views to
   compare when it ran; the views are now committed from run 17's database.
