@@ -90,7 +90,7 @@ Closed:
   VDD 2.58%, VSS 2.89%).
 - Detailed routing converges with the clock regions: no violation after 13
   passes in 3 h 43 min on 15 threads (run 17), where run 16 stalled at 27.
-- CI (`make ci`, bench beside the flow) passed in 959 s at the previous
+- CI (`make ci`, bench beside the flow) passed in 1,266 s at the previous
   landing, where the closure issue quotes 1,582 s.
 - ECO sessions (run 18): one corner, mode and repair each, sharing one
   detailed route; a clock session buffers clock nets whose far loads see a
