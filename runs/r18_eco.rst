@@ -162,7 +162,12 @@ keeps its wires. A probe of the route script on ``eco_10`` with the router
 replaced by a count restored 1,161,679 guides on the 84,979 nets with wires
 and kept the sessions' 10,247 on the 737 without, 1,171,926 in all, with
 no net of two or more pins left without guides (43 s). A route with them
-was started at 07:18 on ``eco_10``; its result is not part of this record.
+was started at 07:18 on ``eco_10`` and met the same end: 4,810 violations
+after pass 0, 1,494 after pass 1, then DRT-1231 on the same three scan
+enable pins in pass 2, with no database written. The cleared guides are
+therefore not the cause. Left to try: the kit's notes' remedy (destroy the
+wires of the nets named by DRT-1231, keep their guides, route again), and
+why pass 0 leaves some 4,800 violations where 737 nets were routed.
 
 The sessions' databases (``eco_1`` to ``eco_10``) and their logs stay in
 the build folder of run 17 (``/var/cache``, not committed).

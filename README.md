@@ -113,11 +113,10 @@ Open:
   route; on their own timing setup stayed at +24.1 ps (slow) and hold at
   15 ps or more everywhere. Their detailed route walks the whole die in
   each of its first three passes (about 42 minutes each on 15 threads) and
-  stopped with DRT-1231 in the third; the untouched nets had their guides
-  cleared for it, which is the likeliest cause (see the run record). The
-  route now puts every untouched net's guides back from the routed
-  database before the ECO (shown on a probe that stops before the router);
-  a route with them has not finished.
+  stopped with DRT-1231 in the third. A second route with every untouched
+  net's guides put back stopped the same way on the same three pins (4,810
+  and 1,494 violations after passes 0 and 1), so the cleared guides were
+  not the cause; see the run record.
 - Shift hold (2.4 ps at one endpoint), signal slew (11 pins) and clock
   slew (30 pins) are mended in the ECO's sessions; sign-off on its
   database has yet to show them met.
