@@ -54,11 +54,13 @@ flow-cts:
 	  cp $(FLOW_OUT)/4_4_hold_slow.odb $(FLOW_OUT)/4_cts.odb; \
 	fi
 
-# Global route, then hold repair again on its parasitics in sessions of one
-# corner and one mode each (flow/hold_repair.tcl), written back as the global
-# route's result. Copies keep their times, so that a finished repair is not
+# Global route, then the clock session that buffers clock nets whose far
+# loads see a slow edge (flow/grt_clock.tcl), then hold repair again on the
+# global route's parasitics in sessions of one corner and one mode each
+# (flow/hold_repair.tcl; the fast shift session also buffers scan inputs
+# short of ECO_SCAN_PORT_MARGIN), written back as the global route's result. Copies keep their times, so that a finished repair is not
 # taken for a new global route.
-HOLD_GRT_STEPS = fast:func:5_1_grt_global:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
+HOLD_GRT_STEPS = fast:func:5_1_clock:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
                  typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
 
 flow-grt: flow-cts
@@ -66,12 +68,17 @@ flow-grt: flow-cts
 	if [ $(FLOW_OUT)/5_1_grt.odb -nt $(FLOW_OUT)/5_1_hold_slow.odb ]; then \
 	  cp -p $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt_global.odb; \
 	fi
+	if [ ! $(FLOW_OUT)/5_1_clock.odb -nt $(FLOW_OUT)/5_1_grt_global.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock \
+	    CORNERS=slow HOLD_INPUT=5_1_grt_global.odb HOLD_OUTPUT=5_1_clock.odb \
+	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 || exit 1; \
+	fi
 	for step in $(HOLD_GRT_STEPS); do \
 	  IFS=: read corner mode input output <<< "$$step"; \
 	  if [ ! $(FLOW_OUT)/$$output.odb -nt $(FLOW_OUT)/$$input.odb ]; then \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=$$output \
 	      CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input.odb HOLD_OUTPUT=$$output.odb \
-	      HOLD_PARASITICS=global_routing || exit 1; \
+	      HOLD_PARASITICS=global_routing ECO_SCAN_PORT_MARGIN=35 || exit 1; \
 	  fi; \
 	done
 	if [ $(FLOW_OUT)/5_1_hold_slow.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \

@@ -62,6 +62,14 @@ if {$::env(HOLD_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
 } else {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
+  # Scan inputs whose shift hold is under ECO_SCAN_PORT_MARGIN get a hold
+  # buffer before their first register (flow/scan_port_hold.tcl), here on
+  # the global route's parasitics, so that the detailed route takes them in.
+  if {$::env(HOLD_MODE) eq "shift" && $parasitics eq "global_routing"} {
+    source $::env(FLOW_DIR)/scan_port_hold.tcl
+    eco_scan_port_hold [ord::get_db_block] [file rootname $::env(HOLD_OUTPUT)]
+    set edited_in_db 1
+  }
 }
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -72,9 +80,13 @@ global_connect
 if {$parasitics eq "global_routing"} {
   global_route -end_incremental
 }
-estimate_parasitics -$parasitics
-report_worst_slack -max
-report_worst_slack -min
-report_tns -min
+# After edits made in the database the estimator cannot run (EST-0104);
+# the next session reads the timing again.
+if {![info exists edited_in_db]} {
+  estimate_parasitics -$parasitics
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -min
+}
 
 write_db $::env(RESULTS_DIR)/$::env(HOLD_OUTPUT)

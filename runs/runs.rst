@@ -29,6 +29,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 16G  global route (trial)  4d7e97c            +11.2     0        -24.2 (FF)    10,000     0 (GRT)   n/a     n/a          unit's registers moved: worse
 17   sign-off (routed)     f19afba, 7e92f1d   +24.1     0        -2.4 (shift)  9,202      0 (GRT)   0       14,859       routed clean; IR, func hold met
 18   ECO route (stopped)   run 17, cd64c42    +24.1     0        +15.0 (ECO)   9,516      n/a       1,547   n/a          route stopped (DRT-1231)
+19   global route (run)    see record         +11.8     0        +16.4 (TT)    9,123      0 (GRT)   n/a     n/a          clock and scan buffers pre-route
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -75,3 +76,9 @@ extraction with the placement estimate for changed nets), its hold buffer
 count is run 17's and the ECO's 301 and 13 before scan inputs, and its DRC
 column is the router's count after pass 1; pass 2 stopped with DRT-1231 and
 no database was written.
+Run 19 is the flow from a clean build folder on a new machine to global
+routing, with the clock session and the scan-input buffers moved before
+detailed routing (``r19_grt.rst``); its timing is the flow's on the global
+route's parasitics after the last session: setup at slow, hold at typical
+(func), and its hold buffer count includes the 9 before scan inputs.
+

@@ -18,7 +18,19 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. The timing ECO (run 18, `runs/r18_eco.rst`)
+The block is not signed off. Run 19 (`runs/r19_grt.rst`) rebuilt the
+flow from a clean build folder on a new machine, since run 17's and run
+18's databases were lost with their machine, and reached global routing
+with the ECO's clock session and scan-input hold buffers moved before
+detailed routing (flow of this landing): on the global route's parasitics
+the clock pins over 60 ps at TT went from 28 (worst 193.8 ps) to 3
+(109.3 ps, one lane's gearbox registers, not yet mended), the deskew read
+leaf net's far loads (478 ps) were split, no signal pin is over 320 ps
+(worst 312.4 ps at SS), setup +11.8 ps at slow, hold +16.4 ps at TT, and
+9,114 hold buffers plus 9 before scan inputs. Its detailed route has not
+run: these are global-route figures, not sign-off's.
+
+The timing ECO (run 18, `runs/r18_eco.rst`)
 ran on this block: its ten sessions on run 17's routed database
 edited the cells and routed the changed nets globally, and their one
 shared detailed route stopped in its third pass with DRT-1231 (a pin
@@ -124,8 +136,11 @@ Open:
   that spans 74 um of the deskew channel with one of the tree builder's
   1,030 dummy loads at its driver; clk_core insertion misses by 3.8 ps;
   clk_q skew 105.8 ps.
+- Detailed routing and sign-off of run 19 (flow of this landing: the
+  clock session and the scan-input buffers before the route).
 - Run time: one `make signoff` from a clean checkout is estimated at over
-  6 hours (65 minutes to detailed routing on 3 threads, 3 h 43 min of
+  6 hours (31 minutes to detailed routing on 14 threads in run 19, 65 on 3
+  in run 17; 3 h 43 min of
   routing, 46 minutes of sign-off, and the ECO's sessions). Passes 4
   to 12 of the route ran on one thread in one spot at the north end of the
   deskew channel (see the run record).
@@ -183,7 +198,7 @@ package `rumur`).
 | `make bench` | The bench's twelve runs under sign-off |
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
-| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, and `flow-grt` stops after global routing |
+| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, `flow-grt` also the clock session (`flow/grt_clock.tcl`) and the scan-input hold buffers, and `flow-grt` stops after global routing |
 | `make flow-eco` | ECO stage on the routed database, into the variant `eco`, whose final database and GDS are the block's: repair of any violations the route left (`flow/drc_repair.tcl`), then the timing ECO, one corner and mode a session |
 | `make overview` | The picture above, from the final database (`OVERVIEW_ODB` for another) |
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
