@@ -67,7 +67,10 @@ if {$::env(HOLD_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
   # the global route's parasitics, so that the detailed route takes them in.
   if {$::env(HOLD_MODE) eq "shift" && $parasitics eq "global_routing"} {
     source $::env(FLOW_DIR)/scan_port_hold.tcl
-    eco_scan_port_hold [ord::get_db_block] [file rootname $::env(HOLD_OUTPUT)]
+    # The cells and nets take a name that starts with a letter: named after
+    # the stage alone (5_1_hold_shift_scanhold_0), run 20's written netlist
+    # could not be read (a Verilog name may not start with a digit).
+    eco_scan_port_hold [ord::get_db_block] flow_[file rootname $::env(HOLD_OUTPUT)]
     set edited_in_db 1
   }
 }
