@@ -35,6 +35,34 @@ proc eco_clock_group {pins} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
+# One buffer at the centre of a group of loads ({pin x y iterm} in um),
+# driving them from their net. Made in the database: insert_buffer stops
+# with a floating-point exception in the legalizer on a routed database
+# (OpenROAD 26Q2). Returns the buffer's place in um.
+proc eco_split_group {block master name new_name sig_type net_name group} {
+  set dbu [$block getDbUnitsPerMicron]
+  set x 0.0; set y 0.0
+  foreach load $group {
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set inst [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block $new_name]
+  $new_net setSigType $sig_type
+  [$inst findITerm A] connect [$block findNet $net_name]
+  [$inst findITerm Y] connect $new_net
+  foreach load $group {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return [list $x $y]
+}
+
 proc eco_clock_split {block prefix} {
   set sink_limit $::env(ECO_CLOCK_SLEW)
   set tree_limit $::env(ECO_CLOCK_TREE_SLEW)
@@ -76,11 +104,21 @@ proc eco_clock_split {block prefix} {
       continue
     }
     set driver_slew [get_property [get_pins $driver] slew_max]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     set slow {}
     set worst 0.0
     foreach load $loads {
       set slew [get_property [get_pins [lindex $load 0]] slew_max]
-      if {$slew > [lindex $load 4] && $slew - $driver_slew > 25.0} {
+      # A register or SRAM clock pin far from its driver counts too: run 20
+      # routed g_lane[1].u_gearbox.invalid_count_q[2], 78 um from its leaf
+      # buffer, at 122 ps at TT where the global route's parasitics gave it
+      # under 55 ps.
+      set far 0
+      if {[info exists ::env(ECO_CLOCK_FAR)] && [lindex $load 4] == $sink_limit} {
+        set distance [expr {(abs([lindex $load 1] * $dbu - $driver_x) + abs([lindex $load 2] * $dbu - $driver_y)) / $dbu}]
+        set far [expr {$distance > $::env(ECO_CLOCK_FAR)}]
+      }
+      if {($slew > [lindex $load 4] && $slew - $driver_slew > 25.0) || $far} {
         lappend slow $load
         set worst [expr {max($worst, $slew)}]
       }
@@ -95,29 +133,9 @@ proc eco_clock_split {block prefix} {
   foreach plan $plans {
     lassign $plan net_name driver driver_slew slow worst
     foreach group [eco_clock_group $slow] {
-      set x 0.0; set y 0.0
-      foreach load $group {
-        set x [expr {$x + [lindex $load 1]}]
-        set y [expr {$y + [lindex $load 2]}]
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
-      # Made in the database: insert_buffer stops with a floating-point
-      # exception in the legalizer on this routed database (OpenROAD 26Q2).
+      lassign [eco_split_group $block $master ${prefix}_clkbuf_$count ${prefix}_clknet_$count CLOCK \
+                 $net_name $group] x y
       set name ${prefix}_clkbuf_$count
-      set inst [odb::dbInst_create $block $master $name]
-      set new_net [odb::dbNet_create $block ${prefix}_clknet_$count]
-      $new_net setSigType CLOCK
-      set old_net [$block findNet $net_name]
-      [$inst findITerm A] connect $old_net
-      [$inst findITerm Y] connect $new_net
-      foreach load $group {
-        set iterm [lindex $load 3]
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $inst setPlacementStatus PLACED
       utl::info FLW 994 [format "%s on %s (driver %.0f ps, load up to %.0f ps) at %.1f %.1f for %d loads, first %s" \
         $name $net_name $driver_slew $worst $x $y [llength $group] [lindex $group 0 0]]
       incr count

@@ -71,7 +71,7 @@ flow-grt: flow-cts
 	if [ ! $(FLOW_OUT)/5_1_clock.odb -nt $(FLOW_OUT)/5_1_grt_global.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock \
 	    CORNERS=slow HOLD_INPUT=5_1_grt_global.odb HOLD_OUTPUT=5_1_clock.odb \
-	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 || exit 1; \
+	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_CLOCK_FAR=70 ECO_SIGNAL_SLEW=256 || exit 1; \
 	fi
 	for step in $(HOLD_GRT_STEPS); do \
 	  IFS=: read corner mode input output <<< "$$step"; \
