@@ -71,14 +71,14 @@ flow-grt: flow-cts
 	if [ ! $(FLOW_OUT)/5_1_clock.odb -nt $(FLOW_OUT)/5_1_grt_global.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock \
 	    CORNERS=slow HOLD_INPUT=5_1_grt_global.odb HOLD_OUTPUT=5_1_clock.odb \
-	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_CLOCK_FAR=70 ECO_SIGNAL_SLEW=256 || exit 1; \
+	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_CLOCK_FAR=70 || exit 1; \
 	fi
 	for step in $(HOLD_GRT_STEPS); do \
 	  IFS=: read corner mode input output <<< "$$step"; \
 	  if [ ! $(FLOW_OUT)/$$output.odb -nt $(FLOW_OUT)/$$input.odb ]; then \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=$$output \
 	      CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input.odb HOLD_OUTPUT=$$output.odb \
-	      HOLD_PARASITICS=global_routing ECO_SCAN_PORT_MARGIN=35 || exit 1; \
+	      HOLD_PARASITICS=global_routing ECO_SCAN_PORT_MARGIN=35 ECO_SIGNAL_SLEW=256 || exit 1; \
 	  fi; \
 	done
 	if [ $(FLOW_OUT)/5_1_hold_slow.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \

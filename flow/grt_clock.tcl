@@ -27,10 +27,6 @@ set block [ord::get_db_block]
 global_route -start_incremental
 source $::env(FLOW_DIR)/eco_clock.tcl
 eco_clock_split $block grt
-if {[info exists ::env(ECO_SIGNAL_SLEW)]} {
-  source $::env(FLOW_DIR)/grt_signal.tcl
-  eco_signal_split $block grt
-}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -4,7 +4,8 @@
 # global route's parasitics and 343.8 ps routed, against sign-off's 320 ps,
 # the far load of a scan enable branch whose driver gave 31 ps and whose
 # other loads saw 33 to 40 ps. The slow session's repair_design, with 20%
-# margin, left it. Each signal net whose loads see more than ECO_SIGNAL_SLEW
+# margin, left it; this runs after it in that session (flow/hold_repair.tcl)
+# and takes what it left. Each signal net whose loads see more than ECO_SIGNAL_SLEW
 # at this corner gets one buffer at the centre of those loads, driving them
 # (two groups when they spread over more than 30 um, as for clock nets).
 # The case-held inputs (test_mode, scan_en, scan inputs) are released while

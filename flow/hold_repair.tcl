@@ -59,6 +59,14 @@ if {$::env(HOLD_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
   # The setup corner also mends any setup path that the fast session's
   # hold buffers have slowed.
   repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
+  # Signal loads still near the slew limit after the repairs get a buffer
+  # of their own (flow/grt_signal.tcl)
+  if {$parasitics eq "global_routing" && [info exists ::env(ECO_SIGNAL_SLEW)]} {
+    source $::env(FLOW_DIR)/eco_clock.tcl
+    source $::env(FLOW_DIR)/grt_signal.tcl
+    eco_signal_split [ord::get_db_block] flow_[file rootname $::env(HOLD_OUTPUT)]
+    set edited_in_db 1
+  }
 } else {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
