@@ -91,6 +91,9 @@ foreach pin $::clock_divider_pins {
 }
 delete_clock [get_clocks clk_core_gated]
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_GROUP_TOLERANCE)]} {
+  source $::env(FLOW_DIR)/cts_groups.tcl
+}
 
 # SRAM clock pins on the register trees
 # Each pin gets a buffer of its own beside the SRAM, driven from the net of

@@ -30,6 +30,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 17   sign-off (routed)     f19afba, 7e92f1d   +24.1     0        -2.4 (shift)  9,202      0 (GRT)   0       14,859       routed clean; IR, func hold met
 18   ECO route (stopped)   run 17, cd64c42    +24.1     0        +15.0 (ECO)   9,516      n/a       1,547   n/a          route stopped (DRT-1231)
 19   global route (run)    see record         +11.8     0        +16.4 (TT)    9,123      0 (GRT)   n/a     n/a          clock and scan buffers pre-route
+20   sign-off (routed)     2580b82, dddc929   +23.7     0        +2.5 (shift)  9,123      0 (GRT)   0       14,857       hold met; 1 slew, 1 clock pin
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -81,4 +82,9 @@ routing, with the clock session and the scan-input buffers moved before
 detailed routing (``r19_grt.rst``); its timing is the flow's on the global
 route's parasitics after the last session: setup at slow, hold at typical
 (func), and its hold buffer count includes the 9 before scan inputs.
-
+Run 20 is run 19's flow (2580b82) from an empty build folder through
+detailed routing and the final stage, with the names of the scan-input
+buffers made legal by ``runs/r20_names.tcl`` (dddc929) before sign-off
+(``r20_routed.rst``); its timing is sign-off's on the routed database:
+setup at SS, hold at the worst corner and mode (met at every corner in both
+modes).

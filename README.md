@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Run 17 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r17_overview.png)
+![Run 20 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r20_overview.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -18,65 +18,46 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. Run 19 (`runs/r19_grt.rst`) rebuilt the
-flow from a clean build folder on a new machine, since run 17's and run
-18's databases were lost with their machine, and reached global routing
-with the ECO's clock session and scan-input hold buffers moved before
-detailed routing (flow of this landing): on the global route's parasitics
-the clock pins over 60 ps at TT went from 28 (worst 193.8 ps) to 3
-(109.3 ps, one lane's gearbox registers, not yet mended), the deskew read
-leaf net's far loads (478 ps) were split, no signal pin is over 320 ps
-(worst 312.4 ps at SS), setup +11.8 ps at slow, hold +16.4 ps at TT, and
-9,114 hold buffers plus 9 before scan inputs. Its detailed route has not
-run: these are global-route figures, not sign-off's.
+The block is not signed off. Run 20 (`runs/r20_routed.rst`) is the latest
+full run: main at 2580b82 (the flow of run 19) from an empty build folder,
+routed with no violation after 9 passes in 1 h 39 min on 14 threads, and
+signed off on its routed database in the variant `base` (no timing ECO),
+after its 18 scan-input buffer names were made legal for Verilog with
+`runs/r20_names.tcl` (the flow now names them so itself, dddc929). The
+sign-off run with `--record` gave `SIGNOFF FAIL ... 24 passed; failed:
+slack, rebuilt; open: rtl, clocks, electrical`, where `slack` and
+`rebuilt` failed only on stale pending rows; with those removed, the
+second full run on the same database gave `SIGNOFF OPEN craton_gmp (not
+signed off): 27 passed; open: rtl, clocks, electrical`. Items left:
+- Signal slew: 1 pin over 320 ps at every corner in both modes, the scan
+  enable of one lane clock gate copy (343.8 ps SS), the far load of a
+  scan enable branch net (run 17: 11 pins, worst 451.6 ps).
+- Clock slew at TT: 1 of 13,221 clock pins over 60 ps, 122.0 ps at a lane
+  1 gearbox register 78 um from its leaf buffer (run 17: 30 pins, worst
+  184.2 ps).
+- Our clock report: clk_core insertion 354.3 ps (limit 350), clk_q skew
+  104.6 ps slow and 81.4 ps fast (limit 80); clk_h now meets insertion and
+  skew (398.2 ps, 58.5 ps; run 17: 501.4 ps, 161.3 ps); all six crossing
+  offsets within 80 ps.
+- `rtl`: the two `tool:` rows (470 registers and 22 SRAM inputs behind the
+  clock regions' gate copies, which the check does not pair with the RTL's
+  gates); `scripts/check_clones.tcl` (`make clones`) stands in and passes.
 
-The timing ECO (run 18, `runs/r18_eco.rst`)
-ran on this block: its ten sessions on run 17's routed database
-edited the cells and routed the changed nets globally, and their one
-shared detailed route stopped in its third pass with DRT-1231 (a pin
-without access point, on three untouched scan-enable nets), after 1 h 38 min
-and with 1,547 violations left after the second pass; it wrote no database.
-Sign-off has not run on an ECO database.
+Met on run 20 under sign-off: setup at every corner in both modes (func
++23.7 ps SS) and, for the first time, hold at every corner in both modes
+(worst +2.5 ps, shift FF; run 17's shift miss at `scan_in[6]` is gone with
+the scan-input buffers before routing); `drc`, `lvs`, `routing`,
+`gatesim`, `power` (58.3 mW), `ir` (2.89% on the worse rail), `equiv`,
+`crossings`, `bench`, `coverage`, `mutants`, `sdc`, `rebuilt` and the
+rest. Our scan shift simulation, floorplan and scan targets, clone check
+and port timing script pass. `runs/signoff.csv` holds run 20's figures.
 
-The latest sign-off run is run 17's, on its
-routed database before the timing ECO (`signoff run ... -D variant=base`,
-checkout of main at 73b68c0 with the lock compared; flow of f19afba to
-global routing, detailed routing with the pass limit of 7e92f1d). Its
-verdict is `SIGNOFF FAIL`, with these items left:
-- Hold in shift: one endpoint (`scan_in[6]` to a deskew slot register)
-  misses by 2.4 ps at SS, 0.6 ps at TT and 2.1 ps at FF. Func hold is met
-  at every corner (+3.6 ps at FF) and setup at every corner in both modes
-  (+24.1 ps at SS).
-- Signal slew: 11 pins over 320 ps at SS (3 at TT and FF), worst 451.6 ps
-  at two deskew read leaf buffers' inputs on one overloaded clock net.
-- Clock slew at TT: 30 of 13,221 clock pins over 60 ps, worst 184.2 ps.
-- Our clock report: clk_core insertion 353.8 ps (limit 350), clk_h
-  insertion 501.4 ps and skew 161.3 ps (the same deskew read leaves), clk_q
-  skew 105.8 ps. Every crossing offset is within 80 ps in func. In shift
-  the report now walks the scan chains (1.5 minutes where the graph search
-  had not ended in 69): no chain steps from one tree to another except
-  through a lockup latch, so there is no shift offset to judge.
-- `rtl` fails (run 14 passed it): 470 registers and 22 SRAM inputs are
-  not matched to the RTL, all behind the clock regions' copies of the two
-  dividing gates, which the check does not pair with the RTL's gates. On a
-  copy of run 17's netlist with the copies folded back into their gates,
-  `rtl` passes; `equiv` passes as routed. Listed as `tool:` rows in
-  `signoff/pending`; our `scripts/check_clones.tcl` (`make clones`, in
-  `make signoff`) stands in by checking that each copy matches its gate
-  (passes on run 17, fails on a copy with a moved enable). Tried again
-  with signoff 1.6d on run 17 (`--only rtl`): the same 470 registers and
-  22 SRAM inputs.
-- `ir` failed only on its stale pending row: the drop is now VDD 2.58% and
-  VSS 2.89% (limit 3%), and the row is removed. `rebuilt` had no views to
-  compare when it ran; the views are now committed from run 17's database.
-
-Everything else in sign-off passes on run 17, among them `drc`, `lvs`,
-`routing`, `gatesim`, `power`, `crossings`, `bench`, `coverage` and
-`mutants`; our own scan shift simulation (16 chains, 954 cycles), floorplan
-and scan targets and port timing script pass too. The record is
-`runs/r17_routed.rst`. `runs/signoff.csv` still holds run 14's figures,
-since run 17's sign-off ran without `--record` (its `record` check fails
-on the difference).
+The flow of this landing (aa4c358) adds two repairs before routing for
+run 20's two slew misses, not yet routed: the clock session also splits
+register and SRAM clock pins over 70 um from their driver, and the slow
+session after global routing buffers signal loads over 256 ps
+(`flow/grt_signal.tcl`). A trial for clk_q's skew, group padding inside
+each tree (`flow/cts_groups.tcl`, off), is in the run record.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -99,10 +80,14 @@ Closed:
   all six crossing offsets are within 80 ps at both corners (run 14: four
   over, worst -117.1 ps), and hold took 9,202 buffers (run 14: 13,999).
 - Static IR drop within 3% on both rails with the grid of 50f1c88 (run 17:
-  VDD 2.58%, VSS 2.89%).
+  VDD 2.58%, VSS 2.89%; run 20: 2.89% on the worse rail).
 - Detailed routing converges with the clock regions: no violation after 13
-  passes in 3 h 43 min on 15 threads (run 17), where run 16 stalled at 27.
-- CI (`make ci`, bench beside the flow) passed in 1,266 s at the previous
+  passes in 3 h 43 min on 15 threads (run 17), where run 16 stalled at 27;
+  run 20, with the clock session before routing, after 9 passes in 1 h 39
+  min on 14 threads.
+- Hold at every corner in both modes, and setup, under sign-off on a routed
+  database (run 20: worst hold +2.5 ps, shift FF; setup +23.7 ps SS).
+- CI (`make ci`, bench beside the flow) passed in 618 s at the previous
   landing, where the closure issue quotes 1,582 s.
 - ECO sessions (run 18): one corner, mode and repair each, sharing one
   detailed route; a clock session buffers clock nets whose far loads see a
@@ -113,37 +98,28 @@ Closed:
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner. The small text views in `views/`
-  are from run 17's routed database, on which `scripts/port_timing.sh`
-  passes (1,540 arcs a corner, largest difference 7.7 ps).
+  are from run 20's routed database, on which `scripts/port_timing.sh`
+  passes (1,540 arcs a corner, largest difference 7.5 ps) and sign-off's
+  `rebuilt` passes.
 
 Open:
-- The timing ECO's route and sign-off on its database (run 18). Its
-  sessions (slow corner clock and slew repairs, hold at every corner in
-  both modes, setup at slow) put in 15 clock buffers (among them two that
-  split the deskew read net whose leaves saw 452 ps), 42 slew-repair
-  buffers, 301 hold buffers and 13 before scan inputs, and left 737 nets to
-  route; on their own timing setup stayed at +24.1 ps (slow) and hold at
-  15 ps or more everywhere. Their detailed route walks the whole die in
-  each of its first three passes (about 42 minutes each on 15 threads) and
-  stopped with DRT-1231 in the third. A second route with every untouched
-  net's guides put back stopped the same way on the same three pins (4,810
-  and 1,494 violations after passes 0 and 1), so the cleared guides were
-  not the cause; see the run record.
-- Shift hold (2.4 ps at one endpoint), signal slew (11 pins) and clock
-  slew (30 pins) are mended in the ECO's sessions; sign-off on its
-  database has yet to show them met.
-- Clock trees: clk_h's latest registers hang on one deskew read clock net
-  that spans 74 um of the deskew channel with one of the tree builder's
-  1,030 dummy loads at its driver; clk_core insertion misses by 3.8 ps;
-  clk_q skew 105.8 ps.
-- Detailed routing and sign-off of run 19 (flow of this landing: the
-  clock session and the scan-input buffers before the route).
-- Run time: one `make signoff` from a clean checkout is estimated at over
-  6 hours (31 minutes to detailed routing on 14 threads in run 19, 65 on 3
-  in run 17; 3 h 43 min of
-  routing, 46 minutes of sign-off, and the ECO's sessions). Passes 4
-  to 12 of the route ran on one thread in one spot at the north end of the
-  deskew channel (see the run record).
+- Run 20's two slew misses (one signal pin at 343.8 ps SS, one clock pin
+  at 122.0 ps TT): their repairs before routing are in the flow of this
+  landing and not yet routed. A run 21 with them was started in this
+  session; see the closing note for how far it got.
+- Clock trees: clk_core insertion 354.3 ps (limit 350) and clk_q skew
+  104.6 ps (limit 80) on run 20. The skew lies between register groups of
+  the lane units, which the tree builder's own balancing leaves up to 90
+  ps apart; a group-padding trial (`flow/cts_groups.tcl`, off) and its
+  figures are in `runs/r20_routed.rst`.
+- The timing ECO's route (run 18) stopped with DRT-1231 on three untouched
+  scan enable pins; the clock and scan-input repairs it carried now run
+  before detailed routing, so run 20 was signed off without it. `make
+  signoff` still runs the ECO stage (`flow-eco`), whose route has not
+  completed on any database.
+- Run time: run 20 reached its final database in about 2 h 15 min on 14
+  threads and sign-off took 22 minutes; `make signoff` adds the ECO stage,
+  whose route took 42 minutes a pass on run 17's machine.
 - The release: views from the release database, `--release` and the
   release section wait for a signed-off run.
 - SRAM timing rests on the kit's typical-only model and is an estimate.
@@ -166,20 +142,20 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, every corner, OCV | no negative slack | +24.1 ps SS, +127.6 ps TT, +189.6 ps FF (func); shift +4.31 ns; sign-off on the routed database before the ECO | run 17 (f19afba, 7e92f1d) |
-| Hold, every corner | no negative slack | func met: +26.8 ps SS, +17.1 ps TT, +3.6 ps FF; shift: one endpoint misses by 2.4 ps SS, 0.6 ps TT, 2.1 ps FF; sign-off | run 17 |
-| Signal slew | 320 ps | 11 pins over at SS, 3 at TT and FF, worst 451.6 ps (deskew read leaf buffer inputs) | run 17 |
-| Clock slew at TT | 60 ps | 30 of 13,221 clock pins over, worst 184.2 ps | run 17 |
-| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports within 7.7 ps | run 17, `scripts/port_timing.sh` |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 353.8, 501.4, 419.7 ps (slow, func, routed; clk_core and clk_h miss); fast 241.6, 375.0, 292.8 ps | run 17, `make clocks` |
-| Skew per domain | 80 ps | 30.0, 161.3, 105.8 ps (slow, routed; clk_h and clk_q miss); fast 44.7, 152.6, 74.1 ps | run 17 |
-| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -66.3 ps slow (clk_q to clk_h), -76.6 ps fast (clk_core to clk_q) | run 17 |
+| Setup, every corner, OCV | no negative slack | +23.7 ps SS, +127.4 ps TT, +189.4 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 20 (2580b82, names of dddc929) |
+| Hold, every corner | no negative slack | met in both modes: func +24.9 ps SS, +16.9 ps TT, +5.8 ps FF; shift +9.5 ps SS, +6.6 ps TT, +2.5 ps FF; sign-off | run 20 |
+| Signal slew | 320 ps | 1 pin over at every corner, 343.8 ps SS (a lane clock gate copy's scan enable) | run 20 |
+| Clock slew at TT | 60 ps | 1 of 13,221 clock pins over, 122.0 ps (a lane 1 gearbox register) | run 20 |
+| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports within 7.5 ps | run 20, `scripts/port_timing.sh` |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 354.3, 398.2, 417.3 ps (slow, func, routed; clk_core misses); fast 242.3, 277.1, 298.5 ps | run 20, `make clocks` |
+| Skew per domain | 80 ps | 31.2, 58.5, 104.6 ps (slow, routed; clk_q misses); fast 45.0, 55.1, 81.4 ps | run 20 |
+| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -67.9 ps slow (clk_q to clk_h), -75.9 ps fast (clk_core to clk_q) | run 20 |
 | SLVT share | at most 28% of cells | 12.7% of 89,803 cells | run 14 |
-| Starting utilization, outline | 52%, near-square | 52.1%, die 156.06 x 156.06 um; 64.5% placed, 65% after routing | run 17 |
-| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 17) | run 17 |
-| Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7 with no violation, 813 of 2,438 M7 tracks kept free; sign-off `routing`, `lvs` and `drc` pass | run 17 |
-| Static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.89%, with the grid and bump pads of 50f1c88 and each SRAM at its model's power plus 1.1 mW | run 17, sign-off `ir` |
-| Placed instances | planned about 50,000 | 72,513 placed (run 8); 85,185 after routing without fill and taps, 9,202 of them hold buffers and 1,030 the tree builder's dummy loads (run 17) | runs 8 and 17 |
+| Starting utilization, outline | 52%, near-square | 52.1%, die 156.06 x 156.06 um; 64.5% placed, 65% after routing | run 20 |
+| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 20) | run 20 |
+| Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7 with no violation, 813 of 2,438 M7 tracks kept free; sign-off `routing`, `lvs` and `drc` pass | run 20 |
+| Static IR drop | at most 3% per rail | 2.89% (20.3 mV) on the worse rail, with the grid and bump pads of 50f1c88 and each SRAM at its model's power plus 1.1 mW; run 17: VDD 2.58%, VSS 2.89% | run 20, sign-off `ir` |
+| Placed instances | planned about 50,000 | 72,513 placed (run 8); 85,119 after routing without fill and taps, 9,123 of them hold buffers (run 20) | runs 8 and 20 |
 
 ## Tools
 
