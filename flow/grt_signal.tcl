@@ -53,6 +53,7 @@ proc eco_signal_split {block prefix} {
       incr count
     }
   }
-  source $::env(FLOW_DIR)/mode_sdc.tcl
+  # The session's constraints again, at the top level where $mode is set
+  uplevel #0 [list source $::env(FLOW_DIR)/mode_sdc.tcl]
   utl::info FLW 997 "ECO signal split: $count buffers on [llength $plans] signal nets over $limit ps."
 }
