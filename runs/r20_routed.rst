@@ -196,6 +196,8 @@ no builder balancing,        565        320.1            404.3 / 82.7     394.1 
 tolerance 40, core lead 40                                                                 (85.7)
 no builder balancing,        665        360.4            396.0 / 69.3     426.9 / 91.2     met
 tolerance 30, core lead 25
+builder balancing, leaf      none       365.8            411.6 / 85.6     425.4 / 102.7    met
+clusters at most 25 um
 ===========================  =========  ===============  ===============  ===============  ========
 
 Without the builder's balancing every tree is about 35 ps shorter, but the
@@ -206,7 +208,11 @@ their settings would explain. The placement-estimate trials (builder
 balancing kept, tolerance 40) took clk_q's skew from 97.8 to 58.4 ps but
 raised every tree's mean by 17 ps, since the region balancing then aligns
 the later means. None of the trials is in the flow; the next step is to
-find why single registers end far from their leaf buffers.
+find why single registers end far from their leaf buffers. The last trial
+(``-sink_clustering_max_diameter 25`` for the tree builder, whose small
+register group trees of 18 sinks had been cut into two leaves of up to 60
+um each) changed neither skew: the spread lies in the builder's latency
+balancing between group trees, not in the leaves.
 
 Weaknesses found
 ----------------
