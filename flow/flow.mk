@@ -78,7 +78,7 @@ flow-grt: flow-cts
 	  if [ ! $(FLOW_OUT)/$$output.odb -nt $(FLOW_OUT)/$$input.odb ]; then \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=$$output \
 	      CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input.odb HOLD_OUTPUT=$$output.odb \
-	      HOLD_PARASITICS=global_routing ECO_SCAN_PORT_MARGIN=35 ECO_SIGNAL_SLEW=256 || exit 1; \
+	      HOLD_PARASITICS=global_routing ECO_SCAN_PORT_MARGIN=35 || exit 1; \
 	  fi; \
 	done
 	if [ $(FLOW_OUT)/5_1_hold_slow.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \

@@ -1,4 +1,9 @@
 # Signal loads near the slew limit, buffered before detailed routing
+# (off: the flow does not set ECO_SIGNAL_SLEW since run 21, where it made
+# the one miss worse: the buffer stood at the far load, so the long wire
+# still hung on the old driver, and its input saw 388.2 ps at SS where the
+# gate's pin had seen 343.8 ps in run 20. A far load needs a buffer that
+# drives the long wire, near the driver, not one beside the load.)
 # Run 20's one signal slew miss was a lane clock gate copy's scan enable
 # (clone_1_g_lane[11].u_am_lock.u_data_gate.u_icg/SE): 312.4 ps at SS on the
 # global route's parasitics and 343.8 ps routed, against sign-off's 320 ps,

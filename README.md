@@ -52,12 +52,13 @@ the scan-input buffers before routing); `drc`, `lvs`, `routing`,
 rest. Our scan shift simulation, floorplan and scan targets, clone check
 and port timing script pass. `runs/signoff.csv` holds run 20's figures.
 
-The flow of this landing (aa4c358) adds two repairs before routing for
-run 20's two slew misses, not yet routed: the clock session also splits
-register and SRAM clock pins over 70 um from their driver, and the slow
-session after global routing buffers signal loads over 256 ps
-(`flow/grt_signal.tcl`). A trial for clk_q's skew, group padding inside
-each tree (`flow/cts_groups.tcl`, off), is in the run record.
+The flow of this landing differs from run 20's in the clock session
+before routing, which also splits register and SRAM clock pins over 70 um
+from their driver (routed in run 21: run 20's 122 ps pin mended, another
+far register at 69.0 ps). A signal rule tried in run 21
+(`flow/grt_signal.tcl`) made its miss worse and is off. A trial for
+clk_q's skew, group padding inside each tree (`flow/cts_groups.tcl`, off),
+is in run 20's record.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -104,9 +105,11 @@ Closed:
 
 Open:
 - Run 20's two slew misses (one signal pin at 343.8 ps SS, one clock pin
-  at 122.0 ps TT): their repairs before routing are in the flow of this
-  landing and not yet routed. A run 21 with them was started in this
-  session; see the closing note for how far it got.
+  at 122.0 ps TT). Run 21 (`runs/r21_routed.rst`) routed two repairs for
+  them: the far-pin clock rule mended the 122 ps pin but left another far
+  register at 69.0 ps; the signal rule put its buffer beside the far load
+  and made the miss worse (388.2 ps at the buffer's input), so it is off
+  again. A far load needs a buffer that drives the long wire.
 - Clock trees: clk_core insertion 354.3 ps (limit 350) and clk_q skew
   104.6 ps (limit 80) on run 20. The skew lies between register groups of
   the lane units, which the tree builder's own balancing leaves up to 90
