@@ -228,8 +228,9 @@ Weaknesses found
   over 256 ps at slow after its ``repair_design`` (9573863, aa4c358; the
   first form ran in the clock session before ``repair_design`` and put in
   at least 100 buffers that ``repair_design`` would have made, and was
-  stopped). That flow has not been routed yet (run 21, started this
-  session).
+  stopped). Run 21 routed both (``r21_routed.rst``): the clock rule
+  mended the 122 ps pin and left another far register at 69.0 ps; the
+  signal rule made its miss worse and is off again.
 
 Pictures
 --------
