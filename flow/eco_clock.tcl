@@ -16,7 +16,8 @@
 # own output restores the edge (a tree net of the builder's at 50 ps is
 # left alone: a buffer there would delay a whole branch). The builder's
 # dummy loads (no output connected) are never counted. Loads spread over more than 30 um are split
-# in two groups along their longer side, each with its own buffer.
+# along their longer side until each group spans 30 um at most, each group
+# with its own buffer.
 proc eco_clock_group {pins} {
   # pins: list of {pin x y iterm}; returns a list of groups
   set xs {}; set ys {}
@@ -29,10 +30,15 @@ proc eco_clock_group {pins} {
   if {[llength $pins] < 2 || ($dx <= 30.0 && $dy <= 30.0)} {
     return [list $pins]
   }
+  # Halved along the longer side until every group spans 30 um at most:
+  # split once only, run 21 grouped lane 9's marker lock register at
+  # (62, 25) um with one at (100, 146) um, put their buffer between them
+  # at (81, 86), and routed the register at 69.0 ps at TT.
   set axis [expr {$dx > $dy ? 1 : 2}]
   set sorted [lsort -real -index $axis $pins]
   set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  return [concat [eco_clock_group [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [eco_clock_group [lrange $sorted $half end]]]
 }
 
 # One buffer at the centre of a group of loads ({pin x y iterm} in um),

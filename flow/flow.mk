@@ -60,7 +60,11 @@ flow-cts:
 # (flow/hold_repair.tcl; the fast shift session also buffers scan inputs
 # short of ECO_SCAN_PORT_MARGIN), written back as the global route's result. Copies keep their times, so that a finished repair is not
 # taken for a new global route.
-HOLD_GRT_STEPS = fast:func:5_1_clock:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
+# The slow session runs first too, so that its slew repair (with the case-
+# held scan and test nets released, and GRT_SLEW_MARGIN) comes before the
+# hold sessions, and the last slow session finds little left to change.
+HOLD_GRT_STEPS = slow:func:5_1_clock:5_1_design_slow \
+                 fast:func:5_1_design_slow:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
                  typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
 
 flow-grt: flow-cts
@@ -78,7 +82,8 @@ flow-grt: flow-cts
 	  if [ ! $(FLOW_OUT)/$$output.odb -nt $(FLOW_OUT)/$$input.odb ]; then \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=$$output \
 	      CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input.odb HOLD_OUTPUT=$$output.odb \
-	      HOLD_PARASITICS=global_routing ECO_SCAN_PORT_MARGIN=35 || exit 1; \
+	      HOLD_PARASITICS=global_routing ECO_SCAN_PORT_MARGIN=35 \
+	      GRT_SLEW_MARGIN=35 ECO_SIGNAL_SLEW=208 ECO_SIGNAL_FAR=60 || exit 1; \
 	  fi; \
 	done
 	if [ $(FLOW_OUT)/5_1_hold_slow.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \

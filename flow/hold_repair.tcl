@@ -53,7 +53,16 @@ if {$::env(HOLD_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
     foreach port {test_mode scan_en scan_in[*]} {
       unset_case_analysis [get_ports $port]
     }
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+    # The slew margin here is GRT_SLEW_MARGIN: routed, sign-off's slews at
+    # SS came out 1.19 times the global route's estimate on average and up
+    # to 1.41 times on run 20's 134 pins over 270 ps (run 21: up to 1.37),
+    # so run 20's 20% (256 ps) left pins that routed at 300 to 317 ps, and
+    # run 21's same pins at 320 to 326 ps. 35% (208 ps) covers 1.41 times.
+    set margin $::env(SLEW_MARGIN)
+    if {[info exists ::env(GRT_SLEW_MARGIN)]} {
+      set margin $::env(GRT_SLEW_MARGIN)
+    }
+    repair_design -slew_margin $margin -cap_margin $::env(CAP_MARGIN) -verbose
     source $::env(FLOW_DIR)/mode_sdc.tcl
   }
   # The setup corner also mends any setup path that the fast session's
