@@ -70,11 +70,11 @@ CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) function flow-ci early
 
-# Whole sign-off from a clean checkout, on the database after the timing ECO
+# Whole sign-off from a clean checkout, on the routed database (base variant)
 # Each of our own checks runs whatever the verdict before it, and any failure
 # fails the target. The views come first, since sign-off compares the
 # committed ones with them.
-signoff: flow-eco
+signoff: flow-final
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \

@@ -120,8 +120,11 @@ ECO_LAST = eco_11
 ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
            ECO_SCAN_PORT_MARGIN=35
 ECO_HOLD_MARGIN ?= 15
-# The ECO's finish stage gives the block's final database
-FINAL_OUT = $(ECO_OUT)
+# The block's final database is the routed one of the base variant. The ECO
+# stage above is kept but is not on the sign-off path: its detailed route
+# stopped with DRT-1231 in run 18 and never completed, and runs 20 to 22
+# were routed and signed off without it.
+FINAL_OUT = $(FLOW_OUT)
 
 flow-eco: flow-final
 	mkdir -p $(ECO_OUT)

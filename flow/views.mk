@@ -33,9 +33,9 @@ views-abstract: $(VIEWS_ABSTRACT)
 views-timing: $(VIEWS_TIMING)
 views-constraints: $(VIEWS_CONSTRAINTS)
 
-# The final database comes from the timing ECO after routing
+# The final database comes from the flow's finish stage (flow/flow.mk)
 $(FINAL_OUT)/6_final.odb $(FINAL_OUT)/6_final.gds &:
-	$(MAKE) --no-print-directory flow-eco
+	$(MAKE) --no-print-directory flow-final
 
 $(VIEWS_LAYOUT): $(VIEWS_GDS)
 	mkdir -p $(@D)

@@ -2,11 +2,12 @@ include = "signoff/craton_gmp.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final database is the timing ECO's (make flow-eco), in the flow
-# variant "eco"
+# The final database is the routed one of the flow's base variant (make
+# flow-final); the ECO stage (make flow-eco, variant "eco") is not on the
+# sign-off path
 [vars]
 stage = "6_final"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/craton_gmp/base/1_2_yosys.v"

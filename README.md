@@ -118,8 +118,9 @@ Open:
 - The timing ECO's route (run 18) stopped with DRT-1231 on three untouched
   scan enable pins; the clock and scan-input repairs it carried now run
   before detailed routing, so run 20 was signed off without it. `make
-  signoff` still runs the ECO stage (`flow-eco`), whose route has not
-  completed on any database.
+  signoff` now signs off the routed database of the base variant; the ECO
+  stage (`make flow-eco`) is kept off the sign-off path, and its route has
+  not completed on any database.
 - Run time: run 20 reached its final database in about 2 h 15 min on 14
   threads and sign-off took 22 minutes; `make signoff` adds the ECO stage,
   whose route took 42 minutes a pass on run 17's machine.
@@ -178,7 +179,7 @@ package `rumur`).
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
 | `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, `flow-grt` also the clock session (`flow/grt_clock.tcl`) and the scan-input hold buffers, and `flow-grt` stops after global routing |
-| `make flow-eco` | ECO stage on the routed database, into the variant `eco`, whose final database and GDS are the block's: repair of any violations the route left (`flow/drc_repair.tcl`), then the timing ECO, one corner and mode a session |
+| `make flow-eco` | ECO stage on the routed database, into the variant `eco` (not on the sign-off path; its route has not completed): repair of any violations the route left (`flow/drc_repair.tcl`), then the timing ECO, one corner and mode a session |
 | `make overview` | The picture above, from the final database (`OVERVIEW_ODB` for another) |
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
 | `make port-timing` | Ports of the slow and fast timing models against the flat netlist with its parasitics (5 ps or 5%) |
