@@ -2,66 +2,7 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Database names keep their escaped brackets, as the timing commands want them
-proc clock_sta_pin {pin} {
-  return [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-}
-
-proc clock_sta_net {net} {
-  return [get_nets [$net getName]]
-}
-
-# Register clock pins behind one load pin of a clock net
-proc clock_branch_sinks {pin} {
-  set sinks {}
-  set queue [list $pin]
-  while {[llength $queue]} {
-    set pin [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match fakeregfile* $master]} continue
-    if {![regexp {^(BUF|INV|ICG)} $master]} {
-      lappend sinks [clock_sta_pin $pin]
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach next [[$output getNet] getITerms] {
-        if {[$next isInputSignal]} {
-          lappend queue $next
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-proc clock_branch_sinks_of_net {net} {
-  set sinks {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend sinks {*}[clock_branch_sinks $pin]
-    }
-  }
-  return $sinks
-}
-
-proc clock_mean_arrival {sinks} {
-  set sum 0.0
-  set count 0
-  foreach sink $sinks {
-    set arrival [get_property $sink arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    return ""
-  }
-  return [expr {$sum / $count}]
-}
+source $::env(FLOW_DIR)/clock_procs.tcl
 
 # Trunk to the regions
 # A buffer midway between the regions' gates takes the root from the root

@@ -14,38 +14,6 @@
 # registers far from their leaf buffers, which this does not reach, then
 # set clk_q's and clk_h's skew. The flow does not set the tolerance.
 
-# Groups below one tree net: a list of {kind object sinks}, where kind is
-# gate (object: the gate's instance) or net (object: {net register pins})
-proc clock_groups_of_net {net} {
-  set groups {}
-  set registers {}
-  set register_sinks {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match fakeregfile* $master]} continue
-    if {[string match ICG* $master]} {
-      set sinks [clock_branch_sinks $pin]
-      if {[llength $sinks]} {
-        lappend groups [list gate $inst $sinks]
-      }
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend groups {*}[clock_groups_of_net [$output getNet]]
-        }
-      }
-    } else {
-      lappend registers $pin
-      lappend register_sinks [clock_sta_pin $pin]
-    }
-  }
-  if {[llength $registers]} {
-    lappend groups [list net [list $net $registers] $register_sinks]
-  }
-  return $groups
-}
 
 # One pad ahead of a group, at its gate or at the centre of its registers
 proc clock_group_pad {group} {

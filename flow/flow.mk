@@ -55,7 +55,9 @@ flow-cts:
 	fi
 
 # Global route, then the clock session that buffers clock nets whose far
-# loads see a slow edge (flow/grt_clock.tcl), then hold repair again on the
+# loads see a slow edge (flow/grt_clock.tcl), a second clock session that
+# pads early register groups and takes out delay buffers ahead of the latest
+# registers (flow/grt_clock_groups.tcl), then hold repair again on the
 # global route's parasitics in sessions of one corner and one mode each
 # (flow/hold_repair.tcl; the fast shift session also buffers scan inputs
 # short of ECO_SCAN_PORT_MARGIN), written back as the global route's result. Copies keep their times, so that a finished repair is not
@@ -63,7 +65,7 @@ flow-cts:
 # The slow session runs first too, so that its slew repair (with the case-
 # held scan and test nets released, and GRT_SLEW_MARGIN) comes before the
 # hold sessions, and the last slow session finds little left to change.
-HOLD_GRT_STEPS = slow:func:5_1_clock:5_1_design_slow \
+HOLD_GRT_STEPS = slow:func:5_1_clock_groups:5_1_design_slow \
                  fast:func:5_1_design_slow:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
                  typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
 
@@ -76,6 +78,11 @@ flow-grt: flow-cts
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock \
 	    CORNERS=slow HOLD_INPUT=5_1_grt_global.odb HOLD_OUTPUT=5_1_clock.odb \
 	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_CLOCK_FAR=70 || exit 1; \
+	fi
+	if [ ! $(FLOW_OUT)/5_1_clock_groups.odb -nt $(FLOW_OUT)/5_1_clock.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock_groups \
+	    CORNERS=slow HOLD_INPUT=5_1_clock.odb HOLD_OUTPUT=5_1_clock_groups.odb \
+	    CLOCK_GRT_SKEW=45 CLOCK_GRT_PAD_STEP=20 CLOCK_GRT_TRIM=3 || exit 1; \
 	fi
 	for step in $(HOLD_GRT_STEPS); do \
 	  IFS=: read corner mode input output <<< "$$step"; \

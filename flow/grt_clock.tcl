@@ -24,9 +24,20 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 set block [ord::get_db_block]
-global_route -start_incremental
-source $::env(FLOW_DIR)/eco_clock.tcl
-eco_clock_split $block grt
+if {[info exists ::env(CLOCK_GRT_SKEW)]} {
+  # Second clock session: early register groups of the divided clocks
+  # padded (flow/grt_clock_groups.tcl), planned on these parasitics before
+  # any edit, after the first session's splits have been routed
+  source $::env(FLOW_DIR)/clock_procs.tcl
+  source $::env(FLOW_DIR)/grt_clock_groups.tcl
+  set group_plan [eco_clock_group_plan $block]
+  global_route -start_incremental
+  eco_clock_group_pads $block $group_plan grt_clock_pad
+} else {
+  global_route -start_incremental
+  source $::env(FLOW_DIR)/eco_clock.tcl
+  eco_clock_split $block grt
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -1,0 +1,267 @@
+# Register groups of the clocks balanced on the global route's parasitics
+# (the second clock session after global routing, when CLOCK_GRT_SKEW is
+# set, in ps)
+# Run 20's clk_q skew (104.6 ps routed, 103.0 ps at global routing) lay
+# between register groups, set by the arrival at their gates' clock pins:
+# lane gearbox gates of one kind took 57 to 64 ps from clock pin to
+# registers whether early or late, while their clock pins saw 287 ps
+# (g_lane[13]'s half gate) to 394 ps (g_lane[4]'s). On the placement
+# estimate of the tree stage the same two gates stood 78 ps apart, and the
+# global route then added 31 ps to the late one and 7 ps to the early one,
+# so balancing on that estimate (flow/cts_groups.tcl, a trial) cannot
+# place them. clk_core's insertion (354.3 ps routed against 350) is set by
+# 126 registers below a chain of the tree builder's delay buffers.
+#
+# Here each clock's registers below its dividing or core gate (all copies
+# together; scan lockup latches left out) are read once on the global
+# route's parasitics at the slow corner, and the plan works on those
+# arrivals as it moves them:
+# - trims, up to CLOCK_GRT_TRIM a clock: a delay buffer of the builder's on
+#   the way to the clock's latest register is taken out (nearest the
+#   register first) when every register below it then stays within
+#   CLOCK_GRT_SKEW of the clock's new latest register;
+# - group pads: each register group (a gate's, or the registers of a tree
+#   net) whose earliest register comes more than CLOCK_GRT_SKEW before the
+#   clock's latest gets pads ahead of it, as many as close the gap at
+#   CLOCK_GRT_PAD_STEP ps a pad without taking the group's own latest
+#   register past the clock's latest;
+# - leaf pads: the same for each leaf net's registers, for groups whose
+#   far registers hang on a buffer of the first clock session's and leave
+#   the group no room as a whole.
+# Nothing is measured again in this session (the estimator does not follow
+# database edits, EST-0104); the next sessions and the clock report read
+# the result. Trial on run 22's first clock session (own scripts, clock
+# report at slow on the global route's parasitics): clk_q skew 93.7 ->
+# 66.2 ps, clk_core insertion 359.5 -> 353.5 ps, clk_h skew 52.3 -> 50.0 ps;
+# clk_core to clk_q offset -63.1 -> -75.8 ps (limit 80).
+#
+# A session of its own after the first clock session's splits
+# (flow/eco_clock.tcl), which must be routed first: read before them, clk_h's
+# latest register was a deskew read register at 559.1 ps behind the leaf
+# net that the splits mend. A gate's pads go between its clock pin and its
+# net, a register group's between its registers and their net.
+proc eco_clock_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc eco_clock_group_plan {block} {
+  set window $::env(CLOCK_GRT_SKEW)
+  set step $::env(CLOCK_GRT_PAD_STEP)
+  set trims $::env(CLOCK_GRT_TRIM)
+  set plan {}
+  foreach divider {core half quarter} {
+    set groups {}
+    foreach inst [$block getInsts] {
+      if {![string match "u_clock_reset.u_${divider}_gate.u_icg*" [$inst getName]]} continue
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net eq "NULL"} continue
+      lappend groups {*}[clock_groups_of_net $net]
+    }
+    # Arrival of each register clock pin, as read, then as the plan moves it
+    set arrival [dict create]
+    foreach group $groups {
+      foreach sink [lindex $group 2] {
+        # Scan lockup latches only pass a chain on and are left as they are
+        if {[string match DLL* [[[sta::sta_to_db_inst [$sink instance]] getMaster] getName]]} continue
+        set value [get_property $sink arrival_max_rise]
+        if {[string is double -strict $value]} {
+          dict set arrival [get_full_name $sink] $value
+        }
+      }
+    }
+    set values [dict values $arrival]
+    utl::info FLW 959 [format "clock %s: %d registers, %.1f to %.1f ps as read" \
+      $divider [dict size $arrival] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    # Trims: a delay buffer of the tree builder's on the way to the latest
+    # register is taken out when every register below it then stays within
+    # the window of the clock's new latest register (nearest the register
+    # first)
+    set removed {}
+    for {set round 0} {$round < $trims} {incr round} {
+      set latest_name ""
+      dict for {name value} $arrival {
+        if {$latest_name eq "" || $value > $latest} {
+          set latest_name $name
+          set latest $value
+        }
+      }
+      set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
+      set iterm [$block findITerm [string map {\[ \\[ \] \\]} $latest_name]]
+      if {$iterm eq "NULL"} break
+      set net [$iterm getNet]
+      set done 0
+      while {!$done && $net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        if {[string match delaybuf_* [$inst getName]] && [$inst getName] ni $removed} {
+          set input [$inst findITerm A]
+          set delay [expr {[get_property [get_pins [eco_clock_pin_name $driver]] arrival_max_rise] \
+                           - [get_property [get_pins [eco_clock_pin_name $input]] arrival_max_rise]}]
+          set below {}
+          foreach sink [clock_branch_sinks $input] {
+            set name [get_full_name $sink]
+            if {[dict exists $arrival $name]} { lappend below $name }
+          }
+          set low [tcl::mathfunc::min {*}[lmap name $below {dict get $arrival $name}]]
+          set high [tcl::mathfunc::max {*}[lmap name $below {dict get $arrival $name}]]
+          set inside [dict create]
+          foreach name $below { dict set inside $name 1 }
+          set outside 0.0
+          dict for {name value} $arrival {
+            if {$value > $outside && ![dict exists $inside $name]} { set outside $value }
+          }
+          set new_latest [expr {max($outside, $high - $delay)}]
+          if {[llength $below] && $low - $delay >= $new_latest - $window} {
+            foreach name $below {
+              dict set arrival $name [expr {[dict get $arrival $name] - $delay}]
+            }
+            lappend removed [$inst getName]
+            lappend plan [list trim $inst 0]
+            utl::info FLW 956 [format "clock %s: %s out (%.1f ps) for %d registers, latest %s at %.1f ps" \
+              $divider [$inst getName] $delay [llength $below] $latest_name $latest]
+            set done 1
+          }
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+      if {!$done} break
+    }
+    # Pads: each group whose earliest register comes more than the window
+    # before the clock's latest, without passing the latest itself
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    set padded 0
+    foreach group $groups {
+      set names [lmap sink [lindex $group 2] {get_full_name $sink}]
+      set names [lmap name $names {expr {[dict exists $arrival $name] ? $name : [continue]}}]
+      if {![llength $names]} continue
+      set group_values [lmap name $names {dict get $arrival $name}]
+      set low [tcl::mathfunc::min {*}$group_values]
+      set high [tcl::mathfunc::max {*}$group_values]
+      if {$latest - $low <= $window} continue
+      set want [expr {int(ceil(($latest - $window - $low) / $step))}]
+      set room [expr {int(floor(($latest - $high) / $step))}]
+      set count [expr {min($want, $room)}]
+      if {$count <= 0} continue
+      lassign $group kind object sinks
+      if {$kind eq "gate"} {
+        set name [$object getName]
+        lappend plan [list gate $object $count]
+      } else {
+        set name [[lindex $object 0] getName]
+        lappend plan [list net [lindex $object 1] $count]
+      }
+      utl::info FLW 956 [format "clock %s group %s: %.1f to %.1f ps against the latest %.1f, %d pads" \
+        $divider $name $low $high $latest $count]
+      incr padded $count
+      foreach name $names {
+        dict set arrival $name [expr {[dict get $arrival $name] + $count * $step}]
+      }
+    }
+    # Then each leaf net whose registers still begin more than the window
+    # before the latest: a group whose far registers hang on a buffer of
+    # the clock session's own (run 22's lane 1 count gate group: 333.6 ps
+    # at its earliest register against 412.5 ps for clk_q's latest) has no
+    # room as a whole
+    set leaves [dict create]
+    dict for {name value} $arrival {
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      dict lappend leaves [[$iterm getNet] getName] [list $name $iterm]
+    }
+    dict for {net_name members} $leaves {
+      set values [lmap member $members {dict get $arrival [lindex $member 0]}]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      if {$latest - $low <= $window} continue
+      set want [expr {int(ceil(($latest - $window - $low) / $step))}]
+      set room [expr {int(floor(($latest - $high) / $step))}]
+      set count [expr {min($want, $room)}]
+      if {$count <= 0} continue
+      lappend plan [list net [lmap member $members {lindex $member 1}] $count]
+      utl::info FLW 956 [format "clock %s leaf %s: %.1f to %.1f ps against the latest %.1f, %d pads" \
+        $divider $net_name $low $high $latest $count]
+      incr padded $count
+      foreach member $members {
+        set name [lindex $member 0]
+        dict set arrival $name [expr {[dict get $arrival $name] + $count * $step}]
+      }
+    }
+    utl::info FLW 957 [format "clock %s: %d groups, %d delay buffers out, latest register %.1f ps, %d pads planned" \
+      $divider [llength $groups] [llength $removed] $latest $padded]
+  }
+  return $plan
+}
+
+# One chain of pads: the first takes the net that drives the pins, each
+# next one the previous pad's output; the pins go on the last
+proc eco_clock_pad_chain {block master prefix pins x y count} {
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[lindex $pins 0] getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${prefix}_$::eco_clock_pad_count
+    set pad [odb::dbInst_create $block $master $name]
+    set pad_net [odb::dbNet_create $block $name]
+    $pad_net setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    $pad setLocation [expr {round(($x - 2.0 * ($i + 1)) * $dbu)}] [expr {round($y * $dbu)}]
+    $pad setPlacementStatus PLACED
+    set net $pad_net
+    incr ::eco_clock_pad_count
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+proc eco_clock_group_pads {block plan prefix} {
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::eco_clock_pad_count 0
+  # Trims first: the buffer's loads go on its input net
+  foreach entry $plan {
+    lassign $entry kind object count
+    if {$kind ne "trim"} continue
+    set input_net [[$object findITerm A] getNet]
+    set output_net [[$object findITerm Y] getNet]
+    foreach load [$output_net getITerms] {
+      if {[$load getInst] ne $object} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    odb::dbInst_destroy $object
+    odb::dbNet_destroy $output_net
+  }
+  foreach entry $plan {
+    lassign $entry kind object count
+    if {$kind eq "trim"} continue
+    if {$kind eq "gate"} {
+      lassign [$object getLocation] x y
+      eco_clock_pad_chain $block $master $prefix [list [$object findITerm CLK]] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count
+    } else {
+      # The registers by the net that drives them now
+      set by_net [dict create]
+      foreach pin $object {
+        dict lappend by_net [[$pin getNet] getName] $pin
+      }
+      dict for {net_name pins} $by_net {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+          lassign [$pin getAvgXY] found x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set n [llength $pins]
+        eco_clock_pad_chain $block $master $prefix $pins \
+          [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}] $count
+      }
+    }
+  }
+  utl::info FLW 958 "Clock group pads: $::eco_clock_pad_count made."
+}
