@@ -61,8 +61,17 @@ proc eco_clock_group_plan {block} {
     set arrival [dict create]
     foreach group $groups {
       foreach sink [lindex $group 2] {
-        # Scan lockup latches only pass a chain on and are left as they are
-        if {[string match DLL* [[[sta::sta_to_db_inst [$sink instance]] getMaster] getName]]} continue
+        # Scan lockup latches only pass a chain on and are left as they are;
+        # the tree builder's dummy loads (CKINVDC cells, no output) are no
+        # registers: run 23's first plan gave one on an upper clk_q tree net
+        # ten pads
+        set sink_inst [sta::sta_to_db_inst [$sink instance]]
+        if {[string match DLL* [[$sink_inst getMaster] getName]]} continue
+        set drives 0
+        foreach other [$sink_inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set drives 1 }
+        }
+        if {!$drives} continue
         set value [get_property $sink arrival_max_rise]
         if {[string is double -strict $value]} {
           dict set arrival [get_full_name $sink] $value
