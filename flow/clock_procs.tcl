@@ -95,3 +95,30 @@ proc clock_groups_of_net {net} {
   }
   return $groups
 }
+
+# A buffer taken out of its net: its loads go on its input net
+proc clock_buffer_remove {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach load [$output_net getITerms] {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# The centre of some instance pins, in um
+proc clock_pins_centre {pins dbu} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set n [llength $pins]
+  return [list [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]]
+}

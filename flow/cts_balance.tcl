@@ -161,17 +161,7 @@ proc clock_pad_branch {pins sinks target location} {
       }
       set block [ord::get_db_block]
       foreach name $new_pads {
-        set pad [$block findInst $name]
-        set input_net [[$pad findITerm A] getNet]
-        set output_net [[$pad findITerm Y] getNet]
-        foreach load [$output_net getITerms] {
-          if {[$load getInst] ne $pad} {
-            $load disconnect
-            $load connect $input_net
-          }
-        }
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $output_net
+        clock_buffer_remove [$block findInst $name]
       }
       estimate_parasitics -placement
       puts [format "Clock pads: %d taken back, %.1f ps past the target against %.1f ps short" \

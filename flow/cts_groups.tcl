@@ -26,18 +26,11 @@ proc clock_group_pad {group} {
       -buffer_name clock_group_pad_$::clock_group_pad_count -net_name clock_group_pad
   } else {
     set registers [lindex $object 1]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $registers {
-      lassign [$pin getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $registers]
+    lassign [clock_pins_centre $registers $dbu] centre_x centre_y
     # The registers' net is the one that drives them now, a pad's after the first
     insert_buffer -net [clock_sta_net [[lindex $registers 0] getNet]] \
       -load_pins [lmap pin $registers {clock_sta_pin $pin}] \
-      -buffer_cell BUFx4_ASAP7_75t_L -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_cell BUFx4_ASAP7_75t_L -location [list $centre_x $centre_y] \
       -buffer_name clock_group_pad_$::clock_group_pad_count -net_name clock_group_pad
   }
   incr ::clock_group_pad_count

@@ -41,19 +41,28 @@ proc eco_clock_group {pins} {
                  [eco_clock_group [lrange $sorted $half end]]]
 }
 
-# One buffer at the centre of a group of loads ({pin x y iterm} in um),
-# driving them from their net. Made in the database: insert_buffer stops
-# with a floating-point exception in the legalizer on a routed database
-# (OpenROAD 26Q2). Returns the buffer's place in um.
-proc eco_split_group {block master name new_name sig_type net_name group} {
-  set dbu [$block getDbUnitsPerMicron]
+# The centre of a group of loads ({pin x y iterm} in um)
+proc eco_group_centre {group} {
   set x 0.0; set y 0.0
   foreach load $group {
     set x [expr {$x + [lindex $load 1]}]
     set y [expr {$y + [lindex $load 2]}]
   }
-  set x [expr {$x / [llength $group]}]
-  set y [expr {$y / [llength $group]}]
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+# One buffer at the centre of a group of loads ({pin x y iterm} in um), or
+# at the place given (a list of x and y in um), driving them from their
+# net. Made in the database: insert_buffer stops with a floating-point
+# exception in the legalizer on a routed database (OpenROAD 26Q2). Returns
+# the buffer's place in um.
+proc eco_split_group {block master name new_name sig_type net_name group {place {}}} {
+  set dbu [$block getDbUnitsPerMicron]
+  if {[llength $place]} {
+    lassign $place x y
+  } else {
+    lassign [eco_group_centre $group] x y
+  }
   set inst [odb::dbInst_create $block $master $name]
   set new_net [odb::dbNet_create $block $new_name]
   $new_net setSigType $sig_type

@@ -40,6 +40,18 @@
 # latest register was a deskew read register at 559.1 ps behind the leaf
 # net that the splits mend. A gate's pads go between its clock pin and its
 # net, a register group's between its registers and their net.
+# Pads for registers from low to high ps against the clock's latest: as many
+# as bring the earliest within the window, without taking the latest past
+# the clock's latest; 0 when none is needed or there is no room
+proc eco_clock_pad_count {low high latest window step} {
+  if {$latest - $low <= $window} {
+    return 0
+  }
+  set want [expr {int(ceil(($latest - $window - $low) / $step))}]
+  set room [expr {int(floor(($latest - $high) / $step))}]
+  return [expr {max(0, min($want, $room))}]
+}
+
 proc eco_clock_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -148,11 +160,8 @@ proc eco_clock_group_plan {block} {
       set group_values [lmap name $names {dict get $arrival $name}]
       set low [tcl::mathfunc::min {*}$group_values]
       set high [tcl::mathfunc::max {*}$group_values]
-      if {$latest - $low <= $window} continue
-      set want [expr {int(ceil(($latest - $window - $low) / $step))}]
-      set room [expr {int(floor(($latest - $high) / $step))}]
-      set count [expr {min($want, $room)}]
-      if {$count <= 0} continue
+      set count [eco_clock_pad_count $low $high $latest $window $step]
+      if {$count == 0} continue
       lassign $group kind object sinks
       if {$kind eq "gate"} {
         set name [$object getName]
@@ -183,11 +192,8 @@ proc eco_clock_group_plan {block} {
       set values [lmap member $members {dict get $arrival [lindex $member 0]}]
       set low [tcl::mathfunc::min {*}$values]
       set high [tcl::mathfunc::max {*}$values]
-      if {$latest - $low <= $window} continue
-      set want [expr {int(ceil(($latest - $window - $low) / $step))}]
-      set room [expr {int(floor(($latest - $high) / $step))}]
-      set count [expr {min($want, $room)}]
-      if {$count <= 0} continue
+      set count [eco_clock_pad_count $low $high $latest $window $step]
+      if {$count == 0} continue
       lappend plan [list net [lmap member $members {lindex $member 1}] $count]
       utl::info FLW 956 [format "clock %s leaf %s: %.1f to %.1f ps against the latest %.1f, %d pads" \
         $divider $net_name $low $high $latest $count]
@@ -234,16 +240,7 @@ proc eco_clock_group_pads {block plan prefix} {
   foreach entry $plan {
     lassign $entry kind object count
     if {$kind ne "trim"} continue
-    set input_net [[$object findITerm A] getNet]
-    set output_net [[$object findITerm Y] getNet]
-    foreach load [$output_net getITerms] {
-      if {[$load getInst] ne $object} {
-        $load disconnect
-        $load connect $input_net
-      }
-    }
-    odb::dbInst_destroy $object
-    odb::dbNet_destroy $output_net
+    clock_buffer_remove $object
   }
   foreach entry $plan {
     lassign $entry kind object count
@@ -259,16 +256,8 @@ proc eco_clock_group_pads {block plan prefix} {
         dict lappend by_net [[$pin getNet] getName] $pin
       }
       dict for {net_name pins} $by_net {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach pin $pins {
-          lassign [$pin getAvgXY] found x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-        }
-        set n [llength $pins]
-        eco_clock_pad_chain $block $master $prefix $pins \
-          [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}] $count
+        lassign [clock_pins_centre $pins $dbu] x y
+        eco_clock_pad_chain $block $master $prefix $pins $x $y $count
       }
     }
   }

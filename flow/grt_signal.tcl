@@ -91,27 +91,10 @@ proc eco_signal_split {block prefix} {
   foreach plan $plans {
     lassign $plan net_name slow worst dx dy
     foreach group [eco_clock_group $slow] {
-      set cx 0.0; set cy 0.0
-      foreach load $group {
-        set cx [expr {$cx + [lindex $load 1]}]
-        set cy [expr {$cy + [lindex $load 2]}]
-      }
-      set cx [expr {$cx / [llength $group]}]
-      set cy [expr {$cy / [llength $group]}]
-      lassign [eco_signal_point $block $dbu $dx $dy $cx $cy] x y
+      lassign [eco_group_centre $group] cx cy
       set name ${prefix}_sigbuf_$count
-      set inst [odb::dbInst_create $block $master $name]
-      set new_net [odb::dbNet_create $block ${prefix}_signet_$count]
-      $new_net setSigType SIGNAL
-      [$inst findITerm A] connect [$block findNet $net_name]
-      [$inst findITerm Y] connect $new_net
-      foreach load $group {
-        set iterm [lindex $load 3]
-        $iterm disconnect
-        $iterm connect $new_net
-      }
-      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $inst setPlacementStatus PLACED
+      lassign [eco_split_group $block $master $name ${prefix}_signet_$count SIGNAL $net_name $group \
+                 [eco_signal_point $block $dbu $dx $dy $cx $cy]] x y
       utl::info FLW 996 [format "%s on %s (loads up to %.0f ps) at %.1f %.1f, driver at %.1f %.1f, for %d loads at %.1f %.1f, first %s" \
         $name $net_name $worst $x $y $dx $dy [llength $group] $cx $cy [lindex $group 0 0]]
       incr count
