@@ -64,7 +64,9 @@ flow-cts:
 # taken for a new global route.
 # The slow session runs first too, so that its slew repair (with the case-
 # held scan and test nets released, and GRT_SLEW_MARGIN) comes before the
-# hold sessions, and the last slow session finds little left to change.
+# hold sessions, and the last slow session finds little left to change. A
+# last session (5_1_slew) runs the signal rule alone on the routed result
+# of every repair (flow/grt_signal.tcl).
 HOLD_GRT_STEPS = slow:func:5_1_clock_groups:5_1_design_slow \
                  fast:func:5_1_design_slow:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
                  typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
@@ -93,8 +95,13 @@ flow-grt: flow-cts
 	      GRT_SLEW_MARGIN=35 ECO_SIGNAL_SLEW=208 ECO_SIGNAL_FAR=60 || exit 1; \
 	  fi; \
 	done
-	if [ $(FLOW_OUT)/5_1_hold_slow.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \
-	  cp -p $(FLOW_OUT)/5_1_hold_slow.odb $(FLOW_OUT)/5_1_grt.odb; \
+	if [ ! $(FLOW_OUT)/5_1_slew.odb -nt $(FLOW_OUT)/5_1_hold_slow.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=5_1_slew \
+	    CORNERS=slow HOLD_MODE=func HOLD_INPUT=5_1_hold_slow.odb HOLD_OUTPUT=5_1_slew.odb \
+	    HOLD_PARASITICS=global_routing SLEW_ONLY=1 ECO_SIGNAL_SLEW=208 ECO_SIGNAL_FAR=60 || exit 1; \
+	fi
+	if [ $(FLOW_OUT)/5_1_slew.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \
+	  cp -p $(FLOW_OUT)/5_1_slew.odb $(FLOW_OUT)/5_1_grt.odb; \
 	fi
 
 flow-route: flow-grt

@@ -15,7 +15,8 @@
 # grouped (at most 30 um across, flow/eco_clock.tcl) and each group gets
 # one buffer halfway between the driver and the group's centre, moved
 # along that line to the nearest point off the macros. Loads that see a
-# slow edge near their driver are left to repair_design, and listed.
+# slow edge near their driver get their driver, if a buffer, swapped for the
+# largest buffer.
 # The case-held inputs (test_mode, scan_en, scan inputs) are released while
 # slews are read, since their nets are otherwise not timed. Runs in the slow
 # sessions after global routing (flow/hold_repair.tcl), after their repairs.
@@ -53,6 +54,7 @@ proc eco_signal_split {block prefix} {
   }
   set plans {}
   set near 0
+  array set near_drivers {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set driver [$net getFirstOutput]
@@ -75,8 +77,8 @@ proc eco_signal_split {block prefix} {
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       set distance [expr {abs($x - $dx) + abs($y - $dy)}]
       if {$distance <= $far} {
-        utl::info FLW 998 [format "near load left to repair_design: %s %.0f ps, %.0f um from its driver" $name $slew $distance]
         incr near
+        set near_drivers([[$driver getInst] getName]) [list $driver $slew $name]
         continue
       }
       lappend slow [list $name $x $y $iterm]
@@ -100,7 +102,28 @@ proc eco_signal_split {block prefix} {
       incr count
     }
   }
+  # Drivers of near slow loads: a buffer is swapped for the kit's largest
+  # of its threshold voltage. Run 22 routed 19 pins at 322 to 332 ps at SS,
+  # all on one net of 68 loads behind a BUFx5 made at placement, which read
+  # 177 ps at its loads before the last slow session and 254 ps after it
+  # (its repairs changed the net after the session's rule had read it, and
+  # repair_design does not take a load's slew that the wire makes).
+  set upsized 0
+  foreach inst_name [array names near_drivers] {
+    lassign $near_drivers($inst_name) driver slew name
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUF[^_]*_ASAP7_75t_(.+)$} $master -> vt] || [string match BUFx16f_* $master]} {
+      utl::info FLW 998 [format "near load left: %s %.0f ps, driver %s (%s)" $name $slew $inst_name $master]
+      continue
+    }
+    set bigger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    if {$bigger eq "NULL"} continue
+    $inst swapMaster $bigger
+    utl::info FLW 998 [format "near load %s %.0f ps: driver %s %s -> %s" $name $slew $inst_name $master [$bigger getName]]
+    incr upsized
+  }
   # The session's constraints again, at the top level where $mode is set
   uplevel #0 [list source $::env(FLOW_DIR)/mode_sdc.tcl]
-  utl::info FLW 997 "ECO signal split: $count buffers on [llength $plans] signal nets over $limit ps and $far um; $near near loads over $limit ps left."
+  utl::info FLW 997 "ECO signal split: $count buffers on [llength $plans] signal nets over $limit ps and $far um; $near near loads over $limit ps, $upsized drivers upsized."
 }

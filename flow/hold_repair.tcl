@@ -40,7 +40,15 @@ if {$parasitics eq "global_routing"} {
 # xp67 cell, but serve here: at run 14's global route they mended the fast
 # corner's func-mode hold with 2,397 cells where BUFx2 took 4,822, and
 # legalization then lengthened the nets by 7% instead of 13%.
-if {$::env(HOLD_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
+if {[info exists ::env(SLEW_ONLY)]} {
+  # The last session after global routing: the signal rule alone
+  # (flow/grt_signal.tcl) on the routes of every repair before it, which
+  # the slow session's own rule reads before its repairs are routed
+  source $::env(FLOW_DIR)/eco_clock.tcl
+  source $::env(FLOW_DIR)/grt_signal.tcl
+  eco_signal_split [ord::get_db_block] flow_[file rootname $::env(HOLD_OUTPUT)]
+  set edited_in_db 1
+} elseif {$::env(HOLD_MODE) eq "func" && $::env(CORNERS) eq "slow"} {
   if {$parasitics eq "global_routing"} {
     # Case-held nets: scan_en, the scan inputs and test_mode are constant in
     # both modes' constraints, so the flow's repairs after placement never
