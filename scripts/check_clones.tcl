@@ -2,16 +2,18 @@
 # The clock regions (flow/cts_regions.tcl) copy each dividing gate for the
 # other half of the core as NAME_region_N. Sign-off's rtl check does not
 # pair such a copy with the RTL's gate (run 17), so this check stands in for
-# that pairing: each copy must be the gate's own cell with the same enable
-# and test enable nets, and its clock input must trace back through buffers
-# and inverters to the same source as the gate's, with the same number of
-# inversions.
+# that pairing: each copy must be the gate's own cell, and its enable, test
+# enable and clock inputs must each trace back through buffers and
+# inverters to the same source as the gate's, with as many inversions
+# modulo two. (Until run 22 the enables had to be on the very nets of the
+# gate's; run 22's slew repair before routing buffered the quarter gate's
+# enable net, so that the copy's enable hangs on a buffer of the gate's.)
 # Inputs: CHECK_ODB
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
-# Source of a clock input: the first pin back through buffers and
-# inverters that is neither, and the count of inverters on the way
+# Source of an input: the first pin back through buffers and inverters
+# that is neither, and the count of inverters on the way
 proc clock_source {iterm} {
   set inversions 0
   for {set depth 0} {$depth < 200} {incr depth} {
@@ -64,8 +66,12 @@ foreach inst [$block getInsts] {
       lappend problems "cell [[$inst getMaster] getName], gate's [[$original getMaster] getName]"
     }
     foreach pin {ENA SE} {
-      if {[net_name $inst $pin] ne [net_name $original $pin]} {
-        lappend problems "$pin on [net_name $inst $pin], gate's on [net_name $original $pin]"
+      set copy_source [clock_source [$inst findITerm $pin]]
+      set gate_source [clock_source [$original findITerm $pin]]
+      if {[lindex $copy_source 0] ne [lindex $gate_source 0]
+          || [lindex $copy_source 1] % 2 != [lindex $gate_source 1] % 2} {
+        lappend problems "$pin from [lindex $copy_source 0] ([lindex $copy_source 1] inversions) on\
+          [net_name $inst $pin], gate's from [lindex $gate_source 0] ([lindex $gate_source 1]) on [net_name $original $pin]"
       }
     }
     set copy_source [clock_source [$inst findITerm CLK]]
