@@ -12,36 +12,7 @@
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
-# Source of an input: the first pin back through buffers and inverters
-# that is neither, and the count of inverters on the way
-proc clock_source {iterm} {
-  set inversions 0
-  for {set depth 0} {$depth < 200} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return [list "unconnected" $inversions]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set bterms [$net getBTerms]
-      if {[llength $bterms]} {
-        return [list "port [[lindex $bterms 0] getName]" $inversions]
-      }
-      return [list "undriven [$net getName]" $inversions]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
-      set iterm [$inst findITerm A]
-    } elseif {[regexp {^(INV|CKINV)} $master]} {
-      set iterm [$inst findITerm A]
-      incr inversions
-    } else {
-      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inversions]
-    }
-  }
-  return [list "too deep" $inversions]
-}
+source [file join [file dirname [info script]] signal_source.tcl]
 
 proc net_name {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -66,16 +37,16 @@ foreach inst [$block getInsts] {
       lappend problems "cell [[$inst getMaster] getName], gate's [[$original getMaster] getName]"
     }
     foreach pin {ENA SE} {
-      set copy_source [clock_source [$inst findITerm $pin]]
-      set gate_source [clock_source [$original findITerm $pin]]
+      set copy_source [signal_source [$inst findITerm $pin]]
+      set gate_source [signal_source [$original findITerm $pin]]
       if {[lindex $copy_source 0] ne [lindex $gate_source 0]
           || [lindex $copy_source 1] % 2 != [lindex $gate_source 1] % 2} {
         lappend problems "$pin from [lindex $copy_source 0] ([lindex $copy_source 1] inversions) on\
           [net_name $inst $pin], gate's from [lindex $gate_source 0] ([lindex $gate_source 1]) on [net_name $original $pin]"
       }
     }
-    set copy_source [clock_source [$inst findITerm CLK]]
-    set gate_source [clock_source [$original findITerm CLK]]
+    set copy_source [signal_source [$inst findITerm CLK]]
+    set gate_source [signal_source [$original findITerm CLK]]
     if {[lindex $copy_source 0] ne [lindex $gate_source 0]
         || [lindex $copy_source 1] % 2 != [lindex $gate_source 1] % 2} {
       lappend problems "clock from [lindex $copy_source 0] ([lindex $copy_source 1] inversions),\

@@ -70,6 +70,7 @@ if {![dict exists $corner_tags $corner]} {
 set tag [dict get $corner_tags $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+source [file dirname [info script]]/signal_source.tcl
 foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
@@ -180,11 +181,16 @@ dict for {tree pins} $tree_roots {
       }
     }
     foreach inst $insts {
-      # A region's clone of a dividing gate shares its enable and test enable.
+      # A region's clone of a dividing gate shares its enable and test enable,
+      # traced back through buffers and inverters (scripts/signal_source.tcl:
+      # run 22's slew repair buffered the quarter gate's enable net)
       if {$inst ne $base} {
         foreach enable {ENA SE} {
-          if {[[$inst findITerm $enable] getNet] ne [[$base findITerm $enable] getNet]} {
-            judge 0 "$tree clone [$inst getName] has another $enable net than [$base getName]"
+          set copy_source [signal_source [$inst findITerm $enable]]
+          set gate_source [signal_source [$base findITerm $enable]]
+          if {[lindex $copy_source 0] ne [lindex $gate_source 0]
+              || [lindex $copy_source 1] % 2 != [lindex $gate_source 1] % 2} {
+            judge 0 "$tree clone [$inst getName] has its $enable from [lindex $copy_source 0], [$base getName] from [lindex $gate_source 0]"
           }
         }
       }
