@@ -32,6 +32,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 19   global route (run)    see record         +11.8     0        +16.4 (TT)    9,123      0 (GRT)   n/a     n/a          clock and scan buffers pre-route
 20   sign-off (routed)     2580b82, dddc929   +23.7     0        +2.5 (shift)  9,123      0 (GRT)   0       14,857       hold met; 1 slew, 1 clock pin
 21   partial sign-off      45a71ad            met       0        met           n/a        0 (GRT)   0       n/a          slew worse (388 ps); dropped
+22   sign-off (routed)     e4b9bc7            +25.1     0        +3.3 (shift)  8,990      0 (GRT)   0       14,901       clock pins met; 19 slew pins SS
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -92,3 +93,8 @@ modes).
 Run 21 is run 20's databases to global routing with the clock and signal
 rules of 45a71ad from the clock session on (``r21_routed.rst``); only
 sign-off's electrical, clocks and slack checks ran on it.
+Run 22 is run 20's databases to global routing with the flow of e4b9bc7
+from the clock session on (``r22_routed.rst``); its timing is sign-off's
+on the routed database (setup at SS, hold at the worst corner and mode),
+and its hold buffer count is run 20's tree-stage sessions' with its own
+after global routing.
