@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Run 20 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r20_overview.png)
+![Run 22 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r22_overview.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -18,47 +18,50 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. Run 20 (`runs/r20_routed.rst`) is the latest
-full run: main at 2580b82 (the flow of run 19) from an empty build folder,
-routed with no violation after 9 passes in 1 h 39 min on 14 threads, and
-signed off on its routed database in the variant `base` (no timing ECO),
-after its 18 scan-input buffer names were made legal for Verilog with
-`runs/r20_names.tcl` (the flow now names them so itself, dddc929). The
-sign-off run with `--record` gave `SIGNOFF FAIL ... 24 passed; failed:
-slack, rebuilt; open: rtl, clocks, electrical`, where `slack` and
-`rebuilt` failed only on stale pending rows; with those removed, the
-second full run on the same database gave `SIGNOFF OPEN craton_gmp (not
-signed off): 27 passed; open: rtl, clocks, electrical`. Items left:
-- Signal slew: 1 pin over 320 ps at every corner in both modes, the scan
-  enable of one lane clock gate copy (343.8 ps SS), the far load of a
-  scan enable branch net (run 17: 11 pins, worst 451.6 ps).
-- Clock slew at TT: 1 of 13,221 clock pins over 60 ps, 122.0 ps at a lane
-  1 gearbox register 78 um from its leaf buffer (run 17: 30 pins, worst
-  184.2 ps).
-- Our clock report: clk_core insertion 354.3 ps (limit 350), clk_q skew
-  104.6 ps slow and 81.4 ps fast (limit 80); clk_h now meets insertion and
-  skew (398.2 ps, 58.5 ps; run 17: 501.4 ps, 161.3 ps); all six crossing
-  offsets within 80 ps.
+The block is not signed off. The latest full sign-off is run 22
+(`runs/r22_routed.rst`): run 20's databases to global routing with the
+flow of e4b9bc7 from the clock session on, routed with no violation after 8
+passes in 1 h 50 min on 12 threads, signed off in the variant `base`:
+`SIGNOFF FAIL craton_gmp (not signed off): 24 passed; failed: drc, lvs,
+clocks; open: rtl, electrical`.
+- Clock slew at TT: met (every clock pin within 60 ps; run 20: one pin at
+  122.0 ps). `clocks` failed only on the pending row left with nothing
+  under it; the row is removed.
+- Signal slew: 19 pins at 322.2 to 331.8 ps at SS (TT and FF met), all on
+  one net of 68 loads that the last slow session after global routing
+  changed after its own rule had read it. Run 20's scan enable miss is gone.
+  The flow now ends the global route's sessions with a session that runs
+  the signal rule alone and swaps the driver of near slow loads for the
+  largest buffer (242c50a; 254 -> 189 ps on that net at global routing).
+- `drc` and `lvs`: every cell of the GDS off its place, because the
+  worktree's build folder carried the main checkout's KLayout technology
+  file, whose LEF paths are relative and pointed nowhere at that depth (the
+  merge made dummy cells); not a fault of the design, not run again.
 - `rtl`: the two `tool:` rows (470 registers and 22 SRAM inputs behind the
-  clock regions' gate copies, which the check does not pair with the RTL's
-  gates); `scripts/check_clones.tcl` (`make clones`) stands in and passes.
+  clock regions' gate copies); `make clones` stands in and passes.
+- Our clock report (on sign-off's parasitics): clk_core insertion 352.6 ps
+  (limit 350), clk_q skew 99.3 ps slow (limit 80); clk_h 397.3 / 58.6 ps;
+  all six crossing offsets within 80 ps (worst -75.5 ps fast).
 
-Met on run 20 under sign-off: setup at every corner in both modes (func
-+23.7 ps SS) and, for the first time, hold at every corner in both modes
-(worst +2.5 ps, shift FF; run 17's shift miss at `scan_in[6]` is gone with
-the scan-input buffers before routing); `drc`, `lvs`, `routing`,
-`gatesim`, `power` (58.3 mW), `ir` (2.89% on the worse rail), `equiv`,
-`crossings`, `bench`, `coverage`, `mutants`, `sdc`, `rebuilt` and the
-rest. Our scan shift simulation, floorplan and scan targets, clone check
-and port timing script pass. `runs/signoff.csv` holds run 20's figures.
+Met on run 22 under sign-off: setup at every corner in both modes (+25.1
+ps SS), hold at every corner in both modes (worst +3.3 ps, shift FF),
+`power` (58.4 mW), `ir` (2.89%), `gatesim`, `equiv`, `bench`, `coverage`,
+`mutants`, `sdc`, `crossings`, `rebuilt` and the rest. Our scan shift
+simulation, floorplan and scan targets, port timing and (with the checks
+of 2524f3e) clone check pass. `runs/signoff.csv` still holds run 20's
+figures.
 
-The flow of this landing differs from run 20's in the clock session
-before routing, which also splits register and SRAM clock pins over 70 um
-from their driver (routed in run 21: run 20's 122 ps pin mended, another
-far register at 69.0 ps). A signal rule tried in run 21
-(`flow/grt_signal.tcl`) made its miss worse and is off. A trial for
-clk_q's skew, group padding inside each tree (`flow/cts_groups.tcl`, off),
-is in run 20's record.
+Run 23 (`runs/r23_routed.rst`, flow of 242c50a) was routed with no
+violation after 14 passes (2 h 31 min on 14 threads) shortly before this
+landing and has no sign-off yet. It carries the two repairs for run 22's misses:
+a second clock session after global routing (`flow/grt_clock_groups.tcl`)
+that takes the tree builder's delay buffers out ahead of a clock's latest
+register and pads early register groups to within 45 ps of the latest, read
+once on the global route's parasitics (at global routing, slow: clk_q skew
+93.7 -> 48.5 ps, clk_core insertion 359.5 -> 353.5 ps, clk_core to clk_q
+offset -63.1 -> -75.8 ps), and the last slew session. Run 22 routed 6.9
+ps below its global-route clk_core insertion, so run 23's 353.5 ps would
+meet 350 by about 3 ps if it routes the same: an estimate, not a result.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -104,26 +107,18 @@ Closed:
   `rebuilt` passes.
 
 Open:
-- Run 20's two slew misses (one signal pin at 343.8 ps SS, one clock pin
-  at 122.0 ps TT). Run 21 (`runs/r21_routed.rst`) routed two repairs for
-  them: the far-pin clock rule mended the 122 ps pin but left another far
-  register at 69.0 ps; the signal rule put its buffer beside the far load
-  and made the miss worse (388.2 ps at the buffer's input), so it is off
-  again. A far load needs a buffer that drives the long wire.
-- Clock trees: clk_core insertion 354.3 ps (limit 350) and clk_q skew
-  104.6 ps (limit 80) on run 20. The skew lies between register groups of
-  the lane units, which the tree builder's own balancing leaves up to 90
-  ps apart; a group-padding trial (`flow/cts_groups.tcl`, off) and its
-  figures are in `runs/r20_routed.rst`.
-- The timing ECO's route (run 18) stopped with DRT-1231 on three untouched
-  scan enable pins; the clock and scan-input repairs it carried now run
-  before detailed routing, so run 20 was signed off without it. `make
-  signoff` now signs off the routed database of the base variant; the ECO
-  stage (`make flow-eco`) is kept off the sign-off path, and its route has
-  not completed on any database.
-- Run time: run 20 reached its final database in about 2 h 15 min on 14
-  threads and sign-off took 22 minutes; `make signoff` adds the ECO stage,
-  whose route took 42 minutes a pass on run 17's machine.
+- Signal slew at SS (run 22: 19 pins on one net) and our clock report
+  (clk_core insertion, clk_q skew); run 23 carries the repairs for both.
+- The timing ECO's route (run 18) stopped with DRT-1231; `make signoff` now
+  signs off the routed database of the base variant, and the ECO stage
+  (`make flow-eco`) is kept off the sign-off path.
+- `flow/flow.mk` copies the global route's database over its kept copy
+  whenever the last hold session's database is missing (found when
+  sessions were run again by hand in run 23's first start); a clean build
+  does not meet it.
+- Run time: run 22's detailed route took 1 h 50 min on 12 threads; from an
+  empty build folder the flow takes about 2 h 30 min, and sign-off about 25
+  minutes.
 - The release: views from the release database, `--release` and the
   release section wait for a signed-off run.
 - SRAM timing rests on the kit's typical-only model and is an estimate.
@@ -146,14 +141,14 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, every corner, OCV | no negative slack | +23.7 ps SS, +127.4 ps TT, +189.4 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 20 (2580b82, names of dddc929) |
-| Hold, every corner | no negative slack | met in both modes: func +24.9 ps SS, +16.9 ps TT, +5.8 ps FF; shift +9.5 ps SS, +6.6 ps TT, +2.5 ps FF; sign-off | run 20 |
-| Signal slew | 320 ps | 1 pin over at every corner, 343.8 ps SS (a lane clock gate copy's scan enable) | run 20 |
-| Clock slew at TT | 60 ps | 1 of 13,221 clock pins over, 122.0 ps (a lane 1 gearbox register) | run 20 |
+| Setup, every corner, OCV | no negative slack | +25.1 ps SS, +128.4 ps TT, +190.2 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 22 (e4b9bc7) |
+| Hold, every corner | no negative slack | met in both modes: func +24.9 ps SS, +14.7 ps TT, +4.3 ps FF; shift +10.7 ps SS, +11.0 ps TT, +3.3 ps FF; sign-off | run 22 |
+| Signal slew | 320 ps | 19 pins over at SS, 322.2 to 331.8 ps, one net of 68 loads; TT and FF met | run 22 |
+| Clock slew at TT | 60 ps | met: no clock pin over | run 22 |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports within 7.5 ps | run 20, `scripts/port_timing.sh` |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 354.3, 398.2, 417.3 ps (slow, func, routed; clk_core misses); fast 242.3, 277.1, 298.5 ps | run 20, `make clocks` |
-| Skew per domain | 80 ps | 31.2, 58.5, 104.6 ps (slow, routed; clk_q misses); fast 45.0, 55.1, 81.4 ps | run 20 |
-| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -67.9 ps slow (clk_q to clk_h), -75.9 ps fast (clk_core to clk_q) | run 20 |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 352.6, 397.3, 410.6 ps (slow, func, routed; clk_core misses); fast 240.5, 276.2, 295.0 ps | run 22, `make clocks` |
+| Skew per domain | 80 ps | 30.2, 58.6, 99.3 ps (slow, routed; clk_q misses); fast 43.8, 54.8, 78.3 ps | run 22 |
+| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -67.0 ps slow (clk_q to clk_h), -75.5 ps fast (clk_core to clk_q) | run 22 |
 | SLVT share | at most 28% of cells | 12.7% of 89,803 cells | run 14 |
 | Starting utilization, outline | 52%, near-square | 52.1%, die 156.06 x 156.06 um; 64.5% placed, 65% after routing | run 20 |
 | Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 20) | run 20 |
@@ -178,7 +173,7 @@ package `rumur`).
 | `make bench` | The bench's twelve runs under sign-off |
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
-| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, `flow-grt` also the clock session (`flow/grt_clock.tcl`) and the scan-input hold buffers, and `flow-grt` stops after global routing |
+| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, `flow-grt` also the two clock sessions (`flow/grt_clock.tcl`: far and slow clock loads split, then register groups balanced, `flow/grt_clock_groups.tcl`), the scan-input hold buffers and the last slew session (`flow/grt_signal.tcl`), and `flow-grt` stops after global routing |
 | `make flow-eco` | ECO stage on the routed database, into the variant `eco` (not on the sign-off path; its route has not completed): repair of any violations the route left (`flow/drc_repair.tcl`), then the timing ECO, one corner and mode a session |
 | `make overview` | The picture above, from the final database (`OVERVIEW_ODB` for another) |
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
