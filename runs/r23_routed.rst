@@ -78,7 +78,43 @@ delay buffers on clk_q as they were.
 Sign-off
 --------
 
-Not run at this landing: the route finished at 04:52 and the finish
-stage, views and sign-off were still to come. The pending rows for
-signal and clock slew are removed (700cb19), so that sign-off judges both
-without a pending reason.
+``signoff run signoff/craton_gmp.toml -D variant=base -j 11 --record`` in
+the worktree at 2524f3e, after ``make -j4 views`` and ``make
+views-update``: ``SIGNOFF OPEN craton_gmp (not signed off): 28 passed;
+open: rtl; not applicable: frozen, antenna, levels, faults, record``
+(25 minutes).
+
+- Met: ``electrical`` (no signal pin over 320 ps, no capacitance over, at
+  every corner in both modes), ``clocks`` (no clock pin over 60 ps at TT;
+  port skews), ``slack`` (setup +13.6 ps SS, +128.1 ps TT, +190.0 ps FF;
+  hold +24.2, +16.5, +3.7 ps func and +18.7, +16.5, +3.7 ps shift), ``drc``,
+  ``lvs``, ``routing``, ``power`` (58.7 mW), ``ir`` (2.89%, 20.3 mV),
+  ``gatesim``, ``equiv``, ``bench``, ``coverage``, ``mutants``, ``sdc``,
+  ``crossings``, ``rebuilt``, ``goals`` and the rest.
+- Open: ``rtl``, its two ``tool:`` rows as before (470 registers, 22 SRAM
+  inputs behind the clock regions' gate copies).
+
+Our checks on the final database: the scan shift simulation (16 chains,
+954 shift cycles), floorplan and scan targets, the clone check (2524f3e)
+and the port timing script pass. The clock report, on sign-off's
+parasitics:
+
+==========  ===================  ===================
+Tree        slow: ins. / skew    fast: ins. / skew
+==========  ===================  ===================
+clk_core    344.3 / 33.4         228.7 / 31.2
+clk_h       395.4 / 52.2         274.5 / 52.6
+clk_q       411.2 / 53.7         286.9 / 55.7
+==========  ===================  ===================
+
+Insertion and skew are met on every tree (run 22: clk_core 352.6 ps, clk_q
+skew 99.3 ps). Five of the six crossing offsets are within 80 ps; clk_core
+to clk_q is -80.4 ps at slow (-75.4 ps fast; 24 endpoints, from
+``u_clock_reset.entry_delay[4]`` to ``u_clock_reset.rst_quarter``), where
+run 22 had -64.5 ps: the launching register is among the 126 below the
+delay buffer that the second clock session took out, and the session does
+not look at offsets. ``CLOCKS FAIL (1)``.
+
+``runs/signoff.csv`` and the text views in ``views/`` are from this run.
+
+Pictures: ``r23_overview.png`` (``make overview`` on the final database).

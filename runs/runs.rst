@@ -33,7 +33,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 20   sign-off (routed)     2580b82, dddc929   +23.7     0        +2.5 (shift)  9,123      0 (GRT)   0       14,857       hold met; 1 slew, 1 clock pin
 21   partial sign-off      45a71ad            met       0        met           n/a        0 (GRT)   0       n/a          slew worse (388 ps); dropped
 22   sign-off (routed)     e4b9bc7            +25.1     0        +3.3 (shift)  8,990      0 (GRT)   0       14,901       clock pins met; 19 slew pins SS
-23   detailed route (run)  242c50a            n/a       n/a      +6.4 (fast)   10,166     0 (GRT)   0       n/a          routed; no sign-off yet
+23   sign-off (routed)     242c50a            +13.6     0        +3.7 (FF)     10,166     0 (GRT)   0       n/a          only rtl open; 1 offset -80.4
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -101,6 +101,5 @@ and its hold buffer count is run 20's tree-stage sessions' with its own
 after global routing.
 Run 23 is run 22's databases to the first clock session after global
 routing with the flow of 242c50a from there on (``r23_routed.rst``); its
-hold figure is the fast func session's on the global route's parasitics,
-its hold buffer count (with the 10 before scan inputs) is the tree-stage sessions' with its
-own, and it had been routed but not signed off at the landing.
+timing is sign-off's on the routed database, and its hold buffer count
+(with the 10 before scan inputs) is the tree-stage sessions' with its own.

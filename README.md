@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Run 22 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r22_overview.png)
+![Run 23 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r23_overview.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -18,50 +18,38 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. The latest full sign-off is run 22
-(`runs/r22_routed.rst`): run 20's databases to global routing with the
-flow of e4b9bc7 from the clock session on, routed with no violation after 8
-passes in 1 h 50 min on 12 threads, signed off in the variant `base`:
-`SIGNOFF FAIL craton_gmp (not signed off): 24 passed; failed: drc, lvs,
-clocks; open: rtl, electrical`.
-- Clock slew at TT: met (every clock pin within 60 ps; run 20: one pin at
-  122.0 ps). `clocks` failed only on the pending row left with nothing
-  under it; the row is removed.
-- Signal slew: 19 pins at 322.2 to 331.8 ps at SS (TT and FF met), all on
-  one net of 68 loads that the last slow session after global routing
-  changed after its own rule had read it. Run 20's scan enable miss is gone.
-  The flow now ends the global route's sessions with a session that runs
-  the signal rule alone and swaps the driver of near slow loads for the
-  largest buffer (242c50a; 254 -> 189 ps on that net at global routing).
-- `drc` and `lvs`: every cell of the GDS off its place, because the
-  worktree's build folder carried the main checkout's KLayout technology
-  file, whose LEF paths are relative and pointed nowhere at that depth (the
-  merge made dummy cells); not a fault of the design, not run again.
+The block is not signed off: sign-off's only open item is `rtl`, its two
+`tool:` rows, and our clock report misses one offset by 0.4 ps. Run 23
+(`runs/r23_routed.rst`) is the latest full run: run 22's databases to the
+first clock session after global routing with the flow of 242c50a from
+there on, routed with no violation after 14 passes (2 h 31 min on 14
+threads), signed off in the variant `base` at 2524f3e (the commits after
+242c50a change checks and the pending file only):
+`SIGNOFF OPEN craton_gmp (not signed off): 28 passed; open: rtl`.
+- Met for the first time together: signal slew (320 ps) and clock slew at
+  TT (60 ps) at every corner in both modes, setup (+13.6 ps SS) and hold
+  (worst +3.7 ps, FF) at every corner in both modes, `drc`, `lvs`,
+  `routing`, `power` (58.7 mW), `ir` (2.89%), `equiv`, `gatesim`, `bench`,
+  `coverage`, `mutants`, `sdc`, `clocks`, `electrical`, `rebuilt` and the
+  rest.
 - `rtl`: the two `tool:` rows (470 registers and 22 SRAM inputs behind the
-  clock regions' gate copies); `make clones` stands in and passes.
-- Our clock report (on sign-off's parasitics): clk_core insertion 352.6 ps
-  (limit 350), clk_q skew 99.3 ps slow (limit 80); clk_h 397.3 / 58.6 ps;
-  all six crossing offsets within 80 ps (worst -75.5 ps fast).
+  clock regions' gate copies, which the check does not pair with the RTL's
+  gates); `make clones` stands in and passes.
+- Our checks: scan shift simulation (16 chains), floorplan and scan
+  targets, clone check and port timing pass. The clock report meets
+  insertion and skew on every tree (clk_core 344.3 ps, clk_q skew 53.7 ps;
+  run 22: 352.6 and 99.3 ps) and misses one crossing offset: clk_core to
+  clk_q -80.4 ps at slow (limit 80; 24 endpoints, a reset synchronizer
+  stage of the clock and reset unit into `rst_quarter`), moved from -64.5
+  ps by the delay buffer that the second clock session took out ahead of
+  clk_core's latest registers.
 
-Met on run 22 under sign-off: setup at every corner in both modes (+25.1
-ps SS), hold at every corner in both modes (worst +3.3 ps, shift FF),
-`power` (58.4 mW), `ir` (2.89%), `gatesim`, `equiv`, `bench`, `coverage`,
-`mutants`, `sdc`, `crossings`, `rebuilt` and the rest. Our scan shift
-simulation, floorplan and scan targets, port timing and (with the checks
-of 2524f3e) clone check pass. `runs/signoff.csv` still holds run 20's
-figures.
+Run 22 (`runs/r22_routed.rst`) had met clock slew and failed signal slew
+(19 pins on one net at SS), which run 23's last slew session mended; its
+`drc` and `lvs` failed on a GDS merged without the cells' LEF (a copied
+KLayout file in its build folder, not the design).
 
-Run 23 (`runs/r23_routed.rst`, flow of 242c50a) was routed with no
-violation after 14 passes (2 h 31 min on 14 threads) shortly before this
-landing and has no sign-off yet. It carries the two repairs for run 22's misses:
-a second clock session after global routing (`flow/grt_clock_groups.tcl`)
-that takes the tree builder's delay buffers out ahead of a clock's latest
-register and pads early register groups to within 45 ps of the latest, read
-once on the global route's parasitics (at global routing, slow: clk_q skew
-93.7 -> 48.5 ps, clk_core insertion 359.5 -> 353.5 ps, clk_core to clk_q
-offset -63.1 -> -75.8 ps), and the last slew session. Run 22 routed 6.9
-ps below its global-route clk_core insertion, so run 23's 353.5 ps would
-meet 350 by about 3 ps if it routes the same: an estimate, not a result.
+`runs/signoff.csv` and the text views in `views/` are run 23's.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -107,8 +95,11 @@ Closed:
   `rebuilt` passes.
 
 Open:
-- Signal slew at SS (run 22: 19 pins on one net) and our clock report
-  (clk_core insertion, clk_q skew); run 23 carries the repairs for both.
+- Our clock report's clk_core to clk_q offset (-80.4 ps at slow on run 23,
+  limit 80); the launching reset synchronizer stage sits in the group
+  below the delay buffer that the second clock session takes out, so the
+  session should leave the crossing registers' groups their offsets.
+- Sign-off's `rtl` `tool:` rows (unchanged since run 17).
 - The timing ECO's route (run 18) stopped with DRT-1231; `make signoff` now
   signs off the routed database of the base variant, and the ECO stage
   (`make flow-eco`) is kept off the sign-off path.
@@ -141,14 +132,14 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, every corner, OCV | no negative slack | +25.1 ps SS, +128.4 ps TT, +190.2 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 22 (e4b9bc7) |
-| Hold, every corner | no negative slack | met in both modes: func +24.9 ps SS, +14.7 ps TT, +4.3 ps FF; shift +10.7 ps SS, +11.0 ps TT, +3.3 ps FF; sign-off | run 22 |
-| Signal slew | 320 ps | 19 pins over at SS, 322.2 to 331.8 ps, one net of 68 loads; TT and FF met | run 22 |
-| Clock slew at TT | 60 ps | met: no clock pin over | run 22 |
+| Setup, every corner, OCV | no negative slack | +13.6 ps SS, +128.1 ps TT, +190.0 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 23 (242c50a) |
+| Hold, every corner | no negative slack | met in both modes: func +24.2 ps SS, +16.5 ps TT, +3.7 ps FF; shift +18.7 ps SS, +16.5 ps TT, +3.7 ps FF; sign-off | run 23 |
+| Signal slew | 320 ps | met at every corner in both modes (run 22: 19 pins over at SS) | run 23 |
+| Clock slew at TT | 60 ps | met: no clock pin over | runs 22 and 23 |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports within 7.5 ps | run 20, `scripts/port_timing.sh` |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 352.6, 397.3, 410.6 ps (slow, func, routed; clk_core misses); fast 240.5, 276.2, 295.0 ps | run 22, `make clocks` |
-| Skew per domain | 80 ps | 30.2, 58.6, 99.3 ps (slow, routed; clk_q misses); fast 43.8, 54.8, 78.3 ps | run 22 |
-| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -67.0 ps slow (clk_q to clk_h), -75.5 ps fast (clk_core to clk_q) | run 22 |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 344.3, 395.4, 411.2 ps (slow, func, routed); fast 228.7, 274.5, 286.9 ps | run 23, `make clocks` |
+| Skew per domain | 80 ps | 33.4, 52.2, 53.7 ps (slow, routed); fast 31.2, 52.6, 55.7 ps | run 23 |
+| Tree offsets at crossings | 80 ps | five of six within 80 ps; clk_core to clk_q -80.4 ps slow (misses), -75.4 ps fast | run 23 |
 | SLVT share | at most 28% of cells | 12.7% of 89,803 cells | run 14 |
 | Starting utilization, outline | 52%, near-square | 52.1%, die 156.06 x 156.06 um; 64.5% placed, 65% after routing | run 20 |
 | Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 20) | run 20 |
