@@ -90,9 +90,8 @@ Closed:
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner. The small text views in `views/`
-  are from run 20's routed database, on which `scripts/port_timing.sh`
-  passes (1,540 arcs a corner, largest difference 7.5 ps) and sign-off's
-  `rebuilt` passes.
+  are from run 23's routed database, on which `scripts/port_timing.sh`
+  and sign-off's `rebuilt` pass.
 
 Open:
 - Our clock report's clk_core to clk_q offset (-80.4 ps at slow on run 23,
