@@ -67,6 +67,11 @@ flow-cts:
 # hold sessions, and the last slow session finds little left to change. A
 # last session (5_1_slew) runs the signal rule alone on the routed result
 # of every repair (flow/grt_signal.tcl).
+# CLOCK_GRT_OFFSET (60 ps) is read as the plan reads arrivals (latest rise
+# at slow): run 23's entry_delay[4] to rst_quarter stood at -81.6 ps so read,
+# -75.8 ps in the clock report at global routing and -80.4 ps routed (limit
+# 80); on run 23's first clock session the crossing pads gave -59.0 ps slow
+# and -66.6 ps fast in the clock report at global routing.
 HOLD_GRT_STEPS = slow:func:5_1_clock_groups:5_1_design_slow \
                  fast:func:5_1_design_slow:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
                  typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
@@ -84,7 +89,7 @@ flow-grt: flow-cts
 	if [ ! $(FLOW_OUT)/5_1_clock_groups.odb -nt $(FLOW_OUT)/5_1_clock.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock_groups \
 	    CORNERS=slow HOLD_INPUT=5_1_clock.odb HOLD_OUTPUT=5_1_clock_groups.odb \
-	    CLOCK_GRT_SKEW=45 CLOCK_GRT_PAD_STEP=20 CLOCK_GRT_TRIM=3 || exit 1; \
+	    CLOCK_GRT_SKEW=45 CLOCK_GRT_PAD_STEP=20 CLOCK_GRT_TRIM=3 CLOCK_GRT_OFFSET=60 || exit 1; \
 	fi
 	for step in $(HOLD_GRT_STEPS); do \
 	  IFS=: read corner mode input output <<< "$$step"; \

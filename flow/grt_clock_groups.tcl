@@ -27,7 +27,11 @@
 #   register past the clock's latest;
 # - leaf pads: the same for each leaf net's registers, for groups whose
 #   far registers hang on a buffer of the first clock session's and leave
-#   the group no room as a whole.
+#   the group no room as a whole;
+# - crossing pads (when CLOCK_GRT_OFFSET is set, in ps): each register pair
+#   of a path from one divided clock to another whose offset, as the plan
+#   leaves it, exceeds CLOCK_GRT_OFFSET gets pads on the earlier register's
+#   leaf net (eco_clock_crossing_pads below).
 # Nothing is measured again in this session (the estimator does not follow
 # database edits, EST-0104); the next sessions and the clock report read
 # the result. Trial on run 22's first clock session (own scripts, clock
@@ -56,11 +60,31 @@ proc eco_clock_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Scan lockup latches only pass a chain on and are left as they are; the
+# tree builder's dummy loads (CKINVDC cells, no output) are no registers:
+# run 23's first plan gave one on an upper clk_q tree net ten pads
+proc eco_clock_is_register {sink} {
+  set sink_inst [sta::sta_to_db_inst [$sink instance]]
+  if {[string match DLL* [[$sink_inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$sink_inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_clock_group_plan {block} {
   set window $::env(CLOCK_GRT_SKEW)
   set step $::env(CLOCK_GRT_PAD_STEP)
   set trims $::env(CLOCK_GRT_TRIM)
   set plan {}
+  # Every clock's registers as the plan leaves them, for the crossings
+  set all_arrival [dict create]
+  set clock_of [dict create]
+  set latest_of [dict create]
   foreach divider {core half quarter} {
     set groups {}
     foreach inst [$block getInsts] {
@@ -73,17 +97,7 @@ proc eco_clock_group_plan {block} {
     set arrival [dict create]
     foreach group $groups {
       foreach sink [lindex $group 2] {
-        # Scan lockup latches only pass a chain on and are left as they are;
-        # the tree builder's dummy loads (CKINVDC cells, no output) are no
-        # registers: run 23's first plan gave one on an upper clk_q tree net
-        # ten pads
-        set sink_inst [sta::sta_to_db_inst [$sink instance]]
-        if {[string match DLL* [[$sink_inst getMaster] getName]]} continue
-        set drives 0
-        foreach other [$sink_inst getITerms] {
-          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set drives 1 }
-        }
-        if {!$drives} continue
+        if {![eco_clock_is_register $sink]} continue
         set value [get_property $sink arrival_max_rise]
         if {[string is double -strict $value]} {
           dict set arrival [get_full_name $sink] $value
@@ -205,6 +219,154 @@ proc eco_clock_group_plan {block} {
     }
     utl::info FLW 957 [format "clock %s: %d groups, %d delay buffers out, latest register %.1f ps, %d pads planned" \
       $divider [llength $groups] [llength $removed] $latest $padded]
+    set all_arrival [dict merge $all_arrival $arrival]
+    dict for {name value} $arrival {
+      dict set clock_of $name $divider
+    }
+    dict set latest_of $divider $latest
+  }
+  # Registers on the core clock ahead of its gate (the reset unit's
+  # synchronizers) launch into every divided clock: they count in the
+  # crossings as core registers, and nothing else in the plan moves them.
+  # Run 23's reset_request synchronizer stood at -75.4 ps from rst_quarter
+  # routed at the fast corner.
+  set mux [$block findInst u_clock_reset.u_core_mux.u_select]
+  if {$mux ne "NULL"} {
+    foreach group [clock_groups_of_net [[$mux findITerm Y] getNet]] {
+      if {[lindex $group 0] ne "net"} continue
+      foreach sink [lindex $group 2] {
+        if {![eco_clock_is_register $sink]} continue
+        set value [get_property $sink arrival_max_rise]
+        if {[string is double -strict $value]} {
+          dict set all_arrival [get_full_name $sink] $value
+          dict set clock_of [get_full_name $sink] core
+        }
+      }
+    }
+  }
+  if {[info exists ::env(CLOCK_GRT_OFFSET)]} {
+    lappend plan {*}[eco_clock_crossing_pads $block $all_arrival $clock_of $latest_of]
+  }
+  return $plan
+}
+
+# Crossings between the divided clocks: pairs {launch capture} of register
+# clock pins, for each endpoint of a path from one clock to another with
+# every register of the launching clock in the endpoint's fan-in
+proc eco_clock_crossing_pairs {arrival clock_of} {
+  set clocks [dict create core clk_core half clk_h quarter clk_q]
+  set pairs {}
+  dict for {launch launch_clock} $clocks {
+    dict for {capture capture_clock} $clocks {
+      if {$launch eq $capture} continue
+      set ends [find_timing_paths -from [get_clocks $launch_clock] -to [get_clocks $capture_clock] \
+                  -path_delay max -group_path_count 10000000 -endpoint_path_count 1]
+      set count 0
+      foreach end $ends {
+        set capture_pin [get_property $end endpoint_clock_pin]
+        if {$capture_pin eq ""} continue
+        set capture_name [get_full_name $capture_pin]
+        if {![dict exists $clock_of $capture_name] || [dict get $clock_of $capture_name] ne $capture} continue
+        foreach start [get_fanin -to [get_property $end endpoint] -startpoints_only -flat] {
+          # A register is named by its clock pin, whichever pin the search
+          # gives as its start
+          set launch_name [get_full_name $start]
+          if {![dict exists $clock_of $launch_name]} {
+            set launch_name "[get_full_name [$start instance]]/CLK"
+          }
+          if {[dict exists $clock_of $launch_name] && [dict get $clock_of $launch_name] eq $launch} {
+            lappend pairs [list $launch_name $capture_name]
+            incr count
+          }
+        }
+      }
+      utl::info FLW 955 [format "crossing %s -> %s: %d endpoints, %d register pairs" \
+        $launch_clock $capture_clock [llength $ends] $count]
+    }
+  }
+  return $pairs
+}
+
+# Crossing pads: where a crossing's offset (launch less capture arrival)
+# exceeds CLOCK_GRT_OFFSET after the trims and pads above, the earlier
+# register's leaf net gets pads, as many as bring the offset within it
+# without taking a register of the leaf past its clock's latest or another
+# crossing of the leaf's registers past the limit. Run 23 routed clk_core
+# to clk_q at -80.4 ps (limit 80): the trim of delaybuf_8_clk_core_gated
+# took the reset unit's entry_delay[4] 16.7 ps earlier, while rst_quarter,
+# which captures from it, sat at 430 ps among clk_q's latest registers.
+proc eco_clock_crossing_pads {block arrival clock_of latest_of} {
+  set limit $::env(CLOCK_GRT_OFFSET)
+  set step $::env(CLOCK_GRT_PAD_STEP)
+  set pairs [eco_clock_crossing_pairs $arrival $clock_of]
+  # Pairs by register, and each register's leaf net with its registers
+  set pairs_of [dict create]
+  foreach pair $pairs {
+    foreach name $pair {
+      dict lappend pairs_of $name $pair
+    }
+  }
+  set leaf_of [dict create]
+  set members_of [dict create]
+  dict for {name value} $arrival {
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net_name [[$iterm getNet] getName]
+    dict set leaf_of $name $net_name
+    dict lappend members_of $net_name [list $name $iterm]
+  }
+  set worst 0.0
+  foreach pair $pairs {
+    lassign $pair launch capture
+    set offset [expr {[dict get $arrival $launch] - [dict get $arrival $capture]}]
+    if {abs($offset) > abs($worst)} { set worst $offset }
+  }
+  utl::info FLW 954 [format "crossings: %d register pairs, worst offset %+.1f ps as planned (limit %s)" \
+    [llength $pairs] $worst $limit]
+  set plan {}
+  set padded [dict create]
+  foreach pair [lsort -unique $pairs] {
+    lassign $pair launch capture
+    set offset [expr {[dict get $arrival $launch] - [dict get $arrival $capture]}]
+    if {abs($offset) <= $limit} continue
+    set early [expr {$offset < 0 ? $launch : $capture}]
+    if {![dict exists $leaf_of $early]} continue
+    set net_name [dict get $leaf_of $early]
+    if {[dict exists $padded $net_name]} continue
+    set members [dict get $members_of $net_name]
+    set names [lmap member $members {lindex $member 0}]
+    set high [tcl::mathfunc::max {*}[lmap name $names {dict get $arrival $name}]]
+    set latest [dict get $latest_of [dict get $clock_of $early]]
+    set want [expr {int(ceil((abs($offset) - $limit) / $step))}]
+    set room [expr {int(floor(($latest - $high) / $step))}]
+    set count [expr {max(0, min($want, $room))}]
+    # No other crossing of the leaf's registers may end past the limit, or
+    # past where it stood if it was there already
+    while {$count > 0} {
+      set ok 1
+      foreach name $names {
+        if {![dict exists $pairs_of $name]} continue
+        foreach other [dict get $pairs_of $name] {
+          lassign $other other_launch other_capture
+          set before [expr {[dict get $arrival $other_launch] - [dict get $arrival $other_capture]}]
+          set shift [expr {$count * $step}]
+          set after $before
+          if {[lsearch -exact $names $other_launch] >= 0} { set after [expr {$after + $shift}] }
+          if {[lsearch -exact $names $other_capture] >= 0} { set after [expr {$after - $shift}] }
+          if {abs($after) > max($limit, abs($before))} { set ok 0 }
+        }
+      }
+      if {$ok} break
+      incr count -1
+    }
+    utl::info FLW 953 [format "crossing %s -> %s at %+.1f ps: leaf %s, %d registers up to %.1f ps against the latest %.1f, %d pads" \
+      $launch $capture $offset $net_name [llength $names] $high $latest $count]
+    if {$count == 0} continue
+    dict set padded $net_name 1
+    lappend plan [list net [lmap member $members {lindex $member 1}] $count]
+    foreach name $names {
+      dict set arrival $name [expr {[dict get $arrival $name] + $count * $step}]
+    }
   }
   return $plan
 }
