@@ -60,8 +60,15 @@ flow-cts:
 # registers (flow/grt_clock_groups.tcl), then hold repair again on the
 # global route's parasitics in sessions of one corner and one mode each
 # (flow/hold_repair.tcl; the fast shift session also buffers scan inputs
-# short of ECO_SCAN_PORT_MARGIN), written back as the global route's result. Copies keep their times, so that a finished repair is not
-# taken for a new global route.
+# short of ECO_SCAN_PORT_MARGIN), written back as the global route's result.
+# Copies keep their times, so that a finished repair is not taken for a new
+# global route: the global route's own database is kept as
+# 5_1_grt_global.odb when 5_1_grt.odb is newer than it and is not the
+# chain's copy, which 5_1_grt.chain marks with the copy's time. Up to run
+# 23 the test was "newer than the last hold session's database", which a
+# second make after a whole chain, or a hold database taken away to run the
+# sessions again, mistook for a new global route (found in run 23's first
+# start).
 # The slow session runs first too, so that its slew repair (with the case-
 # held scan and test nets released, and GRT_SLEW_MARGIN) comes before the
 # hold sessions, and the last slow session finds little left to change. A
@@ -78,7 +85,9 @@ HOLD_GRT_STEPS = slow:func:5_1_clock_groups:5_1_design_slow \
 
 flow-grt: flow-cts
 	$(ORFS) $(FLOW_OUT)/5_1_grt.odb
-	if [ $(FLOW_OUT)/5_1_grt.odb -nt $(FLOW_OUT)/5_1_hold_slow.odb ]; then \
+	if [ $(FLOW_OUT)/5_1_grt.odb -nt $(FLOW_OUT)/5_1_grt_global.odb ] && \
+	   { [ $(FLOW_OUT)/5_1_grt.odb -nt $(FLOW_OUT)/5_1_grt.chain ] || \
+	     [ $(FLOW_OUT)/5_1_grt.chain -nt $(FLOW_OUT)/5_1_grt.odb ]; }; then \
 	  cp -p $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt_global.odb; \
 	fi
 	if [ ! $(FLOW_OUT)/5_1_clock.odb -nt $(FLOW_OUT)/5_1_grt_global.odb ]; then \
@@ -107,6 +116,7 @@ flow-grt: flow-cts
 	fi
 	if [ $(FLOW_OUT)/5_1_slew.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \
 	  cp -p $(FLOW_OUT)/5_1_slew.odb $(FLOW_OUT)/5_1_grt.odb; \
+	  touch -r $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt.chain; \
 	fi
 
 flow-route: flow-grt
