@@ -775,6 +775,26 @@ ps), as recorded with run 16. Routed and extracted (run 17), every offset
 is within 80 ps at both corners (worst -66.3 ps slow, -76.6 ps fast), and
 clk_core's insertion is 353.8 ps at the slow corner.
 
+Two clock sessions follow global routing, read on its parasitics at the
+slow corner (``flow/grt_clock.tcl``). The first splits clock nets whose far
+loads see a slow edge (``flow/eco_clock.tcl``). The second
+(``flow/grt_clock_groups.tcl``) balances each divided clock's register
+groups, where the placement estimate of the tree stage misplaces them: it
+takes out up to three of the tree builder's delay buffers ahead of a clock's
+latest register when every register below stays within 45 ps of the new
+latest, pads register groups and leaf nets that begin more than 45 ps before
+their clock's latest, and then pads the earlier register's leaf net of each
+crossing whose offset exceeds 60 ps as the session reads it (latest rise at
+slow), without taking a register past its clock's latest or another
+crossing past the limit. The registers on the core clock ahead of its gate
+(the reset synchronizers) count there as clk_core's. In run 23, which had
+no crossing pads, the first removed delay buffer took the reset unit's
+``entry_delay[4]`` 16.7 ps earlier while ``rst_quarter``, which captures
+from it, sat among clk_q's latest registers, and the routed offset was
+-80.4 ps; with the crossing pads (run 24, from an empty build folder, whose
+session read the same arrivals) it is -62.7 ps slow and -65.5 ps fast
+routed, and every offset is within 80 ps at both corners (worst -65.5 ps).
+
 With both corners loaded, OpenSTA gives the cells up to a divided clock's
 gate slow-corner delays at the fast corner too, which showed about 10,000
 hold misses that one corner alone does not have. Hold is therefore repaired

@@ -34,6 +34,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 21   partial sign-off      45a71ad            met       0        met           n/a        0 (GRT)   0       n/a          slew worse (388 ps); dropped
 22   sign-off (routed)     e4b9bc7            +25.1     0        +3.3 (shift)  8,990      0 (GRT)   0       14,901       clock pins met; 19 slew pins SS
 23   sign-off (routed)     242c50a            +13.6     0        +3.7 (FF)     10,166     0 (GRT)   0       n/a          only rtl open; 1 offset -80.4
+24   sign-off (routed)     ec7706a, a7d292e   +10.0     0        +0.5 (FF)     10,128     0 (GRT)   0       15,034       empty folder; only rtl open
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -103,3 +104,8 @@ Run 23 is run 22's databases to the first clock session after global
 routing with the flow of 242c50a from there on (``r23_routed.rst``); its
 timing is sign-off's on the routed database, and its hold buffer count
 (with the 10 before scan inputs) is the tree-stage sessions' with its own.
+Run 24 is the whole flow from an empty build folder (``r24_routed.rst``):
+ec7706a to global routing, a7d292e from the clock sessions on (the flow
+differs only there); its timing is sign-off's on the routed database, its
+hold buffer count includes the 11 before scan inputs, and its area is the
+router's design area.

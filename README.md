@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Run 23 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r23_overview.png)
+![Run 24 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r24_overview.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -19,37 +19,37 @@ Run records are in `runs/`.
 ## Status
 
 The block is not signed off: sign-off's only open item is `rtl`, its two
-`tool:` rows, and our clock report misses one offset by 0.4 ps. Run 23
-(`runs/r23_routed.rst`) is the latest full run: run 22's databases to the
-first clock session after global routing with the flow of 242c50a from
-there on, routed with no violation after 14 passes (2 h 31 min on 14
-threads), signed off in the variant `base` at 2524f3e (the commits after
-242c50a change checks and the pending file only):
+`tool:` rows; every check of ours passes. Run 24 (`runs/r24_routed.rst`)
+is the latest full run, the whole flow from an empty build folder on 12
+threads (ec7706a to global routing, a7d292e from the clock sessions on; the
+flow differs only there), routed with no violation after 16 passes (2 h 27
+min), 3 h 16 min from the empty folder to the final database, signed off in
+the variant `base` at a7d292e:
 `SIGNOFF OPEN craton_gmp (not signed off): 28 passed; open: rtl`.
-- Met for the first time together: signal slew (320 ps) and clock slew at
-  TT (60 ps) at every corner in both modes, setup (+13.6 ps SS) and hold
-  (worst +3.7 ps, FF) at every corner in both modes, `drc`, `lvs`,
-  `routing`, `power` (58.7 mW), `ir` (2.89%), `equiv`, `gatesim`, `bench`,
-  `coverage`, `mutants`, `sdc`, `clocks`, `electrical`, `rebuilt` and the
-  rest.
+- Met: signal slew (320 ps; worst 286 ps SS) and clock slew at TT (60 ps;
+  worst 50.1 ps) at every corner in both modes, setup (+10.0 ps SS) and
+  hold (worst +0.5 ps, FF, on an SRAM read address) at every corner in both
+  modes, `drc`, `lvs`, `routing`, `power` (58.7 mW), `ir` (2.89%), `equiv`,
+  `gatesim`, `bench`, `coverage`, `mutants`, `sdc`, `clocks`,
+  `electrical`, `rebuilt` and the rest.
 - `rtl`: the two `tool:` rows (470 registers and 22 SRAM inputs behind the
   clock regions' gate copies, which the check does not pair with the RTL's
-  gates); `make clones` stands in and passes.
-- Our checks: scan shift simulation (16 chains), floorplan and scan
-  targets, clone check and port timing pass. The clock report meets
-  insertion and skew on every tree (clk_core 344.3 ps, clk_q skew 53.7 ps;
-  run 22: 352.6 and 99.3 ps) and misses one crossing offset: clk_core to
-  clk_q -80.4 ps at slow (limit 80; 24 endpoints, a reset synchronizer
-  stage of the clock and reset unit into `rst_quarter`), moved from -64.5
-  ps by the delay buffer that the second clock session took out ahead of
-  clk_core's latest registers.
+  gates; the same with signoff 1.6d on run 24); `make clones` stands in and
+  passes.
+- Our checks all pass on run 24: the clock report (`CLOCKS PASS`: insertion,
+  skew and every crossing offset within its limit at both corners in func;
+  clk_core 346.0 ps, worst skew 56.8 ps, worst offset -65.5 ps), the scan
+  shift simulation (16 chains), floorplan and scan targets, the four-state
+  check, the clone check and port timing.
+- The clk_core to clk_q offset that run 23 missed (-80.4 ps) is -62.7 ps
+  slow and -65.5 ps fast: the second clock session now pads the earlier
+  register's leaf of each crossing over 60 ps as it reads it (a7d292e).
 
-Run 22 (`runs/r22_routed.rst`) had met clock slew and failed signal slew
-(19 pins on one net at SS), which run 23's last slew session mended; its
-`drc` and `lvs` failed on a GDS merged without the cells' LEF (a copied
-KLayout file in its build folder, not the design).
-
-`runs/signoff.csv` and the text views in `views/` are run 23's.
+Run 24 is not one `make signoff`: the views committed before it were run
+23's, so it ran the flow, the views, `make views-update` and sign-off as
+separate commands (as its record lists). `runs/signoff.csv` and the text
+views in `views/` are run 24's; a clean `make signoff FLOW_CORES=12` at
+this commit is expected to rebuild them unchanged, but has not been run.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -90,28 +90,32 @@ Closed:
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner. The small text views in `views/`
-  are from run 23's routed database, on which `scripts/port_timing.sh`
+  are from run 24's routed database, on which `scripts/port_timing.sh`
   and sign-off's `rebuilt` pass.
 
 Open:
-- Our clock report's clk_core to clk_q offset (-80.4 ps at slow on run 23,
-  limit 80); the launching reset synchronizer stage sits in the group
-  below the delay buffer that the second clock session takes out, so the
-  session should leave the crossing registers' groups their offsets.
-- Sign-off's `rtl` `tool:` rows (unchanged since run 17).
-- The timing ECO's route (run 18) stopped with DRT-1231; `make signoff` now
+- Sign-off's `rtl` `tool:` rows (unchanged since run 17, again on run 24
+  with signoff 1.6d); the block cannot be signed off while they stand.
+- Thin margins on run 24: hold +0.5 ps at FF on a deskew read row register
+  into an SRAM read address (the SRAM's timing rests on the kit's
+  typical-only model), clk_core's insertion 4 ps inside 350 ps, and the
+  crossing pads read the slow corner only while the fast corner's clk_core
+  to clk_q offset (-65.5 ps) is the larger.
+- The timing ECO's route (run 18) stopped with DRT-1231; `make signoff`
   signs off the routed database of the base variant, and the ECO stage
   (`make flow-eco`) is kept off the sign-off path.
-- `flow/flow.mk` copies the global route's database over its kept copy
-  whenever the last hold session's database is missing (found when
-  sessions were run again by hand in run 23's first start); a clean build
-  does not meet it.
-- Run time: run 22's detailed route took 1 h 50 min on 12 threads; from an
-  empty build folder the flow takes about 2 h 30 min, and sign-off about 25
-  minutes.
-- The release: views from the release database, `--release` and the
-  release section wait for a signed-off run.
+- Run time: from an empty build folder to the final database 3 h 16 min on
+  12 threads (detailed route 2 h 27 min), sign-off 23 minutes (run 24).
+- The release (1.0): one `make signoff` from a clean checkout of main with
+  run 24's views committed has not been run; `--release` and the release
+  section wait for it (and for a signed-off run).
 - SRAM timing rests on the kit's typical-only model and is an estimate.
+
+Closed this session: the clk_core to clk_q offset (crossing pads, a7d292e;
+run 24), and `flow/flow.mk`'s copy guard, which took a second make after a
+whole chain, or a hold database taken away, for a new global route and ran
+the sessions again on the repaired database (d5168e3, tested on the guard
+alone in a shell; not met by run 24, which made the chain once).
 
 ### RTL freeze and outline
 
@@ -131,19 +135,19 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, every corner, OCV | no negative slack | +13.6 ps SS, +128.1 ps TT, +190.0 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 23 (242c50a) |
-| Hold, every corner | no negative slack | met in both modes: func +24.2 ps SS, +16.5 ps TT, +3.7 ps FF; shift +18.7 ps SS, +16.5 ps TT, +3.7 ps FF; sign-off | run 23 |
-| Signal slew | 320 ps | met at every corner in both modes (run 22: 19 pins over at SS) | run 23 |
-| Clock slew at TT | 60 ps | met: no clock pin over | runs 22 and 23 |
-| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports within 7.5 ps | run 20, `scripts/port_timing.sh` |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 344.3, 395.4, 411.2 ps (slow, func, routed); fast 228.7, 274.5, 286.9 ps | run 23, `make clocks` |
-| Skew per domain | 80 ps | 33.4, 52.2, 53.7 ps (slow, routed); fast 31.2, 52.6, 55.7 ps | run 23 |
-| Tree offsets at crossings | 80 ps | five of six within 80 ps; clk_core to clk_q -80.4 ps slow (misses), -75.4 ps fast | run 23 |
+| Setup, every corner, OCV | no negative slack | +10.0 ps SS, +117.1 ps TT, +181.1 ps FF (func); shift +4.29 ns SS; sign-off on the routed database (no ECO) | run 24 (a7d292e) |
+| Hold, every corner | no negative slack | met in both modes: func +25.7 ps SS, +17.7 ps TT, +0.5 ps FF; shift +16.4 ps SS, +17.7 ps TT, +0.5 ps FF; sign-off | run 24 |
+| Signal slew | 320 ps | met at every corner in both modes, worst 286 ps SS (run 22: 19 pins over at SS) | run 24 |
+| Clock slew at TT | 60 ps | met: no clock pin over, worst 50.1 ps | run 24 (also runs 22 and 23) |
+| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports: no arc over 5 ps or 5% (largest difference 10.8 ps on a scan output, within 5%) | run 24, `scripts/port_timing.sh` |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 346.0, 396.3, 411.5 ps (slow, func, routed); fast 230.5, 275.5, 286.4 ps | run 24, `make clocks` |
+| Skew per domain | 80 ps | 37.4, 54.3, 55.7 ps (slow, routed); fast 33.3, 54.5, 56.8 ps | run 24 |
+| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -62.7 ps slow (clk_core to clk_q), -65.5 ps fast (run 23: -80.4 ps slow) | run 24 |
 | SLVT share | at most 28% of cells | 12.7% of 89,803 cells | run 14 |
 | Starting utilization, outline | 52%, near-square | 52.1%, die 156.06 x 156.06 um; 64.5% placed, 65% after routing | run 20 |
-| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 20) | run 20 |
+| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 24) | run 24 |
 | Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7 with no violation, 813 of 2,438 M7 tracks kept free; sign-off `routing`, `lvs` and `drc` pass | run 20 |
-| Static IR drop | at most 3% per rail | 2.89% (20.3 mV) on the worse rail, with the grid and bump pads of 50f1c88 and each SRAM at its model's power plus 1.1 mW; run 17: VDD 2.58%, VSS 2.89% | run 20, sign-off `ir` |
+| Static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.89% (20.3 mV), with the grid and bump pads of 50f1c88 and each SRAM at its model's power plus 1.1 mW | run 24, sign-off `ir` |
 | Placed instances | planned about 50,000 | 72,513 placed (run 8); 85,119 after routing without fill and taps, 9,123 of them hold buffers (run 20) | runs 8 and 20 |
 
 ## Tools
@@ -169,7 +173,7 @@ package `rumur`).
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
 | `make port-timing` | Ports of the slow and fast timing models against the flat netlist with its parasitics (5 ps or 5%) |
 | `make xcheck`, `make scan`, `make clocks`, `make clones` | Four-state check, scan shift through every chain, clock tree report, clock region copies against their gates |
-| `make signoff` | The whole flow to GDS with the timing ECO, the views, the full sign-off run on the ECO's final database, the floorplan and scan targets, the three checks above and the port timing script |
+| `make signoff` | The whole flow to GDS (base variant, no ECO stage), the views, the full sign-off run on the routed database, the floorplan and scan targets, the four checks above and the port timing script; `FLOW_CORES` sets the flow's threads (run 24: 12) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
