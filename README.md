@@ -79,7 +79,7 @@ Closed:
   min on 14 threads.
 - Hold at every corner in both modes, and setup, under sign-off on a routed
   database (run 20: worst hold +2.5 ps, shift FF; setup +23.7 ps SS).
-- CI (`make ci`, bench beside the flow) passed in 571 s at the previous
+- CI (`make ci`, bench beside the flow) passed in 726 s at the previous
   landing, where the closure issue quotes 1,582 s.
 - ECO sessions (run 18): one corner, mode and repair each, sharing one
   detailed route; a clock session buffers clock nets whose far loads see a
