@@ -13,9 +13,17 @@ if [[ ! -f $odb ]]; then
   echo "CLOCKS FAIL: no database $odb"
   exit 1
 fi
-# Sign-off names its parasitics by corner (SS, FF)
-declare -A corner_file=([slow]=SS [fast]=FF)
-for corner in slow fast; do
+# Sign-off names its parasitics by corner (SS, TT, FF). The targets are
+# judged at slow and fast in both modes; CLOCK_REPORT_CASES (mode:corner
+# words) replaces that list, as func:typical does for the integration
+# notes' typical figures.
+declare -A corner_file=([slow]=SS [typical]=TT [fast]=FF)
+cases=(${CLOCK_REPORT_CASES:-func:slow func:fast shift:slow shift:fast})
+for corner in $(printf '%s\n' "${cases[@]#*:}" | sort -u); do
+  if [[ -z ${corner_file[$corner]+set} ]]; then
+    echo "CLOCKS FAIL: unknown corner $corner (slow, typical or fast)"
+    exit 1
+  fi
   file=$spef
   [[ -d $spef ]] && file=$spef/${corner_file[$corner]}.spef
   if [[ -n $spef && $spef != global_routing && ! -f $file ]]; then
@@ -36,11 +44,12 @@ run() {
   echo $? >"$out/${mode}_$corner.rc"
 }
 
-cases=(func:slow func:fast shift:slow shift:fast)
 rm -f "$out"/*.txt "$out"/*.rc
 for (( i = 0; i < ${#cases[@]}; i += 2 )); do
   run ${cases[i]/:/ } &
-  run ${cases[i+1]/:/ } &
+  if (( i + 1 < ${#cases[@]} )); then
+    run ${cases[i+1]/:/ } &
+  fi
   wait
 done
 

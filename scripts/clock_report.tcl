@@ -62,9 +62,11 @@ proc finish {} {
 }
 
 # Liberty for the corner
-set corner_tags [dict create slow SS fast FF]
+# The typical corner is reported for the integration notes; the targets
+# are judged at slow and fast (scripts/clock_report.sh)
+set corner_tags [dict create slow SS typical TT fast FF]
 if {![dict exists $corner_tags $corner]} {
-  judge 0 "unknown corner '$corner' (slow or fast)"
+  judge 0 "unknown corner '$corner' (slow, typical or fast)"
   finish
 }
 set tag [dict get $corner_tags $corner]
