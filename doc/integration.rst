@@ -52,26 +52,28 @@ ends on the block's clk_q edge, and the chip top can compare it with the PHY's
 clk_q to check the alignment.
 
 Insertion delay, from the clock pin to the registers' clock pins (mean of
-early and late arrival), on run 24's routed database with sign-off's
-extracted parasitics, func mode (``make clocks``); the views' SDC and Liberty carry the same tree. The chip top balances
-its clk_core and clk_cfg trees to the mean:
+early and late arrival), on run 25's routed database (the release run, equal to run 24's)
+with sign-off's extracted parasitics, func mode (``make clocks``; the
+typical corner with ``CLOCK_REPORT_CASES=func:typical``); the views' SDC
+and Liberty carry the same tree. The chip top balances its clk_core and
+clk_cfg trees to the mean:
 
-==========  =====================  =====================
-Tree        Slow: min, mean, max   Fast: min, mean, max
-==========  =====================  =====================
-clk_core    308.6, 331.3, 346.0    197.2, 217.2, 230.5
-clk_h       342.0, 360.1, 396.3    221.0, 238.0, 275.5
-clk_q       355.8, 372.6, 411.5    229.6, 252.8, 286.4
-clk_cfg     362.9, 367.7, 369.2    213.6, 215.8, 216.7
-==========  =====================  =====================
+==========  =======================  =======================  =======================
+Tree        Slow: min, mean, max     Typical: min, mean, max  Fast: min, mean, max
+==========  =======================  =======================  =======================
+clk_core    308.6, 331.3, 346.0      236.5, 256.9, 269.9      197.2, 217.2, 230.5
+clk_h       342.0, 360.1, 396.3      263.4, 280.3, 317.1      221.0, 238.0, 275.5
+clk_q       355.8, 372.6, 411.5      274.7, 293.3, 328.1      229.6, 252.8, 286.4
+clk_cfg     362.9, 367.7, 369.2      268.0, 271.1, 272.2      213.6, 215.8, 216.7
+==========  =======================  =======================  =======================
 
 clk_h and clk_q start at the clk_core pin. At the registers where two trees
-meet, the offsets are within 80 ps (worst clk_core to clk_q -62.7 ps and
-clk_q to clk_h +60.1 ps at the slow corner, clk_core to clk_q -65.5 ps at
-the fast). Run 24 meets every insertion, skew and offset target of the
-clock report; it is not signed off (sign-off's ``rtl`` check stays open, see
-the README), so these figures are not yet a release's. The typical corner
-is not reported by the clock report.
+meet, the offsets are within 80 ps at every corner (worst clk_core to clk_q
+-62.7 ps and clk_q to clk_h +60.1 ps at the slow corner, -57.6 and +54.0 ps
+at the typical, clk_core to clk_q -65.5 ps at the fast). Run 25 meets every
+insertion, skew and offset target of the clock report, and its figures
+equal run 24's. The block is not signed off (sign-off's ``rtl`` check
+stays open, see the README), and release 1.0 is not yet recorded.
 
 clk_cfg (100 MHz) is asynchronous to clk_core. scan_clk (100 MHz) is used
 only in shift, where ``test_mode`` and ``scan_en`` are both 1.
@@ -156,9 +158,9 @@ register, with its chain, position, cell and clock tree).
 Every chain holds 826 scan registers and shifts in 826 scan_clk cycles. A
 lockup latch (``DLLx1``) stands wherever a chain passes from one tree to
 another: chains 0, 3 and 15 have one and chain 11 has two (13,216 registers
-and 5 latches in all, runs 17 and 24); a latch adds no cycle. The scan shift
+and 5 latches in all, runs 17, 24 and 25); a latch adds no cycle. The scan shift
 simulation (``make scan``) gives each chain's length and whether it
-inverts: on run 24's routed database every chain shifts 826 cycles and
+inverts: on run 25's routed database every chain shifts 826 cycles and
 none inverts (``SCAN PASS``, 16 chains, 954 cycles). Shift is timed at 100 MHz with 4 ns budgets each way on the
 scan ports. The SRAMs are on no chain, and their write enables are held
 low while ``scan_en`` is high.

@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Run 24 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r24_overview.png)
+![Release 1.0 (run 25) after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r25_overview.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -18,38 +18,41 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off: sign-off's only open item is `rtl`, its two
-`tool:` rows; every check of ours passes. Run 24 (`runs/r24_routed.rst`)
-is the latest full run, the whole flow from an empty build folder on 12
-threads (ec7706a to global routing, a7d292e from the clock sessions on; the
-flow differs only there), routed with no violation after 16 passes (2 h 27
-min), 3 h 16 min from the empty folder to the final database, signed off in
-the variant `base` at a7d292e:
-`SIGNOFF OPEN craton_gmp (not signed off): 28 passed; open: rtl`.
-- Met: signal slew (320 ps; worst 286 ps SS) and clock slew at TT (60 ps;
-  worst 50.1 ps) at every corner in both modes, setup (+10.0 ps SS) and
-  hold (worst +0.5 ps, FF, on an SRAM read address) at every corner in both
-  modes, `drc`, `lvs`, `routing`, `power` (58.7 mW), `ir` (2.89%), `equiv`,
-  `gatesim`, `bench`, `coverage`, `mutants`, `sdc`, `clocks`,
-  `electrical`, `rebuilt` and the rest.
-- `rtl`: the two `tool:` rows (470 registers and 22 SRAM inputs behind the
-  clock regions' gate copies, which the check does not pair with the RTL's
-  gates; the same with signoff 1.6d on run 24); `make clones` stands in and
-  passes.
-- Our checks all pass on run 24: the clock report (`CLOCKS PASS`: insertion,
-  skew and every crossing offset within its limit at both corners in func;
-  clk_core 346.0 ps, worst skew 56.8 ps, worst offset -65.5 ps), the scan
-  shift simulation (16 chains), floorplan and scan targets, the four-state
-  check, the clone check and port timing.
-- The clk_core to clk_q offset that run 23 missed (-80.4 ps) is -62.7 ps
-  slow and -65.5 ps fast: the second clock session now pads the earlier
-  register's leaf of each crossing over 60 ps as it reads it (a7d292e).
+The block is not signed off. Release 1.0 is not yet recorded: its run,
+run 25 (`runs/r25_release.rst`), is one `make signoff FLOW_CORES=12
+SIGNOFF_CORES=11` from a clean checkout of main at ee848b3 with an empty
+build folder and the locked limits beside it, and it had not ended when
+this session had to land. On this session's machine the flow took 6 h
+25 min to the final database, twice run 24's time for the same result
+(the same hold buffers, pads and violations after every route pass), so
+sign-off started at 21:56 and was still running at landing:
+- Passed by then (24 checks): `lock`, `rebuilt` (the committed views
+  against this run's), `size`, `placement`, `structure`, `design`, `grid`,
+  `macros`, `bench`, `crossings`, `coverage`, `lvs`, `electrical`,
+  `parasitics`, `slack` (setup and hold at every corner in both modes),
+  `corners`, `gatesim`, `power`, `drc`, `mutants`, `ir` (VDD 2.58%,
+  VSS 2.89%) and `equiv`; `frozen` and `antenna` not applicable.
+- `rtl`: open, 4 of 6 items passed, the two `tool:` rows of
+  `signoff/pending` (470 registers and 22 SRAM inputs behind the clock
+  regions' gate copies, which the check does not pair with the RTL's
+  gates; the same with signoff 1.6d on runs 17, 20 and 24); `make clones`
+  stands in and passes.
+- Not ended at landing: `routing`, `clocks`, `sdc`, `constrained`,
+  `exceptions`, `goals`, `record`.
+- Our checks, which `make signoff` runs after sign-off, ran instead beside
+  it on run 25's final database from a second checkout of the same commit,
+  and all pass: the clock report (`CLOCKS PASS`, every figure equal to run
+  24's: clk_core insertion 346.0 ps slow, worst offset -65.5 ps fast), the
+  scan shift simulation (16 chains, 954 cycles), floorplan and scan
+  targets, the four-state check, the clone check and port timing (1,540
+  arcs a corner, none differing).
+- The text views that run 25 built are byte for byte the committed ones
+  (run 24's), and its overview picture is run 24's.
 
-Run 24 is not one `make signoff`: the views committed before it were run
-23's, so it ran the flow, the views, `make views-update` and sign-off as
-separate commands (as its record lists). `runs/signoff.csv` and the text
-views in `views/` are run 24's; a clean `make signoff FLOW_CORES=12` at
-this commit is expected to rebuild them unchanged, but has not been run.
+Run 24 (`runs/r24_routed.rst`, the same flow from an empty build folder,
+signed off as separate commands) gave `SIGNOFF OPEN craton_gmp (not signed
+off): 28 passed; open: rtl`; the targets table below gives its figures
+where run 25's sign-off had not yet reported them.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -68,54 +71,58 @@ Closed:
   16's placement in which each SRAM writes where it reads; clean on run
   17's routed database).
 - Clock regions: each dividing gate is cloned for the west and east halves
-  of the core on one trunk (4d7e97c, rule of fb6a781). Routed (run 17),
-  all six crossing offsets are within 80 ps at both corners (run 14: four
-  over, worst -117.1 ps), and hold took 9,202 buffers (run 14: 13,999).
-- Static IR drop within 3% on both rails with the grid of 50f1c88 (run 17:
-  VDD 2.58%, VSS 2.89%; run 20: 2.89% on the worse rail).
-- Detailed routing converges with the clock regions: no violation after 13
-  passes in 3 h 43 min on 15 threads (run 17), where run 16 stalled at 27;
-  run 20, with the clock session before routing, after 9 passes in 1 h 39
-  min on 14 threads.
-- Hold at every corner in both modes, and setup, under sign-off on a routed
-  database (run 20: worst hold +2.5 ps, shift FF; setup +23.7 ps SS).
-- CI (`make ci`, bench beside the flow) passed in 726 s at the previous
+  of the core on one trunk (4d7e97c, rule of fb6a781), and the second clock
+  session pads the earlier register's leaf of each crossing over 60 ps
+  (a7d292e). All six crossing offsets are within 80 ps at both corners
+  (run 25: worst -65.5 ps fast; run 14: four over, worst -117.1 ps).
+- Static IR drop within 3% on both rails with the grid of 50f1c88 (run 25:
+  VDD 2.58%, VSS 2.89%).
+- Hold at every corner in both modes, and setup, under sign-off on the
+  routed database (run 25's `slack` passed; figures from run 24: setup
+  +10.0 ps SS, hold +0.5 ps FF).
+- CI (`make ci`, bench beside the flow) passed in 726 s at an earlier
   landing, where the closure issue quotes 1,582 s.
-- ECO sessions (run 18): one corner, mode and repair each, sharing one
-  detailed route; a clock session buffers clock nets whose far loads see a
-  slow edge (the deskew read leaves went from 452 ps to 12 to 14 ps at TT
-  on the sessions' own parasitics); scan inputs whose shift hold is under
-  35 ps get a hold buffer (sign-off and the flow measure port budgets from
-  different reference registers in shift).
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner. The small text views in `views/`
-  are from run 24's routed database, on which `scripts/port_timing.sh`
-  and sign-off's `rebuilt` pass.
+  equal run 25's (sign-off's `rebuilt` passed), and
+  `scripts/port_timing.sh` passes on run 25's database.
 
 Open:
-- Sign-off's `rtl` `tool:` rows (unchanged since run 17, again on run 24
-  with signoff 1.6d); the block cannot be signed off while they stand.
-- Thin margins on run 24: hold +0.5 ps at FF on a deskew read row register
-  into an SRAM read address (the SRAM's timing rests on the kit's
-  typical-only model), clk_core's insertion 4 ps inside 350 ps, and the
-  crossing pads read the slow corner only while the fast corner's clk_core
-  to clk_q offset (-65.5 ps) is the larger.
-- The timing ECO's route (run 18) stopped with DRT-1231; `make signoff`
-  signs off the routed database of the base variant, and the ECO stage
-  (`make flow-eco`) is kept off the sign-off path.
-- Run time: from an empty build folder to the final database 3 h 16 min on
-  12 threads (detailed route 2 h 27 min), sign-off 23 minutes (run 24).
-- The release (1.0): one `make signoff` from a clean checkout of main with
-  run 24's views committed has not been run; `--release` and the release
-  section wait for it (and for a signed-off run).
+- Sign-off's `rtl` `tool:` rows (runs 17 to 24); the block cannot be
+  signed off while they stand, so `--release` has not been run.
+- Thin margins on run 25: hold +0.5 ps at FF (run 24) on a deskew read row
+  register into an SRAM read address (the SRAM's timing rests on the kit's
+  typical-only model, and flat timing at a chip top can read hold a few ps
+  worse than the block alone), clk_core's insertion 4.0 ps inside
+  350 ps, and the crossing pads read the slow corner only while the fast
+  corner's clk_core to clk_q offset is the larger.
+- The ECO stage (`make flow-eco`) has not completed on this block: its
+  route stopped with DRT-1231 in run 18 and was not run again, so `make
+  signoff` signs off the routed database of the base variant, which has no
+  violation for the stage to mend.
+- Run time: on this session's machine the flow alone took 6 h 25 min
+  from an empty folder (detailed route 4 h 51 min), over the six hours
+  that the closure issue sets for the whole `make signoff`; run 24's
+  machine made the same database in 3 h 16 min (3 h 45 min with views and
+  sign-off). Every stage took about twice as long here at the same thread
+  count; detailed routing is most of it.
+- `make signoff` of run 25 did not end inside the session: seven sign-off
+  checks were still running at landing (above), and the checks of ours
+  that follow them ran by hand beside it instead. Release 1.0 waits for a
+  `make signoff` that ends.
 - SRAM timing rests on the kit's typical-only model and is an estimate.
 
-Closed this session: the clk_core to clk_q offset (crossing pads, a7d292e;
-run 24), and `flow/flow.mk`'s copy guard, which took a second make after a
-whole chain, or a hold database taken away, for a new global route and ran
-the sessions again on the repaired database (d5168e3, tested on the guard
-alone in a shell; not met by run 24, which made the chain once).
+## Release 1.0
+
+Not recorded yet. The release run is run 25 at ee848b3 (above); its
+`make signoff` must be made again to its end, on a machine and in a
+session that leave room for it (about 7.5 hours here, 4 hours on run 24's
+machine), and the release recorded with its verdict. `--release` is not
+run while `rtl` stays open. The views to deliver are those in `views/`
+(`craton_gmp.lef`, the slow, typical and fast Liberty models, the func and
+shift SDC, the pin order), which run 25 rebuilt unchanged, and the GDS,
+netlists and SPEF that `make views` builds.
 
 ### RTL freeze and outline
 
