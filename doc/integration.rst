@@ -73,7 +73,7 @@ meet, the offsets are within 80 ps at every corner (worst clk_core to clk_q
 at the typical, clk_core to clk_q -65.5 ps at the fast). Run 25 meets every
 insertion, skew and offset target of the clock report, and its figures
 equal run 24's. The block is not signed off (sign-off's ``rtl`` check
-stays open, see the README), and release 1.0 is not yet recorded.
+stays open, see the README), and release 1.0 (run 25) carries these figures.
 
 clk_cfg (100 MHz) is asynchronous to clk_core. scan_clk (100 MHz) is used
 only in shift, where ``test_mode`` and ``scan_en`` are both 1.

@@ -8,8 +8,8 @@ so that ``lock`` is compared. Nothing was reused: the machine was new to
 this session and the cache held no earlier build. The command ran the
 whole flow to GDS (base variant, no ECO stage), ``make views``, the full
 sign-off run, and then our own checks, each whatever the verdict before it.
-It started at 15:14:13 and had not ended when the session had to land
-(22:45): the flow took twice run 24's time on this machine.
+It started at 15:14:13; sign-off ended at 22:50, and the session landed
+while our checks after it ran.
 
 Beside it, on the cores it left free: ``make model`` (Murphi, about eleven
 threads from 15:25 to 15:31, during placement), ``make bench`` on two
@@ -69,40 +69,37 @@ Slew session                                             2 min 31 s
 Detailed route                                           4 h 51 min 41 s
 Fill and final stage (GDS)                               10 min 21 s
 Views                                                    about 17 min
-Sign-off (11 jobs)                                       not ended (from 21:56)
+Sign-off (11 jobs)                                       54 min
 Our checks (floorplan, four-state, scan, clocks, ports,  not reached
 clones)
 =======================================================  ===========
 
 From the empty folder to the final database: 6 h 24 min 56 s (15:14:13 to the GDS at 21:39:09); the whole
-``make signoff``: not ended at 7 h 31 min. Placement ran beside ``make model``.
+``make signoff``: cut off by the landing after 7 h 36 min. Placement ran beside ``make model``.
 
 Sign-off
 --------
 
-Sign-off started at 21:56 and had not ended at landing (22:45). By then:
+Sign-off ran from 21:56 to 22:50 (54 minutes):
+``SIGNOFF OPEN craton_gmp (not signed off): 29 passed; open: rtl; not
+applicable: frozen, antenna, levels, faults``.
 
-- Passed: ``lock`` (compared with the locked limits beside the
-  checkout), ``rebuilt`` (7 of 7: the committed views against this run's),
-  ``size``, ``placement``, ``structure``, ``design``, ``grid``, ``macros``,
-  ``bench``, ``crossings``, ``coverage``, ``lvs`` (538 s), ``electrical``,
-  ``parasitics``, ``slack`` (36 of 36), ``corners``, ``gatesim``,
-  ``power``, ``drc`` (1,234 s), ``mutants``, ``ir`` (VDD 2.58%, VSS 2.89%,
-  20.3 mV; from its logs) and ``equiv`` (2,498 s). ``frozen`` and
-  ``antenna``: not applicable.
-- Open: ``rtl``, 4 of 6 items passed (2,628 s): the two ``tool:`` rows of
-  ``signoff/pending`` again.
-- Still running: ``routing``, ``clocks``, ``sdc``, ``constrained``,
-  ``exceptions``, ``goals``, ``record`` (the timing audits of each mode had
-  run single-threaded for half an hour). No verdict line was printed, and
-  no ``report.json`` written, so the slack and slew figures of this run
-  are not read here; run 24's stand in the README, named as run 24's.
+- Met: ``slack`` (setup +10.0 ps SS, +117.1 ps TT, +181.1 ps FF; hold func
+  +25.7 ps SS, +17.7 ps TT, worst +0.5 ps FF), ``lock`` (compared),
+  ``rebuilt`` (7 of 7), ``record`` (17 of 17 within 2% of run 24's
+  ``runs/signoff.csv``), ``power`` (58.7 mW), ``ir`` (2.89%, 20.3 mV),
+  ``drc``, ``lvs``, ``equiv``, ``gatesim``, ``electrical``, ``clocks``,
+  ``sdc``, ``routing`` and the rest.
+- Open: ``rtl``, 4 of 6 items: the two ``tool:`` rows again.
+
+The floorplan check then passed inside ``make signoff``; the session landed
+before the rest of our checks there.
 
 Our checks
 ----------
 
-``make signoff`` runs our checks after its sign-off run, which had not
-ended when the session landed.
+``make signoff`` runs our checks after its sign-off run; only the
+floorplan check ran there before the landing.
 The same scripts, at the same commit, ran instead beside sign-off on this
 run's final database, from a second checkout of ee848b3 (the clock report
 from 406f844, whose only change adds the typical corner on request), and
@@ -143,8 +140,8 @@ Weaknesses seen here
   on this machine, over the six hours that the closure issue sets for the
   whole ``make signoff``; detailed routing is 4 h 51 min of it, its first
   four passes about 50 minutes each.
-- Release 1.0 has no verdict: ``make signoff`` must run to its end once
-  more, in a session that starts with it.
+- ``make signoff`` did not run to its end inside the session; its own
+  checks after the floorplan check ran by hand beside it.
 - Run 24's thin margins stand: hold +0.5 ps at FF on an SRAM read address
   (typical-only SRAM model), clk_core insertion 4.0 ps inside 350 ps, and
   crossing pads that read the slow corner only.

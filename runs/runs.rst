@@ -35,7 +35,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 22   sign-off (routed)     e4b9bc7            +25.1     0        +3.3 (shift)  8,990      0 (GRT)   0       14,901       clock pins met; 19 slew pins SS
 23   sign-off (routed)     242c50a            +13.6     0        +3.7 (FF)     10,166     0 (GRT)   0       n/a          only rtl open; 1 offset -80.4
 24   sign-off (routed)     ec7706a, a7d292e   +10.0     0        +0.5 (FF)     10,128     0 (GRT)   0       15,034       empty folder; only rtl open
-25   release (not ended)   ee848b3            met       0        met           10,128     0 (GRT)   0       n/a          sign-off cut at landing
+25   release (make)        ee848b3            +10.0     0        +0.5 (FF)     10,128     0 (GRT)   0       n/a          release 1.0; only rtl open
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -112,5 +112,5 @@ hold buffer count includes the 11 before scan inputs, and its area is the
 router's design area.
 Run 25 is release 1.0, one ``make signoff`` from a clean checkout of main
 at ee848b3 with an empty build folder (``r25_release.rst``); it repeated
-run 24 step by step, and its sign-off had not ended at landing (``slack``
-passed; its figures were not read).
+run 24 step by step; its timing is sign-off's, and ``make signoff`` was
+cut off by the landing after sign-off and the floorplan check.

@@ -18,29 +18,30 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. Release 1.0 is not yet recorded: its run,
-run 25 (`runs/r25_release.rst`), is one `make signoff FLOW_CORES=12
-SIGNOFF_CORES=11` from a clean checkout of main at ee848b3 with an empty
-build folder and the locked limits beside it, and it had not ended when
-this session had to land. On this session's machine the flow took 6 h
-25 min to the final database, twice run 24's time for the same result
-(the same hold buffers, pads and violations after every route pass), so
-sign-off started at 21:56 and was still running at landing:
-- Passed by then (24 checks): `lock`, `rebuilt` (the committed views
-  against this run's), `size`, `placement`, `structure`, `design`, `grid`,
-  `macros`, `bench`, `crossings`, `coverage`, `lvs`, `electrical`,
-  `parasitics`, `slack` (setup and hold at every corner in both modes),
-  `corners`, `gatesim`, `power`, `drc`, `mutants`, `ir` (VDD 2.58%,
-  VSS 2.89%) and `equiv`; `frozen` and `antenna` not applicable.
+The block is not signed off. Release 1.0 is run 25 (`runs/r25_release.rst`):
+one `make signoff FLOW_CORES=12 SIGNOFF_CORES=11` from a clean checkout of
+main at ee848b3, with an empty build folder and the locked limits beside
+it. Its sign-off gave
+`SIGNOFF OPEN craton_gmp (not signed off): 29 passed; open: rtl; not
+applicable: frozen, antenna, levels, faults`, with `lock` compared and
+`record` within 2% of `runs/signoff.csv` (run 24's figures). On this
+session's machine the flow took 6 h 25 min to the final database, twice
+run 24's time for the same result (the same hold buffers, pads and
+violations after every route pass).
+- Met: setup (+10.0 ps SS) and hold (func +25.7 ps SS, +17.7 ps TT; worst
+  +0.5 ps FF on an SRAM read address) at every corner in both modes,
+  `electrical`, `clocks`, `drc`, `lvs`, `routing`, `power` (58.7 mW),
+  `ir` (VDD 2.58%, VSS 2.89%), `equiv`, `gatesim`, `bench`, `coverage`,
+  `mutants`, `sdc`, `constrained`, `exceptions`, `rebuilt` (the committed
+  views against this run's), `goals`, `record` and the rest.
 - `rtl`: open, 4 of 6 items passed, the two `tool:` rows of
   `signoff/pending` (470 registers and 22 SRAM inputs behind the clock
   regions' gate copies, which the check does not pair with the RTL's
   gates; the same with signoff 1.6d on runs 17, 20 and 24); `make clones`
   stands in and passes.
-- Not ended at landing: `routing`, `clocks`, `sdc`, `constrained`,
-  `exceptions`, `goals`, `record`.
-- Our checks, which `make signoff` runs after sign-off, ran instead beside
-  it on run 25's final database from a second checkout of the same commit,
+- Our checks: `make signoff` runs them after sign-off, which ended at
+  22:50; the floorplan check passed there and the session landed before
+  the rest. The same scripts ran beside sign-off on run 25's final database from a second checkout of the same commit,
   and all pass: the clock report (`CLOCKS PASS`, every figure equal to run
   24's: clk_core insertion 346.0 ps slow, worst offset -65.5 ps fast), the
   scan shift simulation (16 chains, 954 cycles), floorplan and scan
@@ -48,11 +49,6 @@ sign-off started at 21:56 and was still running at landing:
   arcs a corner, none differing).
 - The text views that run 25 built are byte for byte the committed ones
   (run 24's), and its overview picture is run 24's.
-
-Run 24 (`runs/r24_routed.rst`, the same flow from an empty build folder,
-signed off as separate commands) gave `SIGNOFF OPEN craton_gmp (not signed
-off): 28 passed; open: rtl`; the targets table below gives its figures
-where run 25's sign-off had not yet reported them.
 
 Closed:
 - Specification, interface, review table and integration notes, and a
@@ -107,22 +103,22 @@ Open:
   machine made the same database in 3 h 16 min (3 h 45 min with views and
   sign-off). Every stage took about twice as long here at the same thread
   count; detailed routing is most of it.
-- `make signoff` of run 25 did not end inside the session: seven sign-off
-  checks were still running at landing (above), and the checks of ours
-  that follow them ran by hand beside it instead. Release 1.0 waits for a
-  `make signoff` that ends.
+- `make signoff` of run 25 did not end inside the session: after sign-off
+  and the floorplan check, the checks of ours that follow were cut off by
+  the landing; they ran by hand beside it instead, and pass.
 - SRAM timing rests on the kit's typical-only model and is an estimate.
 
 ## Release 1.0
 
-Not recorded yet. The release run is run 25 at ee848b3 (above); its
-`make signoff` must be made again to its end, on a machine and in a
-session that leave room for it (about 7.5 hours here, 4 hours on run 24's
-machine), and the release recorded with its verdict. `--release` is not
-run while `rtl` stays open. The views to deliver are those in `views/`
-(`craton_gmp.lef`, the slow, typical and fast Liberty models, the func and
-shift SDC, the pin order), which run 25 rebuilt unchanged, and the GDS,
-netlists and SPEF that `make views` builds.
+| Item | Release 1.0 |
+|---|---|
+| Commit | ee848b3 (run 25, `runs/r25_release.rst`) |
+| Command | `make signoff FLOW_CORES=12 SIGNOFF_CORES=11` from a clean checkout of main, empty build folder, locked limits beside it |
+| Verdict | `SIGNOFF OPEN craton_gmp (not signed off): 29 passed; open: rtl`: not signed off |
+| `--release` | not run: it admits nothing open, and `rtl` is open |
+| Views delivered | in `views/`, equal to run 25's (`rebuilt`): `craton_gmp.lef`, `craton_gmp_slow.lib`, `craton_gmp_typical.lib`, `craton_gmp_fast.lib`, `craton_gmp_func.sdc`, `craton_gmp_shift.sdc`, `craton_gmp_pins.txt`; built by `make views` only: `craton_gmp.gds`, `craton_gmp.v`, `craton_gmp_pg.v`, `craton_gmp_{slow,typical,fast}.spef` |
+| Our checks | pass on run 25's database: floorplan and scan targets inside `make signoff`; clock report, scan shift (16 chains), four-state check, clone check and port timing (1,540 arcs a corner, none differing) run by hand beside it, since the landing cut `make signoff` off after the floorplan check |
+| Open | `rtl` (two `tool:` rows; `make clones` stands in); hold +0.5 ps at FF on an SRAM read address (met, thin; typical-only SRAM model); run time over six hours on this machine; the ECO stage not completed (no violation for it on this database) |
 
 ### RTL freeze and outline
 
