@@ -70,11 +70,12 @@ CI_JOBS ?= 4
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) function flow-ci early
 
-# Whole sign-off from a clean checkout, on the routed database (base variant)
+# Whole sign-off from a clean checkout, on the final database (the routed one
+# after the repair of its last violations, flow-drc)
 # Each of our own checks runs whatever the verdict before it, and any failure
 # fails the target. The views come first, since sign-off compares the
 # committed ones with them.
-signoff: flow-final
+signoff: flow-drc
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \

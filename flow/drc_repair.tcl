@@ -83,7 +83,11 @@ foreach window $windows {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+# Without -allow_congestion the incremental global route of run 27 took in
+# nets that cross the overflowing cells of the routed database's wires, round
+# after round, and had not ended after 55 minutes on one thread; the
+# detailed router mends what the guides leave crowded
+global_route -start_incremental -allow_congestion
 
 # Cells to spread: placed standard cells that touch a window. Those in a
 # ring of DRC_REPAIR_RING um around it may move to make room, with the
@@ -182,11 +186,19 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 966 "Repair reroutes [dict size $touched] nets."
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc_repair.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+# With DRC_SNAPSHOT_DIR set, the router writes its database after each pass
+# (drt_iterN.odb), so that a route stopped by hand still leaves its last
+# pass to judge
+if {[info exists ::env(DRC_SNAPSHOT_DIR)] && $::env(DRC_SNAPSHOT_DIR) ne ""} {
+  file mkdir $::env(DRC_SNAPSHOT_DIR)
+  detailed_route_debug -snapshot_dir $::env(DRC_SNAPSHOT_DIR)
+  set_debug_level DRT snapshot 1
 }
 detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_drc_repair_antennas.log

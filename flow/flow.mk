@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-grt flow-route flow-final flow-eco
+.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-grt flow-route flow-final flow-drc-repair flow-drc flow-eco
 .PHONY: flow-ci flow-check floorplan-check flow-clean
 
 flow-synth:
@@ -149,22 +149,41 @@ ECO_LAST = eco_11
 ECO_ARGS = ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
            ECO_SCAN_PORT_MARGIN=35
 ECO_HOLD_MARGIN ?= 15
-# The block's final database is the routed one of the base variant. The ECO
-# stage above is kept but is not on the sign-off path: its detailed route
-# stopped with DRT-1231 in run 18 and never completed, and runs 20 to 22
-# were routed and signed off without it.
-FINAL_OUT = $(FLOW_OUT)
+# The block's final database is that of the ECO variant's finish stage
+# after the repair of the route's last violations alone (make flow-drc):
+# the route of the base variant stops after DETAILED_ROUTE_END_ITERATION
+# passes, and run 26 left 185 violations there. Where the route left none,
+# the repair copies the database. The timing ECO (make flow-eco) is kept but
+# is not on the sign-off path: its detailed route stopped with DRT-1231 in
+# run 18 and never completed, and runs 20 to 25 were signed off without it.
+FINAL_OUT = $(ECO_OUT)
 
-flow-eco: flow-final
+# First step of both: the repair of the route's last violations
+# (flow/drc_repair.tcl). Its detailed route writes its database after each
+# pass in snapshots/, so that a route stopped by hand leaves its last pass.
+flow-drc-repair: flow-final
 	mkdir -p $(ECO_OUT)
 	if [ ! $(ECO_OUT)/eco_0.odb -nt $(FLOW_OUT)/5_route.odb ]; then \
 	  cp $(FLOW_OUT)/5_route.odb $(ECO_OUT)/eco_0.odb; \
 	fi
 	if [ ! $(ECO_OUT)/eco_r.odb -nt $(ECO_OUT)/eco_0.odb ]; then \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/drc_repair.tcl RUN_LOG_NAME_STEM=eco_r \
-	    DRC_INPUT=eco_0.odb DRC_OUTPUT=eco_r.odb \
+	    DRC_INPUT=eco_0.odb DRC_OUTPUT=eco_r.odb DRC_SNAPSHOT_DIR=$(ECO_OUT)/snapshots \
 	    DRC_REPORT=$(FLOW_WORK)/reports/asap7/craton_gmp/base/5_route_drc.rpt || exit 1; \
 	fi
+
+# The repaired route through the finish stage: the block's final database
+flow-drc: flow-drc-repair
+	if [ ! $(ECO_OUT)/6_final.odb -nt $(ECO_OUT)/eco_r.odb ]; then \
+	  cp $(ECO_OUT)/eco_r.odb $(ECO_OUT)/5_route.odb; \
+	  cp $(FLOW_OUT)/5_route.sdc $(FLOW_OUT)/scan_chains.txt $(ECO_OUT)/; \
+	  $(ORFS) FLOW_VARIANT=eco do-finish || exit 1; \
+	  $(ORFS) FLOW_VARIANT=eco do-gds || exit 1; \
+	fi
+
+# The timing ECO after the repair; it writes the same variant's final
+# database from its own route
+flow-eco: flow-drc-repair
 	if [ ! $(ECO_OUT)/eco_r.spef -nt $(ECO_OUT)/eco_r.odb ] || [ ! $(ECO_OUT)/eco_r_guides.txt -nt $(ECO_OUT)/eco_r.odb ]; then \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_r_extract \
 	    CORNERS=slow ECO_INPUT=eco_r.odb ECO_SPEF=eco_r.spef ECO_GUIDES=eco_r_guides.txt || exit 1; \

@@ -35,9 +35,10 @@ views-abstract: $(VIEWS_ABSTRACT)
 views-timing: $(VIEWS_TIMING)
 views-constraints: $(VIEWS_CONSTRAINTS)
 
-# The final database comes from the flow's finish stage (flow/flow.mk)
+# The final database comes from the finish stage after the repair of the
+# route's last violations (flow/flow.mk)
 $(FINAL_OUT)/6_final.odb $(FINAL_OUT)/6_final.gds &:
-	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory flow-drc
 
 $(VIEWS_LAYOUT): $(VIEWS_GDS)
 	mkdir -p $(@D)

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-odb=${1:-$root/build/flow/results/asap7/craton_gmp/base/6_final.odb}
+odb=${1:-$root/build/flow/results/asap7/craton_gmp/eco/6_final.odb}
 spef=${2:-}
 out=${CLOCK_REPORT_DIR:-$root/build/clocks}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}

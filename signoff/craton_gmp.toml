@@ -2,12 +2,12 @@ include = "signoff/craton_gmp.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final database is the routed one of the flow's base variant (make
-# flow-final); the ECO stage (make flow-eco, variant "eco") is not on the
-# sign-off path
+# The final database is that of the ECO variant's finish stage after the
+# repair of the route's last violations (make flow-drc); the timing ECO
+# (make flow-eco) is not on the sign-off path
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/craton_gmp/base/1_2_yosys.v"

@@ -3,7 +3,7 @@
 # Usage: tests/scan/run.sh [database.odb] [scan_chains.txt]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-results=build/flow/results/asap7/craton_gmp/base
+results=build/flow/results/asap7/craton_gmp/eco
 odb=${1:-$results/6_final.odb}
 chain_file=${2:-$(dirname "$odb")/scan_chains.txt}
 out=${SCAN_OUT:-build/scan}

@@ -207,12 +207,13 @@ package `rumur`).
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
 | `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, `flow-grt` also the two clock sessions (`flow/grt_clock.tcl`: far and slow clock loads split, then register groups balanced, `flow/grt_clock_groups.tcl`), the scan-input hold buffers and the last slew session (`flow/grt_signal.tcl`), and `flow-grt` stops after global routing |
-| `make flow-eco` | ECO stage on the routed database, into the variant `eco` (not on the sign-off path; its route has not completed): repair of any violations the route left (`flow/drc_repair.tcl`), then the timing ECO, one corner and mode a session |
+| `make flow-drc` | The block's final database: repair of the violations that the route left after its 16 passes (`flow/drc_repair.tcl`: the cells around them spread and their nets routed again), then the finish stage, into the variant `eco`; where the route left none, the repair copies the database |
+| `make flow-eco` | The timing ECO after that repair, one corner and mode a session, into the same variant (not on the sign-off path; its route has not completed) |
 | `make overview` | The picture above, from the final database (`OVERVIEW_ODB` for another) |
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
 | `make port-timing` | Ports of the slow and fast timing models of both modes against the flat netlist with its parasitics (5 ps or 5%) |
 | `make xcheck`, `make scan`, `make clocks`, `make clones` | Four-state check, scan shift through every chain, clock tree report (`CLOCK_REPORT_CASES=func:typical make clocks` for the typical corner), clock region copies against their gates |
-| `make signoff` | The whole flow to GDS (base variant, no ECO stage), the views, the full sign-off run on the routed database, the floorplan and scan targets, the four checks above and the port timing script; `FLOW_CORES` sets the flow's threads (run 24: 12) |
+| `make signoff` | The whole flow to GDS (with `flow-drc`, without the timing ECO), the views, the full sign-off run on the routed database, the floorplan and scan targets, the four checks above and the port timing script; `FLOW_CORES` sets the flow's threads (run 24: 12) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
