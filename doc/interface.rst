@@ -316,8 +316,9 @@ CM_MIN below CM_MIN and CM_MAX above CM_MAX.
 Register port
 -------------
 
-A transfer is four-phase. The master raises ``cfg_req`` with ``cfg_we``,
-``cfg_addr`` and ``cfg_wdata`` stable, and holds them until ``cfg_ack`` rises.
+A transfer is four-phase. While ``cfg_ack`` is low, the master raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds
+them until ``cfg_ack`` rises.
 The block synchronizes the request into clk_q, performs the access, and
 raises ``cfg_ack`` with ``cfg_rdata`` stable. The master then drops
 ``cfg_req``, and the block drops ``cfg_ack``. A transfer takes about 10
@@ -342,12 +343,15 @@ Meetings with reset:
   not served again, and ``cfg_ack`` stays low until the master drops
   ``cfg_req``.
 * A request that the master withdraws before ``cfg_ack``, as a master reset
-  with ``rst_cfg_n`` does, may or may not be performed. If the master
-  changes ``cfg_we``, ``cfg_addr`` or ``cfg_wdata`` as it withdraws, before
-  the block has seen ``rst_cfg_n`` (two clk_q cycles), the access may take
-  the new values. For 12 clk_cfg
-  cycles after such a withdrawal, and after ``rst_cfg_n`` is released, the
-  block raises no ``cfg_ack``. A request raised meanwhile, even in the first
+  with ``rst_cfg_n`` does, may or may not be performed. A ``cfg_ack`` that
+  rises at the edge where the master withdraws stays high until the block
+  has seen ``rst_cfg_n``, and the master must wait for it to fall before it
+  raises its next request, or it would take that acknowledge for its own.
+  If the master changes ``cfg_we``, ``cfg_addr`` or ``cfg_wdata`` as it
+  withdraws, before the block has seen ``rst_cfg_n`` (two clk_q cycles), the
+  access may take the new values. For 12 clk_cfg cycles after such a
+  withdrawal, and after ``rst_cfg_n`` is released, the block raises no
+  ``cfg_ack``. A request raised meanwhile, even in the first
   cycle after the release, is performed by an access of its own and
   acknowledged after those cycles, and its ``cfg_ack`` stays high until the
   master drops ``cfg_req``.

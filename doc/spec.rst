@@ -525,13 +525,16 @@ A request that the master drops before ``cfg_ack`` (a master reset with
 ``rst_cfg_n``) may already have been performed, and the clk_q level of that
 access may reach clk_cfg after the master has raised its next request. So
 after such a drop, and after a reset of the clk_cfg side, the clk_cfg side
-takes no acknowledge for 12 clk_cfg cycles. With at least one clk_q edge in
-every clk_cfg cycle, a stale level is gone within 9: three clk_q edges for
-the clk_q side to see the drop, three for an access started then to raise
-and drop its level, three clk_cfg edges through the acknowledge
-synchronizer. The next request meets the clk_q side after it has seen the
-drop, so it gets an access and a level of its own, which stand while it is
-high, and it is acknowledged from them.
+takes no acknowledge for 12 clk_cfg cycles. The next request then gets an
+access and a level of its own, which stand while it is high, and it is
+acknowledged from them. This needs at least two clk_q edges in every clk_cfg
+cycle, which 281.25 MHz against at most 105 MHz always gives. With one edge,
+a request raised right after the drop can meet the clk_q side before it has
+seen the drop low, hold up the old level and be acknowledged from it with no
+access of its own, whatever the count. The handshake model below passes with
+a count of 1 or more and fails with none, because a withdrawal always comes
+with ``rst_cfg_n``, whose own reset of the clk_cfg side also loads the count,
+so 12 cycles leave a wide margin.
 
 The reset sequence is: assert ``rst_n``, pulse ``div_sync`` for one clk_core
 cycle at least four clk_q cycles later, when every domain is in reset, keep
@@ -948,22 +951,26 @@ The simulation model of the SRAM reports a read and a write of one row at one
 instant as an error, which fails any run.
 
 Three Murphi models in ``model/murphi/`` are checked with rumur (``make
-model``, outside CI), the deskew pipeline in two configurations.
+model``, outside CI), the deskew pipeline in two configurations. The times
+below are on one thread (``MURPHI_THREADS=1``).
 
-====================================  ===========  =====  ====================================
-Model                                 States       Time   Checks
-====================================  ===========  =====  ====================================
-``cfg_handshake``                     599,162      3 s    Register handshake with both resets:
-                                                          one access and one acknowledge per
-                                                          request, read data as performed
-``deskew_protocol``                   16,275,800   31 s   Deskew alignment at message level,
-                                                          free interleaving
-``deskew_pipeline``, 2 per read       10,534,610   95 s   Deskew store cycle by cycle with
-                                                          SRAM sharing, stall and the write
-                                                          arbiters
-``deskew_pipeline``, 3 per read       4,444,458    44 s   The same with groups that span
-                                                          rounds
-====================================  ===========  =====  ====================================
+====================================  ===========  =======  ====================================
+Model                                 States       Time     Checks
+====================================  ===========  =======  ====================================
+``cfg_handshake``                     18,332,862   650 s    Register handshake with both resets
+                                                            and a master that withdraws: one
+                                                            access and one acknowledge per held
+                                                            request, none from an earlier
+                                                            request's level, read data as
+                                                            performed
+``deskew_protocol``                   16,275,800   450 s    Deskew alignment at message level,
+                                                            free interleaving
+``deskew_pipeline``, 2 per read       10,534,610   1,441 s  Deskew store cycle by cycle with
+                                                            SRAM sharing, stall and the write
+                                                            arbiters
+``deskew_pipeline``, 3 per read       4,444,458    635 s    The same with groups that span
+                                                            rounds
+====================================  ===========  =======  ====================================
 
 The deskew models run 4 lanes on 2 SRAMs (4 for the second pipeline
 configuration), rings of 3, hold buffers of 2, skew up to 2 blocks and a
@@ -973,9 +980,11 @@ that blocks leave in order and none is lost or repeated, that no fault
 occurs without an injected error, that reads resume within 3 cycles when
 their blocks are available, and that a misaligned lane is found within 20
 groups. The last two replace rumur's own liveness check, which was too slow.
-The handshake model uses two addresses and three values, a master that never
-withdraws a request before ``cfg_ack``, and metastability as resolution in
-either order. The deskew models leave out lane renumbering while the map stays
+The handshake model uses two addresses and three values, metastability as
+resolution in either order, and at least two clk_q edges in every clk_cfg
+cycle. Its master may withdraw a request while ``rst_cfg_n`` is asserted,
+and raises one only while it sees ``cfg_ack`` low. A withdrawn request may be
+performed once, on any address and data. The deskew models leave out lane renumbering while the map stays
 valid, block lock and the sync header bits.
 
 The four-state Icarus check in ``tests/xcheck/`` runs on the synthesized

@@ -2,13 +2,23 @@
 --
 -- One rule is one clock edge of clk_q or clk_cfg, and every flop of that
 -- domain takes its next value from the state before the edge. The only
--- assumption on the clocks is at least one clk_q edge between two clk_cfg
--- edges, so clk_cfg may be any amount slower than clk_q. An edge that
--- coincides with an edge of the other clock is taken in either order, which
--- covers a synchronizer first stage that resolves either way. The master is
--- a clk_cfg state machine that holds cfg_we, cfg_addr and cfg_wdata until it
--- sees cfg_ack and may drop them at once after that. rst_quarter changes at
--- any clk_q edge and rst_cfg_n at any time, for any length.
+-- assumption on the clocks is at least two clk_q edges between two clk_cfg
+-- edges, as 281.25 and 100 MHz give, so clk_cfg may be any amount slower
+-- than clk_q. With one edge, a request raised right after a withdrawal can
+-- hold up the level of the withdrawn request's access and be acknowledged
+-- from it without an access of its own. An edge that coincides with an edge
+-- of the other clock is taken in either order, which covers a synchronizer
+-- first stage that resolves either way. rst_quarter changes at any clk_q
+-- edge and rst_cfg_n at any time, for any length.
+--
+-- The master is a clk_cfg state machine that holds cfg_we, cfg_addr and
+-- cfg_wdata until it sees cfg_ack and may drop them at once after that. It
+-- is reset with the port, so at any edge while rst_cfg_n is asserted it may
+-- instead withdraw a request whose cfg_ack it has not seen, and its pins are
+-- then undefined. It raises a request only while it sees cfg_ack low, which
+-- after a withdrawal can be the first edge after the release. A cfg_ack that
+-- rises at the withdrawal edge stays high until rst_cfg_n reaches the
+-- clk_cfg side, and a new request would take it for its own.
 --
 -- Two addresses and three values are enough for one request to meet a reset
 -- and the next request. Left out: the clock_reset sequencing (rst_quarter is
@@ -18,11 +28,15 @@
 const
   ADDRESSES: 2;
   VALUES: 3;
+  QUARTER_EDGES: 2;
+  SETTLE_CYCLES: 12;
 
 type
   address_t: 0..ADDRESSES-1;
   value_t: 0..VALUES-1;
-  master_t: enum { M_IDLE, M_REQUEST, M_HOLD, M_RELEASE };
+  edges_t: 0..QUARTER_EDGES;
+  settle_t: 0..SETTLE_CYCLES;
+  master_t: enum { M_IDLE, M_REQUEST, M_HOLD, M_RELEASE, M_WITHDRAWN };
 
 var
   -- master and port pins
@@ -41,9 +55,20 @@ var
   t_rdata: value_t;
   t_ack_fell: boolean;
   t_cfg_reset: boolean;
+  t_hold: boolean;
+
+  -- withdrawn request; a _current flag is high while its level comes from
+  -- the request that the master drives now
+  withdrawn_done: boolean;
+  req_sync1_current: boolean;
+  req_q_current: boolean;
+  done_current: boolean;
+  level_current: boolean;
+  ack_sync1_current: boolean;
+  ack_c_current: boolean;
 
   -- clocks and resets
-  q_edge_seen: boolean;
+  quarter_edges: edges_t;
   rst_quarter: boolean;
   rst_cfg_pin: boolean;
   rst_cfg_sync1: boolean;
@@ -68,6 +93,8 @@ var
   ack_c: boolean;
   armed: boolean;
   released: boolean;
+  request_held: boolean;
+  settle_count: settle_t;
   cfg_ack: boolean;
   cfg_rdata: value_t;
 
@@ -86,9 +113,17 @@ begin
   undefine t_rdata;
   undefine t_ack_fell;
   undefine t_cfg_reset;
+  undefine t_hold;
+  undefine withdrawn_done;
+  req_sync1_current := false;
+  req_q_current := false;
+  done_current := false;
+  level_current := false;
+  ack_sync1_current := false;
+  ack_c_current := false;
 
   -- both resets asserted at power-up
-  q_edge_seen := false;
+  quarter_edges := 0;
   rst_quarter := true;
   rst_cfg_pin := true;
   rst_cfg_sync1 := true;
@@ -111,31 +146,39 @@ begin
   ack_c := false;
   armed := false;
   released := false;
+  request_held := false;
+  settle_count := SETTLE_CYCLES;
   cfg_ack := false;
   cfg_rdata := 0;
 end;
 
 -- clk_q edge; rst_next is rst_quarter after the edge
-ruleset rst_next: boolean do
-rule "clk_q edge"
-  true
-==>
+procedure quarter_edge(rst_next: boolean; any_address: address_t; any_kind: value_t);
 var
   start: boolean;
+  start_current: boolean;
+  access_write: boolean;
+  access_address: address_t;
+  access_wdata: value_t;
   access_rdata: value_t;
 begin
   start := req_q & armed_q & !busy & !ack_level
            & !rst_quarter & !rst_cfg_quarter;
+  start_current := start & req_q_current;
 
   -- bridge: acknowledge from the access of the last cycle
   if csr_done then
     ack_level := true;
+    level_current := done_current;
   elsif !req_q then
     ack_level := false;
+    level_current := false;
   end;
   busy := start;
   req_q := req_sync1;
+  req_q_current := req_sync1_current;
   req_sync1 := cfg_req;
+  req_sync1_current := cfg_req;
   armed_q := armed_sync1;
   armed_sync1 := armed;
 
@@ -145,37 +188,89 @@ begin
     for a: address_t do regs[a] := 0; end;
   elsif start then
     assert !rst_quarter & !rst_cfg_quarter "access while the clk_q side is in reset";
-    assert pins_held "access on address or data that the master no longer holds";
-    assert !pins_new "access on held data that changed since the last clk_q edge";
-    assert !t_done "second access for one request";
-    t_done := true;
-    if cfg_we then
-      regs[cfg_addr] := cfg_wdata;
-      t_written := true;
+    if start_current then
+      assert pins_held "access on address or data that the master no longer holds";
+      assert !pins_new "access on held data that changed since the last clk_q edge";
+      assert !t_done "second access for one request";
+      t_done := true;
+      access_write := cfg_we;
+      access_address := cfg_addr;
+      access_wdata := cfg_wdata;
     else
-      access_rdata := regs[cfg_addr];
+      -- A withdrawn request may take whatever the master drives after its
+      -- reset, even a new request's values while they change.
+      assert !withdrawn_done "second access for one withdrawn request";
+      withdrawn_done := true;
+      access_write := any_kind != 0;
+      access_address := any_address;
+      access_wdata := any_kind;
+    end;
+    if access_write then
+      regs[access_address] := access_wdata;
+      if start_current then
+        t_written := true;
+      end;
+    else
+      access_rdata := regs[access_address];
       csr_rdata := access_rdata;
       hold_new := true;
-      t_read_ok[access_rdata] := true;
+      if start_current then
+        t_read_ok[access_rdata] := true;
+      end;
     end;
   end;
   csr_done := start;
+  done_current := start_current;
+
+  -- withdrawn request past its last chance of an access
+  if !(req_sync1 & !req_sync1_current) & !(req_q & !req_q_current) then
+    undefine withdrawn_done;
+  end;
 
   rst_cfg_quarter := rst_cfg_q_sync1;
   rst_cfg_q_sync1 := rst_cfg_pin;
   rst_quarter := rst_next;
   pins_new := false;
-  q_edge_seen := true;
+  if quarter_edges < QUARTER_EDGES then
+    quarter_edges := quarter_edges + 1;
+  end;
+end;
+
+function withdrawn_start(): boolean;
+begin
+  return req_q & !req_q_current & armed_q & !busy & !ack_level
+         & !rst_quarter & !rst_cfg_quarter;
+end;
+
+ruleset rst_next: boolean do
+rule "clk_q edge"
+  !withdrawn_start()
+==>
+begin
+  quarter_edge(rst_next, 0, 0);
+end;
+end;
+
+-- a and kind as in a new request
+ruleset rst_next: boolean; a: address_t; kind: value_t do
+rule "clk_q edge, access for a withdrawn request"
+  withdrawn_start()
+==>
+begin
+  quarter_edge(rst_next, a, kind);
 end;
 end;
 
 -- clk_cfg side of the bridge at a clk_cfg edge
 procedure cfg_side_edge();
 var
+  settled: boolean;
   rise: boolean;
 begin
-  rise := !rst_cfg & cfg_req & ack_c & armed & !cfg_ack;
+  settled := settle_count = 0;
+  rise := !rst_cfg & cfg_req & ack_c & armed & !cfg_ack & settled;
   if rise then
+    assert ack_c_current "acknowledge from the level of an earlier request's access";
     if !cfg_we then
       assert !hold_new "read data copied in the clk_cfg cycle in which it changed";
       cfg_rdata := csr_rdata;
@@ -190,13 +285,35 @@ begin
       released := true;
     end;
   end;
+
+  -- settle counter
+  if rst_cfg | (request_held & !cfg_req & !cfg_ack) then
+    settle_count := SETTLE_CYCLES;
+  elsif !settled then
+    settle_count := settle_count - 1;
+  end;
+  request_held := cfg_req;
+
   cfg_ack := !rst_cfg & ack_c & (rise | cfg_ack);
   ack_c := ack_sync1;
+  ack_c_current := ack_sync1_current;
   ack_sync1 := ack_level;
+  ack_sync1_current := level_current;
   rst_cfg := rst_cfg_sync1;
   rst_cfg_sync1 := rst_cfg_pin;
-  q_edge_seen := false;
+  quarter_edges := 0;
   hold_new := false;
+end;
+
+procedure clear_transfer();
+begin
+  undefine t_written;
+  undefine t_rdata;
+  undefine t_ack_fell;
+  undefine t_cfg_reset;
+  undefine t_hold;
+  for v: value_t do t_read_ok[v] := false; end;
+  undefine t_done;
 end;
 
 -- master reaction to what it saw before the edge; leave drops cfg_req
@@ -214,6 +331,7 @@ begin
       end;
       t_rdata := rdata_seen;
       t_ack_fell := false;
+      undefine t_hold;
       master := M_HOLD;
     end;
   case M_HOLD:
@@ -231,12 +349,11 @@ begin
     else
       master := M_IDLE;
       cfg_req := false;
-      undefine t_written;
-      undefine t_rdata;
-      undefine t_ack_fell;
-      undefine t_cfg_reset;
-      for v: value_t do t_read_ok[v] := false; end;
-      undefine t_done;
+      clear_transfer();
+    end;
+  case M_WITHDRAWN:
+    if !ack_seen then
+      master := M_IDLE;
     end;
   end;
 
@@ -248,11 +365,29 @@ begin
     undefine cfg_addr;
     undefine cfg_wdata;
   end;
+
+  -- master reset with the port before it saw cfg_ack
+  if leave & master = M_REQUEST & rst_cfg_pin & !t_hold then
+    master := M_WITHDRAWN;
+    cfg_req := false;
+    pins_held := false;
+    undefine cfg_we;
+    undefine cfg_addr;
+    undefine cfg_wdata;
+    withdrawn_done := t_done;
+    req_sync1_current := false;
+    req_q_current := false;
+    done_current := false;
+    level_current := false;
+    ack_sync1_current := false;
+    ack_c_current := false;
+    clear_transfer();
+  end;
 end;
 
 ruleset leave: boolean do
 rule "clk_cfg edge"
-  q_edge_seen
+  quarter_edges = QUARTER_EDGES
 ==>
 var
   ack_seen: boolean;
@@ -265,10 +400,11 @@ begin
 end;
 end;
 
--- the master raises a request at a clk_cfg edge; kind 0 reads, 1 and 2 write that value
-ruleset a: address_t; kind: value_t do
+-- the master raises a request at a clk_cfg edge; kind 0 reads, 1 and 2 write
+-- that value, and hold keeps the request until cfg_ack, even through a reset
+ruleset a: address_t; kind: value_t; hold: boolean do
 rule "clk_cfg edge, new request"
-  q_edge_seen & master = M_IDLE
+  quarter_edges = QUARTER_EDGES & (master = M_IDLE | master = M_WITHDRAWN & !cfg_ack)
 ==>
 var
   ack_seen: boolean;
@@ -289,6 +425,7 @@ begin
   t_written := false;
   t_ack_fell := false;
   t_cfg_reset := false;
+  t_hold := hold;
 end;
 end;
 
@@ -297,7 +434,7 @@ rule "rst_cfg_n asserted"
 ==>
 begin
   rst_cfg_pin := true;
-  if master != M_IDLE then
+  if master != M_IDLE & master != M_WITHDRAWN then
     t_cfg_reset := true;
   end;
 end;
@@ -310,4 +447,4 @@ begin
 end;
 
 liveness "a held request is acknowledged"
-  master != M_REQUEST;
+  master != M_REQUEST | !t_hold;

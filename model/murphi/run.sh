@@ -10,9 +10,12 @@ mkdir -p "$out"
 sed -e 's/^  RAMS: 2;/  RAMS: 4;/' -e 's/^  ADAPT: 2;/  ADAPT: 3;/' -e 's/^  ROWS: 6;/  ROWS: 3;/' \
   "$here/deskew_pipeline.m" > "$out/deskew_pipeline_3.m"
 
+# 0 takes every hardware thread
+threads=${MURPHI_THREADS:-0}
+
 for model in "$here"/*.m "$out/deskew_pipeline_3.m"; do
   name=$(basename "$model" .m)
-  rumur --deadlock-detection stuck --output "$out/$name.c" "$model"
+  rumur --threads "$threads" --deadlock-detection stuck --output "$out/$name.c" "$model"
   cc -O2 -mcx16 -pthread -o "$out/$name" "$out/$name.c"
   echo "== $name"
   if ! "$out/$name" > "$out/$name.log" 2>&1; then
