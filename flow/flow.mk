@@ -158,18 +158,28 @@ ECO_HOLD_MARGIN ?= 15
 # run 18 and never completed, and runs 20 to 25 were signed off without it.
 FINAL_OUT = $(ECO_OUT)
 
-# First step of both: the repair of the route's last violations
-# (flow/drc_repair.tcl). Its detailed route writes its database after each
-# pass in snapshots/, so that a route stopped by hand leaves its last pass.
+# First step of both: the repair of the route's last violations. The cells
+# around them are spread and their nets routed again in two incremental
+# passes (flow/drc_repair.tcl), then repair passes follow one by one
+# (flow/drc_steps.tcl) for at most DRC_STEP_MINUTES. Each router pass writes
+# its database in snapshots/, so that a route stopped by hand leaves its
+# last pass.
+DRC_STEP_MINUTES ?= 140
+
 flow-drc-repair: flow-final
 	mkdir -p $(ECO_OUT)
 	if [ ! $(ECO_OUT)/eco_0.odb -nt $(FLOW_OUT)/5_route.odb ]; then \
 	  cp $(FLOW_OUT)/5_route.odb $(ECO_OUT)/eco_0.odb; \
 	fi
-	if [ ! $(ECO_OUT)/eco_r.odb -nt $(ECO_OUT)/eco_0.odb ]; then \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/drc_repair.tcl RUN_LOG_NAME_STEM=eco_r \
-	    DRC_INPUT=eco_0.odb DRC_OUTPUT=eco_r.odb DRC_SNAPSHOT_DIR=$(ECO_OUT)/snapshots \
+	if [ ! $(ECO_OUT)/eco_p.odb -nt $(ECO_OUT)/eco_0.odb ]; then \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/drc_repair.tcl RUN_LOG_NAME_STEM=eco_p \
+	    DRC_INPUT=eco_0.odb DRC_OUTPUT=eco_p.odb DRC_SNAPSHOT_DIR=$(ECO_OUT)/snapshots \
+	    DETAILED_ROUTE_END_ITERATION=1 \
 	    DRC_REPORT=$(FLOW_WORK)/reports/asap7/craton_gmp/base/5_route_drc.rpt || exit 1; \
+	fi
+	if [ ! $(ECO_OUT)/eco_r.odb -nt $(ECO_OUT)/eco_p.odb ]; then \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/drc_steps.tcl RUN_LOG_NAME_STEM=eco_steps \
+	    DRC_STEP_INPUT=eco_p.odb DRC_STEP_OUTPUT=eco_r.odb DRC_STEP_MINUTES=$(DRC_STEP_MINUTES) || exit 1; \
 	fi
 
 # The repaired route through the finish stage: the block's final database
