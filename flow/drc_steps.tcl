@@ -12,6 +12,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 read_db $::env(RESULTS_DIR)/$::env(DRC_STEP_INPUT)
 set started [clock seconds]
+remove_fillers
 
 detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc_steps.rpt -verbose 1
 
