@@ -37,6 +37,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 24   sign-off (routed)     ec7706a, a7d292e   +10.0     0        +0.5 (FF)     10,128     0 (GRT)   0       15,034       empty folder; only rtl open
 25   release (make)        ee848b3            +10.0     0        +0.5 (FF)     10,128     0 (GRT)   0       n/a          release 1.0; only rtl open
 26   detailed route        7217f8e            +37.6*    0        +18.3*        8,347*     0 (GRT)   185     n/a          mended RTL; 185 left, not signed off
+27   repair, sign-off      run 26, 6d15c80    +10.5     0        +9.9 (FF)     8,347*     n/a       3,605   n/a          repair stopped; run 26 fails routing
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It

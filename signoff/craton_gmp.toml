@@ -145,7 +145,7 @@ reason = "the read data are held in clk_q from the access until the request drop
 # Registers that synthesis recoded
 [[retimed]]
 registers = ["u_deskew.read_row*", "u_packer.aligned[456]", "u_packer.offset[0]", "u_rate_loop.room_above[11]", "u_rate_loop.room_below[11]", "u_mapper.announce_held[0]", "u_mapper.jc_field_held[15]", "u_deskew.u_write.g_arbiter[*].priority_mask[0]"]
-reason = "synthesis merges these flops with equal ones or drops them as constant, so the proof finds 24 RTL registers without a partner (14 deskew read-row bits, the first bit of each write arbiter's priority mask, which only ever loads 0, and these six; the JC field's C1 bit equals another of its bits); what they feed rests on the random runs"
+reason = "synthesis merges these flops with equal ones or drops them as constant, so the proof finds 24 RTL registers without a partner (14 deskew read-row bits, the first bit of each write arbiter's priority mask, which only ever loads 0, and these six); what they feed rests on the random runs"
 
 # Structure
 [[allow]]

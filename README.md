@@ -24,21 +24,33 @@ Main since 7217f8e mends two RTL faults of release 1.0 (issue 24): the JC
 bytes now carry the increment and decrement indicators and inversion
 patterns of ITU-T G.709 Annex D, Table D.2 (release 1.0 sent the plain Cm
 with II = DI = 0 whatever the step), and `cfg_ack` no longer falls under a
-held request after `rst_cfg_n` cut the one before it. The bench's new runs
-`jc_steps` and `cfg_cut` fail on release 1.0's RTL and pass now; `make
-function` passes at 9718210 (lines 99.8%, branches 97.6%, mutants 100%).
-`make views` now also writes shift-mode timing models
-(`craton_gmp_shift_{slow,typical,fast}.lib`), and `scripts/port_timing.sh`
-holds both modes; both were tried on run 26's placed database only.
-- Run 26 (`runs/r26_mended_rtl.rst`) took the mended RTL through the flow
-  from an empty folder in 5 h 44 min, but its detailed route left 185
-  violations after the flow's 16 passes (release 1.0: none), and the ECO
-  stage, views, sign-off and our checks were not run on it. So the mended
-  RTL has no clean layout and is not signed off; this is the first open
-  item below.
-- The views in `views/` are still release 1.0's, from the faulty RTL, and
-  have no shift-mode models (a listed miss; the integration notes say how
-  the chip top times shift meanwhile).
+held request after `rst_cfg_n` cut the one before it. The bench's runs
+`jc_steps` and `cfg_cut` fail on release 1.0's RTL and pass now, and the
+handshake model now has a master that withdraws its request (3490832).
+The mended RTL has no clean layout yet:
+- Run 26 (`runs/r26_mended_rtl.rst`, 7217f8e) left 185 routing
+  violations at the south mouth of the deskew SRAMs' channel. Run 27
+  (`runs/r27_drc_repair.rst`) tried to repair them on the routed database
+  (cells spread, 3,367 nets routed again, then the router's passes one by
+  one); it was at 3,605 violations when it was stopped, and wrote no
+  database.
+- Sign-off of run 26's database (run 27, at 6d15c80): `SIGNOFF FAIL
+  craton_gmp (not signed off): 25 passed; failed: equiv, routing, lvs,
+  record; open: rtl`. Timing is met in both modes at every corner (setup
+  +10.5 ps SS, hold +9.9 ps FF). `routing` and `lvs` fail on the
+  violations (14 shorts), `equiv` on the clocks of three deskew SRAMs,
+  `record` on power and wire length against run 24's figures.
+- Our checks on it: floorplan, four-state, scan, clone and port timing
+  (both modes) pass; the clock report fails (four crossings over 80 ps,
+  worst +122.6 ps slow, and clk_h over its insertion and skew targets).
+- `views/` now holds run 26's views, with the shift-mode timing models
+  (`craton_gmp_shift_{slow,typical,fast}.lib`) for the first time. They
+  come from a layout that is not clean, so they are for integration work,
+  not a release.
+- `make flow-drc` (the repair and the finish stage, variant `eco`) is now
+  the path to the final database that sign-off reads (its scripts as of
+  570d05c, `flow/drc_repair.tcl` and `flow/drc_steps.tcl`); it has not run
+  through in one go.
 
 Release 1.0 is run 25 (`runs/r25_release.rst`):
 one `make signoff FLOW_CORES=12 SIGNOFF_CORES=11` from a clean checkout of
@@ -102,24 +114,32 @@ Closed:
   landing, where the closure issue quotes 1,582 s.
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
-  for both modes, one session a corner. The small text views in `views/`
-  equal run 25's (sign-off's `rebuilt` passed), and
-  `scripts/port_timing.sh` passes on run 25's database.
+  for both modes, one session a corner, and shift-mode timing models since
+  c99c855. The text views in `views/` are run 26's (sign-off's `rebuilt`
+  passed on run 26), and `scripts/port_timing.sh` passes there in both
+  modes.
 
 Open:
-- The mended RTL of 7217f8e: run 26's route left 185 violations; the ECO
-  stage or a new run, the views (with the shift models), sign-off in both
-  modes and our checks are still to be done on it. Release 1.0 keeps the
-  two faults: JC without II and DI, and `cfg_ack` that can fall under a
-  held request after a cut.
-- Shift-mode timing models: not delivered (release 1.0's views have none).
-- The register handshake model (`make model`) still has a master that never
-  withdraws a request, so it does not cover the cut of issue 24; the
-  settling bound of 12 clk_cfg cycles is argued in `rtl/cfg_bridge.sv` and
-  the specification and tested by `cfg_cut` only.
+- The mended RTL of 7217f8e has no clean layout. Run 26 left 185 routing
+  violations and missed the clock targets (crossing offsets up to
+  122.6 ps); run 27's repair on the routed database did not converge in
+  the session. Next: a new run that eases the south mouth of the deskew
+  channel in placement and stops where the second clock session leaves a
+  crossing over 80 ps. Release 1.0 keeps the two faults.
+- Sign-off `equiv` on run 26 failed on the clocks of deskew SRAMs 1 to 3
+  (not looked into), and `rtl` had 491 unmatched registers against 470
+  before, 28 of them the new JC registers (see run 27's record).
+- Shift-mode timing models: delivered in `views/` from run 26, whose layout
+  is not clean; port timing notes that the flat netlist drives `scan_out[9]`
+  up to 34.3 ps before the models' clock-to-output (inside 5%).
+- The handshake model covers a master that withdraws only while
+  `rst_cfg_n` is asserted, and needs two clk_q edges in every clk_cfg
+  cycle. The settling argument in the comment of `rtl/cfg_bridge.sv`
+  assumes one edge and is wrong there (the specification has the right
+  one); the comment was left because an RTL edit would rebuild the flow.
 - A request withdrawn as `rst_cfg_n` asserts may be performed with the
   address and data that the master drives after its reset (interface,
-  Register port); found by reasoning, not by a test.
+  Register port); the model allows it, no bench test covers it.
 - Sign-off's `rtl` `tool:` rows (runs 17 to 24); the block cannot be
   signed off while they stand, so `--release` has not been run.
 - Thin margins on run 25: hold +0.5 ps at FF (run 24) on a deskew read row
@@ -128,10 +148,10 @@ Open:
   worse than the block alone), clk_core's insertion 4.0 ps inside
   350 ps, and the crossing pads read the slow corner only while the fast
   corner's clk_core to clk_q offset is the larger.
-- The ECO stage (`make flow-eco`) has not completed on this block: its
-  route stopped with DRT-1231 in run 18 and was not run again, so `make
-  signoff` signs off the routed database of the base variant, which has no
-  violation for the stage to mend.
+- Incremental detailed routes on this block stop with DRT-1231 in their
+  third pass (runs 18 and 27); `flow/drc_steps.tcl` skips that pass's
+  offset, and neither the timing ECO (`make flow-eco`) nor `make flow-drc`
+  has completed.
 - Run time: on this session's machine the flow alone took 6 h 25 min
   from an empty folder (detailed route 4 h 51 min), over the six hours
   that the closure issue sets for the whole `make signoff`; run 24's
@@ -151,9 +171,9 @@ Open:
 | Command | `make signoff FLOW_CORES=12 SIGNOFF_CORES=11` from a clean checkout of main, empty build folder, locked limits beside it |
 | Verdict | `SIGNOFF OPEN craton_gmp (not signed off): 29 passed; open: rtl`: not signed off |
 | `--release` | not run: it admits nothing open, and `rtl` is open |
-| Views delivered | in `views/`, equal to run 25's (`rebuilt`): `craton_gmp.lef`, `craton_gmp_slow.lib`, `craton_gmp_typical.lib`, `craton_gmp_fast.lib`, `craton_gmp_func.sdc`, `craton_gmp_shift.sdc`, `craton_gmp_pins.txt`; built by `make views` only: `craton_gmp.gds`, `craton_gmp.v`, `craton_gmp_pg.v`, `craton_gmp_{slow,typical,fast}.spef` |
+| Views delivered | at ee848b3 in `views/`, equal to run 25's (`rebuilt`): `craton_gmp.lef`, `craton_gmp_slow.lib`, `craton_gmp_typical.lib`, `craton_gmp_fast.lib`, `craton_gmp_func.sdc`, `craton_gmp_shift.sdc`, `craton_gmp_pins.txt`; built by `make views` only: `craton_gmp.gds`, `craton_gmp.v`, `craton_gmp_pg.v`, `craton_gmp_{slow,typical,fast}.spef` |
 | Our checks | pass on run 25's database: floorplan and scan targets inside `make signoff`; clock report, scan shift (16 chains), four-state check, clone check and port timing (1,540 arcs a corner, none differing) run by hand beside it, since the landing cut `make signoff` off after the floorplan check |
-| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; no shift-mode timing models. Mended in main from 7217f8e, not yet laid out clean (run 26) |
+| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; no shift-mode timing models. Mended in main from 7217f8e, not yet laid out clean (runs 26 and 27); `views/` in main now holds run 26's views with shift models, not release 1.0's |
 | Open | `rtl` (two `tool:` rows; `make clones` stands in); hold +0.5 ps at FF on an SRAM read address (met, thin; typical-only SRAM model); run time over six hours on this machine; the ECO stage not completed (no violation for it on this database) |
 
 ### RTL freeze and outline
