@@ -74,10 +74,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_ease.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
-# The south mouth of the channel between deskew SRAMs 0 and 2 (x 49.3 to
-# 63.3 um, SRAMs from y 44.4 um) and the rows below it take cells at half the
-# density elsewhere in global placement (flow/place_ease.tcl).
-export PLACE_EASE_REGION  = 46 34 67 54
+# The channel between the deskew SRAMs (x 49.2 to 63.2 um) takes cells at
+# half the density elsewhere in global placement (flow/place_ease.tcl) at its
+# south mouth with the rows below it, in front of SRAMs 0 and 2's read data
+# pins, and in front of SRAMs 1 and 3's read and write data pins (y 78.0 to
+# 96.8 um).
+export PLACE_EASE_REGION  = 46 34 67 54 46 76 67 98
 export PLACE_EASE_DENSITY = 50
 export PRE_RESIZE_TCL     = $(FLOW_DIR)/resize_pre.tcl
 export POST_RESIZE_TCL    = $(FLOW_DIR)/resize_post.tcl

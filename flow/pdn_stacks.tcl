@@ -22,6 +22,7 @@ foreach box [$via67 getBoxes] {
     set landing_end [$box yMax]
   } elseif {[$box getTechLayer] eq $m6} {
     set enclosure [$box xMax]
+    set enclosure_height [$box yMax]
   }
 }
 
@@ -74,6 +75,10 @@ foreach net_name {VDD VSS} {
     foreach lower $m6_boxes {
       lassign $lower lx0 ly0 lx1 ly1
       if {$ly0 < $uy0 || $ly1 > $uy1} continue
+      # The three cuts' M6 boxes must lie inside the strap. The strap at the
+      # core's north edge is cut to 0.18 um, less than the stack's 0.188 um,
+      # and run 28's stacks on it left 40 "M6 may not bend" markers.
+      if {$ly1 - $ly0 < 2 * ($cut_pitch + $enclosure_height)} continue
       set x0 [expr {max($ux0, $lx0) + $enclosure}]
       set x1 [expr {min($ux1, $lx1) - $enclosure}]
       set y [expr {($ly0 + $ly1) / 2}]
