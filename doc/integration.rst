@@ -123,7 +123,10 @@ needed at the boundary. Paths between clk_cfg and the block's clk_q at the
 register port are crossed inside the block. ``cfg_req``, ``cfg_addr``,
 ``cfg_wdata`` and ``cfg_we`` go only to clk_cfg registers, so the Liberty
 model shows their setup and hold arcs to ``clk_cfg``, and the chip top
-times them from clk_cfg with the 4 ns budget. The chip top should define no
+times them from clk_cfg with the 4 ns budget. That budget holds also for a
+change that a master reset makes, so a master whose flops ``rst_cfg_n``
+resets directly asserts it within 4 ns after a clk_cfg edge (Interface,
+Register port). The chip top should define no
 clock group between clk_core and the PHY's clk_q, because the client path
 between them is timed.
 

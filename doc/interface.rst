@@ -319,6 +319,10 @@ Register port
 A transfer is four-phase. While ``cfg_ack`` is low, the master raises
 ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds
 them until ``cfg_ack`` rises.
+All four are synchronous to clk_cfg: they change only within 4 ns after a
+clk_cfg edge, so that they meet the setup and hold of the next edge, and this
+holds also where a master reset changes them. A master whose flops
+``rst_cfg_n`` resets directly asserts it within that time after an edge.
 The block takes ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at the first
 clk_cfg edge where it sees the request, synchronizes the request into clk_q,
 performs the access with the values it took, and raises ``cfg_ack`` with

@@ -170,11 +170,13 @@ Open:
   and two of the deskew models take 635 s and 1,441 s, over the five
   minutes that the requirements give a model run; none has been cut down.
 - The model and the bench change the master's outputs just after a clk_cfg
-  edge. A master whose flops `rst_cfg_n` resets directly can change
-  `cfg_req`, `cfg_addr` and `cfg_wdata` inside the setup window of the edge
-  that first takes a request; the held registers, the request register and
-  the gate's enable then sample independently, and the access could take a
-  mix of values. Neither covers it, and the interface does not yet forbid it.
+  edge. The interface requires `cfg_req`, `cfg_we`, `cfg_addr` and
+  `cfg_wdata` to change only within 4 ns after an edge, also at a master
+  reset, so a master whose flops `rst_cfg_n` resets directly asserts it in
+  that time. A master that changes them inside the setup window of the edge
+  that first takes a request breaks that rule: the held registers, the
+  request register and the gate's enable would then sample independently,
+  and the access could take a mix of values. No test covers such a master.
 - Sign-off's `rtl` `tool:` rows (runs 17 to 24); the block cannot be
   signed off while they stand, so `--release` has not been run.
 - Thin margins on run 25: hold +0.5 ps at FF (run 24) on a deskew read row
