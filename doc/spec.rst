@@ -972,13 +972,14 @@ below are on one thread (``MURPHI_THREADS=1``).
 ====================================  ===========  =======  ====================================
 Model                                 States       Time     Checks
 ====================================  ===========  =======  ====================================
-``cfg_handshake``                     39,054,374   1,064 s  Register handshake with both resets
+``cfg_handshake``                     39,349,832   361 s    Register handshake with both resets
                                                             and a master that withdraws: one
                                                             access and one acknowledge per held
                                                             request, none from an earlier
                                                             request's level, every access with
                                                             its own request's values, read data
-                                                            as performed
+                                                            as performed, an acknowledge within
+                                                            15 cycles
 ``deskew_protocol``                   16,275,800   450 s    Deskew alignment at message level,
                                                             free interleaving
 ``deskew_pipeline``, 2 per read       10,534,610   1,441 s  Deskew store cycle by cycle with
@@ -996,6 +997,9 @@ that blocks leave in order and none is lost or repeated, that no fault
 occurs without an injected error, that reads resume within 3 cycles when
 their blocks are available, and that a misaligned lane is found within 20
 groups. The last two replace rumur's own liveness check, which was too slow.
+The deskew models leave out lane renumbering while the map stays valid, block
+lock and the sync header bits.
+
 The handshake model uses two addresses and three values, metastability as
 resolution in either order, and at least two clk_q edges in every clk_cfg
 cycle. Its master may withdraw a request at any clk_cfg edge before it sees
@@ -1003,8 +1007,21 @@ cycle. Its master may withdraw a request at any clk_cfg edge before it sees
 write flag, address and data from then on. It raises a request only while it
 sees ``cfg_ack`` low. A withdrawn request may be performed once, and if it is
 performed, it is performed with the values that the master held while
-``cfg_req`` was high. The deskew models leave out lane renumbering while the
-map stays valid, block lock and the sync header bits.
+``cfg_req`` was high.
+
+The handshake model too checks a bounded response instead of rumur's
+liveness check. A request that the master holds must see ``cfg_ack`` at the
+latest at the 15th clk_cfg edge after the edge that raised it. This is
+stronger than rumur's check, which asks only that an acknowledge stays
+reachable. A reset can last any time, so the count starts again while
+``rst_cfg_n`` or ``rst_quarter`` is asserted or either reset is still in its
+synchronizer, and a wait through a reset is bounded only from its end. The
+worst case is a request that is waiting when the clk_cfg side leaves reset.
+The edge at which it leaves still loads the settle count, and then come the
+12 cycles of the count, one edge for ``cfg_ack`` to rise and one for the
+master to sample it. A bound of 14 fails. A request that the master may
+still withdraw is not counted, but until it is withdrawn the block cannot
+tell it from a held one.
 
 The four-state Icarus check in ``tests/xcheck/`` runs on the synthesized
 netlist with the kit's cell models, because Icarus 13.0 cannot elaborate the

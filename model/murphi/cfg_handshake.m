@@ -27,6 +27,14 @@
 -- still on its way when the master drops cfg_req belongs to that request.
 -- A withdrawn request may get one access, and an acknowledged one none.
 --
+-- A request that the master holds until cfg_ack must see it at the latest at
+-- the WAIT_BOUND-th clk_cfg edge after the edge that raised it. A reset can
+-- last any time, so the count starts again while rst_cfg_n or rst_quarter is
+-- asserted or either reset is still in a synchronizer. The worst case waits
+-- out the settle count after rst_cfg ends, 15 edges in all. This bound on
+-- every path between resets replaces rumur's liveness check, which is too
+-- slow here.
+--
 -- Two addresses and three values are enough for one request to meet a reset
 -- and the next request. Left out: the clock_reset sequencing (rst_quarter is
 -- free here), the csr map beyond read and write, and power-up, where the
@@ -37,12 +45,14 @@ const
   VALUES: 3;
   QUARTER_EDGES: 2;
   SETTLE_CYCLES: 12;
+  WAIT_BOUND: 15;
 
 type
   address_t: 0..ADDRESSES-1;
   value_t: 0..VALUES-1;
   edges_t: 0..QUARTER_EDGES;
   settle_t: 0..SETTLE_CYCLES;
+  wait_t: 0..WAIT_BOUND;
   master_t: enum { M_IDLE, M_REQUEST, M_HOLD, M_RELEASE, M_WITHDRAWN };
 
 var
@@ -61,6 +71,7 @@ var
   t_ack_fell: boolean;
   t_cfg_reset: boolean;
   t_hold: boolean;
+  t_wait: wait_t;
 
   -- withdrawn request; a _current flag is high while its level comes from
   -- the request that the master drives now
@@ -125,6 +136,7 @@ begin
   undefine t_ack_fell;
   undefine t_cfg_reset;
   undefine t_hold;
+  undefine t_wait;
   undefine withdrawn_done;
   undefine withdrawn_write;
   undefine withdrawn_addr;
@@ -169,6 +181,21 @@ begin
   settle_count := SETTLE_CYCLES;
   cfg_ack := false;
   cfg_rdata := 0;
+end;
+
+-- either reset asserted or in a synchronizer
+function in_reset(): boolean;
+begin
+  return rst_cfg_pin | rst_cfg_sync1 | rst_cfg | rst_cfg_q_sync1
+         | rst_cfg_quarter | rst_quarter;
+end;
+
+-- wait count restarts in a reset
+procedure restart_wait();
+begin
+  if !isundefined(t_wait) & in_reset() then
+    t_wait := 0;
+  end;
 end;
 
 -- held values and withdrawn request past their last access
@@ -290,6 +317,7 @@ rule "clk_q edge"
 ==>
 begin
   quarter_edge(rst_next);
+  restart_wait();
 end;
 end;
 
@@ -365,6 +393,7 @@ begin
   undefine t_ack_fell;
   undefine t_cfg_reset;
   undefine t_hold;
+  undefine t_wait;
   for v: value_t do t_read_ok[v] := false; end;
   undefine t_done;
 end;
@@ -385,6 +414,7 @@ begin
       t_rdata := rdata_seen;
       t_ack_fell := false;
       undefine t_hold;
+      undefine t_wait;
       master := M_HOLD;
     end;
   case M_HOLD:
@@ -450,6 +480,10 @@ begin
   rdata_seen := cfg_rdata;
   cfg_side_edge();
   master_edge(leave, ack_seen, rdata_seen);
+  if !isundefined(t_wait) then
+    t_wait := t_wait + 1;
+  end;
+  restart_wait();
   tidy();
 end;
 end;
@@ -478,6 +512,10 @@ begin
   t_ack_fell := false;
   t_cfg_reset := false;
   t_hold := hold;
+  if hold then
+    t_wait := 0;
+  end;
+  restart_wait();
   tidy();
 end;
 end;
@@ -490,6 +528,7 @@ begin
   if master != M_IDLE & master != M_WITHDRAWN then
     t_cfg_reset := true;
   end;
+  restart_wait();
 end;
 
 rule "rst_cfg_n released"
@@ -499,5 +538,5 @@ begin
   rst_cfg_pin := false;
 end;
 
-liveness "a held request is acknowledged"
-  master != M_REQUEST | !t_hold;
+invariant "a held request is acknowledged in time"
+  isundefined(t_wait) | t_wait < WAIT_BOUND;

@@ -166,9 +166,10 @@ Open:
 - Port timing notes that the flat netlist drives a scan output up to
   16.5 ps before the models' clock-to-output (inside 5%).
 - The handshake model needs two clk_q edges in every clk_cfg cycle, which
-  281.25 MHz against at most 105 MHz gives. It takes 1,064 s on one thread,
-  and two of the deskew models take 635 s and 1,441 s, over the five
-  minutes that the requirements give a model run; none has been cut down.
+  281.25 MHz against at most 105 MHz gives. On one thread it takes 361 s
+  (179 s on two), and the deskew models take 450 s, 1,441 s and 635 s, over
+  the five minutes that the requirements give a model run; none has been cut
+  down.
 - The model and the bench change the master's outputs just after a clk_cfg
   edge. The interface requires `cfg_req`, `cfg_we`, `cfg_addr` and
   `cfg_wdata` to change only within 4 ns after an edge, also at a master
