@@ -18,8 +18,9 @@
 # dummy loads (no output connected) are never counted. Loads spread over more than 30 um are split
 # along their longer side until each group spans 30 um at most, each group
 # with its own buffer.
-proc eco_clock_group {pins} {
-  # pins: list of {pin x y iterm}; returns a list of groups
+proc eco_clock_group {pins {most 0}} {
+  # pins: list of {pin x y iterm}; returns a list of groups of at most
+  # "most" pins where it is above 0
   set xs {}; set ys {}
   foreach p $pins {
     lappend xs [lindex $p 1]
@@ -27,7 +28,7 @@ proc eco_clock_group {pins} {
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] < 2 || ($dx <= 30.0 && $dy <= 30.0)} {
+  if {[llength $pins] < 2 || ($dx <= 30.0 && $dy <= 30.0 && ($most == 0 || [llength $pins] <= $most))} {
     return [list $pins]
   }
   # Halved along the longer side until every group spans 30 um at most:
@@ -37,8 +38,8 @@ proc eco_clock_group {pins} {
   set axis [expr {$dx > $dy ? 1 : 2}]
   set sorted [lsort -real -index $axis $pins]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [eco_clock_group [lrange $sorted 0 [expr {$half - 1}]]] \
-                 [eco_clock_group [lrange $sorted $half end]]]
+  return [concat [eco_clock_group [lrange $sorted 0 [expr {$half - 1}]] $most] \
+                 [eco_clock_group [lrange $sorted $half end] $most]]
 }
 
 # The centre of a group of loads ({pin x y iterm} in um)
@@ -170,9 +171,13 @@ proc eco_clock_split {block prefix} {
 # enable and test enable) at its centre, and a group of more than
 # ECO_CLOCK_CLONE_BUFFERED registers a tree buffer below the copy: in run 28
 # the unbuffered copies (ICGx2) drove up to 43 registers at up to 115 ps
-# of clock slew at TT (limit 60). The copy is clocked from the net of the gate's own dividing
-# gate's tree whose driver arrival, plus 0.3 ps a um of wire, is nearest the
-# gate's own clock arrival. Buffers left without loads are taken out.
+# of clock slew at TT (limit 60). A group holds at most
+# ECO_CLOCK_CLONE_MOST registers: in run 29 one buffered copy drove 66
+# registers over 30 um at up to 75.3 ps at TT, where run 28's buffered
+# copies of up to 43 registers stayed within 47.9 ps. The copy is clocked
+# from the net of the gate's own dividing gate's tree whose driver arrival,
+# plus 0.3 ps a um of wire, is nearest the gate's own clock arrival.
+# Buffers left without loads are taken out.
 proc eco_clock_gate_source {net} {
   # The dividing gate (or its region copy) above a tree net, through
   # buffers and inverters
@@ -258,7 +263,7 @@ proc eco_clock_gate_clones {block} {
       }
     }
 
-    foreach group [eco_clock_group $registers] {
+    foreach group [eco_clock_group $registers $::env(ECO_CLOCK_CLONE_MOST)] {
       lassign [eco_group_centre $group] x y
       # Tree nets whose driver lies within 25 um of the copy, or the
       # nearest one: the wire estimate is poor over longer clock wires
