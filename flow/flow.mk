@@ -174,6 +174,9 @@ FINAL_OUT = $(ECO_OUT)
 # its database in snapshots/, so that a route stopped by hand leaves its
 # last pass.
 DRC_STEP_MINUTES ?= 140
+# A route that left no violations skips the repair passes: on run 29's clean
+# route their first, incremental pass over the whole die made 859.
+ROUTE_DRC_REPORT = $(FLOW_WORK)/reports/asap7/craton_gmp/base/5_route_drc.rpt
 
 flow-drc-repair: flow-final
 	mkdir -p $(ECO_OUT)
@@ -184,11 +187,15 @@ flow-drc-repair: flow-final
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/drc_repair.tcl RUN_LOG_NAME_STEM=eco_p \
 	    DRC_INPUT=eco_0.odb DRC_OUTPUT=eco_p.odb DRC_SNAPSHOT_DIR=$(ECO_OUT)/snapshots \
 	    DETAILED_ROUTE_END_ITERATION=1 \
-	    DRC_REPORT=$(FLOW_WORK)/reports/asap7/craton_gmp/base/5_route_drc.rpt || exit 1; \
+	    DRC_REPORT=$(ROUTE_DRC_REPORT) || exit 1; \
 	fi
 	if [ ! $(ECO_OUT)/eco_r.odb -nt $(ECO_OUT)/eco_p.odb ]; then \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/drc_steps.tcl RUN_LOG_NAME_STEM=eco_steps \
-	    DRC_STEP_INPUT=eco_p.odb DRC_STEP_OUTPUT=eco_r.odb DRC_STEP_MINUTES=$(DRC_STEP_MINUTES) || exit 1; \
+	  if [ -f $(ROUTE_DRC_REPORT) ] && ! grep -q "violation type" $(ROUTE_DRC_REPORT); then \
+	    cp $(ECO_OUT)/eco_p.odb $(ECO_OUT)/eco_r.odb; \
+	  else \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/drc_steps.tcl RUN_LOG_NAME_STEM=eco_steps \
+	      DRC_STEP_INPUT=eco_p.odb DRC_STEP_OUTPUT=eco_r.odb DRC_STEP_MINUTES=$(DRC_STEP_MINUTES) || exit 1; \
+	  fi; \
 	fi
 
 # The repaired route through the finish stage: the block's final database
