@@ -52,7 +52,7 @@ ends on the block's clk_q edge, and the chip top can compare it with the PHY's
 clk_q to check the alignment.
 
 Insertion delay, from the clock pin to the registers' clock pins (mean of
-early and late arrival), on run 25's routed database (the release run, equal to run 24's)
+early and late arrival), on run 29's routed database (the views in ``views/``)
 with sign-off's extracted parasitics, func mode (``make clocks``; the
 typical corner with ``CLOCK_REPORT_CASES=func:typical``); the views' SDC
 and Liberty carry the same tree. The chip top balances its clk_core and
@@ -61,19 +61,18 @@ clk_cfg trees to the mean:
 ==========  =======================  =======================  =======================
 Tree        Slow: min, mean, max     Typical: min, mean, max  Fast: min, mean, max
 ==========  =======================  =======================  =======================
-clk_core    308.6, 331.3, 346.0      236.5, 256.9, 269.9      197.2, 217.2, 230.5
-clk_h       342.0, 360.1, 396.3      263.4, 280.3, 317.1      221.0, 238.0, 275.5
-clk_q       355.8, 372.6, 411.5      274.7, 293.3, 328.1      229.6, 252.8, 286.4
-clk_cfg     362.9, 367.7, 369.2      268.0, 271.1, 272.2      213.6, 215.8, 216.7
+clk_core    298.9, 319.3, 336.6      228.4, 247.4, 258.7      189.8, 208.9, 218.9
+clk_h       333.5, 352.4, 407.7      256.8, 273.7, 321.0      215.0, 232.3, 275.3
+clk_q       330.6, 358.3, 403.7      254.5, 281.0, 316.0      212.1, 241.3, 270.9
+clk_cfg     349.6, 355.4, 357.8      259.3, 263.1, 265.1      207.4, 210.1, 212.0
 ==========  =======================  =======================  =======================
 
 clk_h and clk_q start at the clk_core pin. At the registers where two trees
 meet, the offsets are within 80 ps at every corner (worst clk_core to clk_q
--62.7 ps and clk_q to clk_h +60.1 ps at the slow corner, -57.6 and +54.0 ps
-at the typical, clk_core to clk_q -65.5 ps at the fast). Run 25 meets every
-insertion, skew and offset target of the clock report, and its figures
-equal run 24's. The block is not signed off (sign-off's ``rtl`` check
-stays open, see the README), and release 1.0 (run 25) carries these figures.
+-76.7 ps and clk_q to clk_core +47.8 ps at the slow corner, -66.8 and
++37.2 ps at the typical, clk_core to clk_q -69.5 ps at the fast). Run 29
+meets every insertion, skew and offset target of the clock report. The
+block is not signed off (see the README).
 
 clk_cfg (100 MHz) is asynchronous to clk_core. scan_clk (100 MHz) is used
 only in shift, where ``test_mode`` and ``scan_en`` are both 1.
@@ -161,13 +160,13 @@ by location after placement, so their order is that of the released
 database's ``scan_chains.txt`` (``build/flow/results``, one line a
 register, with its chain, position, cell and clock tree).
 
-Every chain holds 826 scan registers and shifts in 826 scan_clk cycles. A
-lockup latch (``DLLx1``) stands wherever a chain passes from one tree to
-another: chains 0, 3 and 15 have one and chain 11 has two (13,216 registers
-and 5 latches in all, runs 17, 24 and 25); a latch adds no cycle. The scan shift
-simulation (``make scan``) gives each chain's length and whether it
-inverts: on run 25's routed database every chain shifts 826 cycles and
-none inverts (``SCAN PASS``, 16 chains, 954 cycles). Shift is timed at 100 MHz with 4 ns budgets each way on the
+On run 29's routed database, 15 chains hold 830 scan registers and chain
+14 holds 817 (13,267 registers and 5 lockup latches in all). A lockup latch
+(``DLLx1``) stands wherever a chain passes from one tree to another and adds
+no cycle. The scan shift simulation (``make scan``) gives each chain's
+length and whether it inverts: every chain shifts its length in scan_clk
+cycles, and chain 14 inverts, so the tester expects its data inverted at
+``scan_out[14]`` (``SCAN PASS``, 16 chains, 958 cycles). Shift is timed at 100 MHz with 4 ns budgets each way on the
 scan ports. The SRAMs are on no chain, and their write enables are held
 low while ``scan_en`` is high.
 

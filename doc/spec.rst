@@ -728,8 +728,12 @@ deskew SRAMs are specified at 3 mW, because all eight are the same macro.
 Until run 14 the analysis added 5 mW to the model's power, and each copy
 counted at 8.9 mW (71.4 mW for the eight, against the 32 mW specified). The logic's
 power comes from the activity of the workload run. The strap widths and
-pitches are set in the power-grid script and confirmed by the static IR
-analysis of the routed database: on run 17's, VDD 2.58% and VSS 2.89%.
+pitches are set in the power-grid script and checked by the static IR
+analysis of the routed database: on run 17's, VDD 2.58% and VSS 2.89%. On
+run 29's, VSS reached 3.015% at a clock root buffer in the strip between
+FIFO SRAMs 2 and 3 and the east core edge, where the core grid has no M5
+strap and the rails meet M5 only at the edge, so such strips need a strap
+of their own.
 
 Clock trees
 -----------

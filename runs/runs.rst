@@ -39,6 +39,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 26   detailed route        7217f8e            +37.6*    0        +18.3*        8,347*     0 (GRT)   185     n/a          mended RTL; 185 left, not signed off
 27   repair, sign-off      run 26, 6d15c80    +10.5     0        +9.9 (FF)     8,347*     n/a       3,605   n/a          repair stopped; run 26 fails routing
 28   sign-off (pass 8)     a556faa, 5cc124a   +61.3     0        +10.5 (FF)    10,175     0 (GRT)   55      n/a          offsets met; clock slew, route fail
+29   sign-off (routed)     a556faa, 5f2673a   +8.3      0        +5.0 (shift)  10,047     0 (GRT)   0       12,840       clean route; only ir (3.015%) fails
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -130,3 +131,9 @@ violations, and its timing is sign-off's on the snapshot of pass 8 (55
 violations) taken through the finish stage; its hold buffer count is the
 tree stage's and the global route's sessions' (8,338, 321, 29, 76, 1,123, 281
 and 7 before scan inputs).
+Run 29 is the flow of ae24455 (the RTL of a556faa) from an empty build
+folder, with the gate copy limit of cb36eb0 from the copy session on and
+the repair stage of 5f2673a (``r29_channel_ease.rst``); its timing is
+sign-off's on the routed database, its hold buffer count is the tree
+stage's and the global route's sessions' with the 6 before scan inputs,
+and its area is sign-off's cell area.

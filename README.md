@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Release 1.0 (run 25) after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r25_overview.png)
+![Run 29 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r29_overview.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -31,45 +31,43 @@ fails on release 1.0's RTL and passes now:
   `cfg_req` (`cfg_cut_values`: FILL_WINDOW read 0xC3 in 8 of 40 cuts on
   the old RTL). The handshake model checks it too (38380db).
 
-`make function` at 5cc124a (sign-off's lock, design, bench, coverage and
-mutants, 2 jobs): bench 17 of 17, lines 99.8%, branches 97.6%, mutants
-100% in both sets, all five directed runs passing.
+Run 29's sign-off at 5f2673a ran the bench 17 of 17 with lines at 99.8%,
+branches at 97.6% and mutants at 100% in both sets.
 
-The mended RTL has no signed-off layout yet. Run 28
-(`runs/r28_cut_values.rst`) is the flow of a556faa from an empty build
-folder with placement eased at the south mouth of the deskew SRAMs'
-channel, and with the clock sessions of 5cc124a after global routing:
-- The clock report on its global route went from `CLOCKS FAIL` (clk_q
-  insertion 448.9 ps, clk_core to clk_q -149.7 ps) to `CLOCKS PASS` at
-  slow and fast in both modes, after register group gates got copies for
-  their far registers and clk_core was padded up to the divided clocks.
-- Its detailed route went from 52,083 violations to 53 in ten passes and
-  then stalled on two spots of M6 over the deskew SRAMs (the eased mouth of
-  the channel held none). It was stopped in pass 11 to free memory for
-  sign-off, and the snapshot after pass 8 (55 violations) went through the
-  finish stage in a variant of its own (`snap`).
-- Sign-off of that database (`-D variant=snap`): `SIGNOFF FAIL craton_gmp (not signed off): 23 passed; failed: rtl, crossings, routing, drc, lvs, clocks, record; not applicable: frozen, antenna, levels, faults` (62 minutes). `rtl` and `crossings` stopped on two entries of `signoff/craton_gmp.toml` that named the new held registers wrongly; mended, `--only rtl,crossings` gave `crossings` PASS and `rtl` OPEN on its `tool:` rows. `record` differs from run 24's figures (the SDC lost the cfg inputs' maximum delay, and setup slack and wire length moved). Timing is
-  met in both modes at every corner (setup +61.3 ps SS, hold +10.5 ps FF),
-  and `equiv` now passes. `clocks` fails on clock slew at TT (300 pins
-  over 60 ps, worst 115.0 ps), behind the new gate copies, which drive up
-  to 43 registers each with no buffer. `routing` and `lvs` (10 shorts)
-  fail on the route's violations, and `drc` on 40 `M6 may not bend` markers at the
-  core's north edge whose cause was not found.
+The mended RTL has a clean route that misses one sign-off limit. Run 29
+(`runs/r29_channel_ease.rst`) is the flow from an empty build folder with
+the RTL of a556faa, placement eased in front of the deskew SRAMs' read and
+write data pins, the grid's stacks off straps too narrow for them, the gate
+copies of at most 40 registers with a tree buffer (cb36eb0), and a repair
+stage that leaves a clean route alone (5f2673a):
+- The route ended clean after pass 8 (51,845 violations after pass 0,
+  1 h 47 min on 14 threads). The flow took 3 h 14 min to the final
+  database, about 30 minutes of it lost to a route and a repair stage that
+  were stopped and run again.
+- Sign-off (`-j 12 --record`, 47 minutes): `SIGNOFF FAIL craton_gmp (not
+  signed off): 27 passed; failed: ir; open: rtl; not applicable: frozen,
+  antenna, levels, faults, record`.
+- `ir` fails on VSS by 0.1 mV: 3.015% (21.1 mV, limit 3%) at the mapper's
+  line clock root buffer, in the strip east of FIFO SRAMs 2 and 3 whose
+  rails reach M5 only at the core edge (VDD 2.62%).
+- Timing is met in both modes at every corner: setup +8.3 ps SS (the
+  framer request input), hold +10.3 ps FF in func and +5.0 ps SS in shift.
+  `routing`, `drc`, `lvs`, `clocks` (worst clock slew 52.4 ps at TT),
+  `equiv`, `crossings`, `power` (59.1 mW) and `rebuilt` pass. `rtl` stays
+  open on its two `tool:` rows (491 registers, 22 SRAM inputs).
 - Our checks on it pass: the clock report (clk_core 336.6 ps, clk_h
-  380.2 ps, clk_q 396.2 ps slow; worst crossing -64.6 ps fast), scan shift,
-  four-state, floorplan, the clone check (71 copies) and port timing in
+  407.7 ps, clk_q 403.7 ps slow; worst offset -76.7 ps slow), scan shift,
+  four-state, floorplan, the clone check (122 copies) and port timing in
   both modes.
-- `views/` holds this database's views (the register port's inputs now
-  have their arcs to `clk_cfg`). They come from a layout that is not
-  clean, so they are for integration work, not a release.
+- `views/` holds this database's views, and `runs/signoff.csv` holds its
+  figures (written by `--record`; the RTL's held register port moved the
+  exception figures away from run 24's).
 
-Before it, run 26 (`runs/r26_mended_rtl.rst`, 7217f8e) left 185 routing
-violations at the channel's south mouth, and run 27
-(`runs/r27_drc_repair.rst`) could not repair them on the routed database.
-Sign-off of run 26's database gave `SIGNOFF FAIL craton_gmp (not signed
-off): 25 passed; failed: equiv, routing, lvs, record; open: rtl`, with
-timing met in both modes at every corner, and our clock report failed on
-it.
+Before it, run 28 (`runs/r28_cut_values.rst`) stalled at 53 route
+violations on M6 over deskew SRAM 3's read data pins and failed sign-off's
+clock slew behind unbuffered gate copies, and run 26
+(`runs/r26_mended_rtl.rst`) left 185 violations at the channel's south
+mouth.
 
 Release 1.0 is run 25 (`runs/r25_release.rst`):
 one `make signoff FLOW_CORES=12 SIGNOFF_CORES=11` from a clean checkout of
@@ -126,45 +124,41 @@ Closed:
   group gates for their far or late registers, divided clocks are padded
   to at most 425 ps as planned, and clk_core is padded up to the divided
   clocks. All six crossing offsets are within 80 ps at both corners (run
-  28: worst -64.6 ps fast; run 25: -65.5 ps fast; run 26: four over,
+  29: worst -76.7 ps slow; run 25: -65.5 ps fast; run 26: four over,
   worst +122.6 ps).
-- Static IR drop within 3% on both rails with the grid of 50f1c88 (run 25:
-  VDD 2.58%, VSS 2.89%).
 - Hold at every corner in both modes, and setup, under sign-off on the
-  routed database (run 25's `slack` passed; figures from run 24: setup
-  +10.0 ps SS, hold +0.5 ps FF).
+  routed database (run 29: setup +8.3 ps SS, hold +10.3 ps FF in func and
+  +5.0 ps SS in shift).
 - CI (`make ci`, bench beside the flow) passed in 701 s on a clone of
   2e14f7a with an empty HOME.
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner, and shift-mode timing models since
-  c99c855. The text views in `views/` are run 28's (sign-off's `rebuilt`
-  passed on run 28's pass-8 database), and `scripts/port_timing.sh`
-  passes there in both modes.
+  c99c855. The text views in `views/` are run 29's (sign-off's `rebuilt`
+  passed on it), and `scripts/port_timing.sh` passes there in both modes.
 
 Open:
-- The mended RTL has no clean layout. Run 28's route stalled at 53
-  violations on M6 over the deskew SRAMs, and was stopped; the final
-  database is the snapshot of its pass 8 (55). Next: find what the two
-  spots hold (deskew slot clock nets and SRAM read data short there), mend
-  it in placement or in the clock sessions, and route again from an empty
-  folder with `make signoff`. Release 1.0 keeps the three faults.
-- The gate copies of 5cc124a (`flow/eco_clock.tcl`) drove their registers
-  directly, and run 28 failed sign-off's clock slew at TT on 300 pins
-  (worst 115.0 ps). Each copy of more than 6 registers now gets a tree
-  buffer: on run 28's global route that took the pins over 60 ps at TT
-  from 309 to none (worst 47.9 ps) with the clock report still passing,
-  but no run has routed it yet.
-- Sign-off `drc` on run 28 found 40 `M6 may not bend` markers along the
-  core's north edge at the pitch of the grid's M6 to M8 stacks (x 108 to
-  117 um); run 26 had none. Not looked into.
-- Sign-off's `rtl` on run 28: open on its two `tool:` rows, with 492
+- Static IR drop: run 29 misses 3% on VSS by 0.1 mV (3.015%, 21.1 mV) at
+  the mapper's line clock root buffer in the strip between FIFO SRAMs 2
+  and 3 and the east core edge, where the core grid has no M5 strap and the
+  rails reach M5 only at the edge. Run 25 met it (VDD 2.58%, VSS 2.89%)
+  with the same grid and the same buffer in the strip at 23.8 uW against
+  36.7 uW now. A stage that sets via stacks from such rails to the M6 strap
+  above them found room for 6 of 52 on the routed database, not at the
+  spot, and was not kept. Next: a core M5 strap in each strip between a
+  macro halo and the core edge, and a new run with `make signoff`.
+- Sign-off's `rtl` on run 29: open on its two `tool:` rows, with 491
   registers and 22 SRAM inputs unmatched (release 1.0: 470); `make clones`
-  pairs the 71 gate copies with their gates and passes.
-- Shift mode: clk_q's tree reaches 422.7 ps at slow in shift (func
-  396.2 ps); the clock report judges insertion in func only.
-- Port timing notes that the flat netlist drives a scan output up to
-  16.5 ps before the models' clock-to-output (inside 5%).
+  pairs the 122 gate copies with their gates and passes.
+- Thin margins on run 29: setup +8.3 ps SS on the framer request input
+  (`ln_req` to `u_mapper.request_sof`), shift hold +5.0 ps SS on `rst_n`,
+  and clk_core to clk_q -76.7 ps at slow against the 80 ps limit.
+- Shift mode: clk_h's tree reaches 433.1 ps at slow in shift (func
+  407.7 ps); the clock report judges insertion in func only.
+- Port timing on run 29 notes that the flat netlist drives `ln_data[97]`
+  up to 33.2 ps (slow) and 17.1 ps (fast) before the models' clock-to-output,
+  so a chip top that times hold on the line data with the models reads it
+  up to that much better than on the flat netlist.
 - The handshake model needs two clk_q edges in every clk_cfg cycle, which
   281.25 MHz against at most 105 MHz gives. On one thread it takes 361 s
   (179 s on two), and the deskew models take 450 s, 1,441 s and 635 s, over
@@ -178,26 +172,23 @@ Open:
   that first takes a request breaks that rule: the held registers, the
   request register and the gate's enable would then sample independently,
   and the access could take a mix of values. No test covers such a master.
-- Sign-off's `rtl` `tool:` rows (runs 17 to 24); the block cannot be
+- Sign-off's `rtl` `tool:` rows (runs 17 to 29); the block cannot be
   signed off while they stand, so `--release` has not been run.
-- Thin margins on run 25: hold +0.5 ps at FF (run 24) on a deskew read row
-  register into an SRAM read address (the SRAM's timing rests on the kit's
-  typical-only model, and flat timing at a chip top can read hold a few ps
-  worse than the block alone), clk_core's insertion 4.0 ps inside
-  350 ps, and the crossing pads read the slow corner only while the fast
-  corner's clk_core to clk_q offset is the larger.
 - Incremental detailed routes on this block stop with DRT-1231 in their
   third pass (runs 18 and 27); `flow/drc_steps.tcl` skips that pass's
-  offset, and neither the timing ECO (`make flow-eco`) nor `make flow-drc`
-  has completed.
-- Run time: run 28's flow took 1 h 36 min to global routing and its
-  route 3 h 10 min to pass 10 on 14 threads, where run 24's whole route
-  took 2 h 27 min. The late passes each ran one window on one thread for
-  14 to 24 minutes.
+  offset. `make flow-drc` has completed only on run 29's clean route, which
+  it copies; its repair passes have not completed on a route with
+  violations, nor has the timing ECO (`make flow-eco`).
+- Run time: run 29's flow took 3 h 14 min to the final database on 14
+  threads and its sign-off 47 minutes, so `make signoff` from an empty
+  folder takes about four hours. Its route's late passes took 2 to 5
+  minutes each, where run 28's took 14 to 24.
 - `make signoff` of run 25 did not end inside the session: after sign-off
   and the floorplan check, the checks of ours that follow were cut off by
   the landing; they ran by hand beside it instead, and pass.
-- SRAM timing rests on the kit's typical-only model and is an estimate.
+- SRAM timing rests on the kit's typical-only model and is an estimate, and
+  flat timing at a chip top can read hold a few ps worse than the block
+  alone.
 
 ## Release 1.0
 
@@ -209,7 +200,7 @@ Open:
 | `--release` | not run: it admits nothing open, and `rtl` is open |
 | Views delivered | at ee848b3 in `views/`, equal to run 25's (`rebuilt`): `craton_gmp.lef`, `craton_gmp_slow.lib`, `craton_gmp_typical.lib`, `craton_gmp_fast.lib`, `craton_gmp_func.sdc`, `craton_gmp_shift.sdc`, `craton_gmp_pins.txt`; built by `make views` only: `craton_gmp.gds`, `craton_gmp.v`, `craton_gmp_pg.v`, `craton_gmp_{slow,typical,fast}.spef` |
 | Our checks | pass on run 25's database: floorplan and scan targets inside `make signoff`; clock report, scan shift (16 chains), four-state check, clone check and port timing (1,540 arcs a corner, none differing) run by hand beside it, since the landing cut `make signoff` off after the floorplan check |
-| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; a request cut by `rst_cfg_n` can be performed with values driven after `cfg_req` fell; no shift-mode timing models. Mended in main at 7217f8e and a556faa, not yet laid out clean (runs 26 to 28); `views/` in main now holds run 28's views, not release 1.0's |
+| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; a request cut by `rst_cfg_n` can be performed with values driven after `cfg_req` fell; no shift-mode timing models. Mended in main at 7217f8e and a556faa and laid out clean in run 29, which fails sign-off on `ir` alone; `views/` in main now holds run 29's views, not release 1.0's |
 | Open | `rtl` (two `tool:` rows; `make clones` stands in); hold +0.5 ps at FF on an SRAM read address (met, thin; typical-only SRAM model); run time over six hours on this machine; the ECO stage not completed (no violation for it on this database) |
 
 ### RTL freeze and outline
@@ -237,20 +228,20 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, every corner, OCV | no negative slack | +10.0 ps SS, +117.1 ps TT, +181.1 ps FF (func); shift +4.29 ns SS; sign-off on the routed database (no ECO) | run 24 (a7d292e) |
-| Hold, every corner | no negative slack | met in both modes: func +25.7 ps SS, +17.7 ps TT, +0.5 ps FF; shift +16.4 ps SS, +17.7 ps TT, +0.5 ps FF; sign-off | run 24 |
-| Signal slew | 320 ps | met at every corner in both modes, worst 286 ps SS (run 22: 19 pins over at SS) | run 24 |
-| Clock slew at TT | 60 ps | met: no clock pin over, worst 50.1 ps | run 24 (also runs 22 and 23) |
-| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports: no arc over 5 ps or 5% (largest difference 10.8 ps on a scan output, within 5%) | run 24, `scripts/port_timing.sh` |
-| Insertion delay | clk_core 350 ps, divided 420 ps | 346.0, 396.3, 411.5 ps (slow, func, routed); fast 230.5, 275.5, 286.4 ps | run 24, `make clocks` |
-| Skew per domain | 80 ps | 37.4, 54.3, 55.7 ps (slow, routed); fast 33.3, 54.5, 56.8 ps | run 24 |
-| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -62.7 ps slow (clk_core to clk_q), -65.5 ps fast (run 23: -80.4 ps slow) | run 24 |
+| Setup, every corner, OCV | no negative slack | +8.3 ps SS, +133.3 ps TT, +194.7 ps FF (func); shift +4.32 ns SS; sign-off on the routed database (no ECO) | run 29 (a556faa, 5f2673a) |
+| Hold, every corner | no negative slack | met in both modes: func +28.5 ps SS, +19.5 ps TT, +10.3 ps FF; shift +5.0 ps SS, +12.9 ps TT, +7.9 ps FF; sign-off | run 29 |
+| Signal slew | 320 ps | met at every corner in both modes (sign-off `electrical`; run 24: worst 286 ps SS) | run 29 |
+| Clock slew at TT | 60 ps | met: no clock pin over, worst 52.4 ps | run 29 |
+| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports: no arc over 5 ps or 5% (largest difference -9.7 ps on a scan output, within 5%) | run 29, `scripts/port_timing.sh` |
+| Insertion delay | clk_core 350 ps, divided 420 ps | 336.6, 407.7, 403.7 ps (slow, func, routed); fast 218.9, 275.3, 270.9 ps | run 29, `make clocks` |
+| Skew per domain | 80 ps | 37.8, 74.2, 73.1 ps (slow, routed); fast 29.1, 60.4, 58.9 ps | run 29 |
+| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -76.7 ps slow (clk_core to clk_q), -69.5 ps fast | run 29 |
 | SLVT share | at most 28% of cells | 12.7% of 89,803 cells | run 14 |
 | Starting utilization, outline | 52%, near-square | 52.1%, die 156.06 x 156.06 um; 64.5% placed, 65% after routing | run 20 |
-| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 24) | run 24 |
+| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 29) | run 29 |
 | Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7 with no violation, 813 of 2,438 M7 tracks kept free; sign-off `routing`, `lvs` and `drc` pass | run 20 |
-| Static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.89% (20.3 mV), with the grid and bump pads of 50f1c88 and each SRAM at its model's power plus 1.1 mW | run 24, sign-off `ir` |
-| Placed instances | planned about 50,000 | 72,513 placed (run 8); 85,119 after routing without fill and taps, 9,123 of them hold buffers (run 20) | runs 8 and 20 |
+| Static IR drop | at most 3% per rail | missed: VDD 2.62%, VSS 3.015% (21.1 mV) at the line clock root buffer east of FIFO SRAMs 2 and 3 (run 24: VDD 2.58%, VSS 2.89%) | run 29, sign-off `ir` |
+| Placed instances | planned about 50,000 | 72,513 placed (run 8); 87,743 cells after routing in run 29 (sign-off's count), with 10,047 hold buffers made on the way | runs 8 and 29 |
 
 ## Tools
 
