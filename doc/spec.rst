@@ -729,11 +729,13 @@ Until run 14 the analysis added 5 mW to the model's power, and each copy
 counted at 8.9 mW (71.4 mW for the eight, against the 32 mW specified). The logic's
 power comes from the activity of the workload run. The strap widths and
 pitches are set in the power-grid script and checked by the static IR
-analysis of the routed database: on run 17's, VDD 2.58% and VSS 2.89%. On
-run 29's, VSS reached 3.015% at a clock root buffer in the strip between
-FIFO SRAMs 2 and 3 and the east core edge, where the core grid has no M5
-strap and the rails meet M5 only at the edge, so such strips need a strap
-of their own.
+analysis of the routed database: on run 17's, VDD 2.58% and VSS 2.89%. Rows that run from an SRAM's halo to the core edge can end more than half
+the M5 pitch from the grid's last M5 strap, and then meet M5 at one end
+only. Where a rail ends more than 3 um from the M5 of its net, the grid
+lays a strap of that net over the rows 0.3 um in from the end, with the
+grid's vias to every rail and M6 strap of its net. Without them, run 29's
+VSS drop was 3.015% at a clock root buffer in the strip east of FIFO SRAMs
+2 and 3.
 
 Clock trees
 -----------

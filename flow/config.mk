@@ -65,6 +65,10 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL       = $(FLOW_DIR)/pdn_stacks.tcl
 # One M6 to M8 stack every 0.96 um along each strap (six M7 tracks)
 export PDN_STACK_PITCH    = 0.96
+# Rows from an SRAM to the core edge whose rail ends lie farther than this
+# from the grid's M5 get a strap of their own (flow/pdn_strips.tcl)
+export PDN_STRIP_REACH    = 3.0
+export PDN_STRIP_INSET    = 0.3
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export M7_RESERVED_EVERY  = 3

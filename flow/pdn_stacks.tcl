@@ -101,3 +101,5 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 950 "Power grid: $stacks M6 to M8 via stacks."
+
+source $::env(FLOW_DIR)/pdn_strips.tcl

@@ -126,9 +126,17 @@ from a rail to the M6 strap of its net above it wherever a rail runs more
 than 3 um from its M2 to M5 vias. Of 1,028 such stretches 52 lie under a
 strap of their net, and only 6 had room for the stack's M3 to M5 landings
 clear of the routes, not the one at y 105.3 um. It took 17 minutes in the
-Python API, did not mend the spot and was not kept. The mend belongs in
-the grid: a core M5 strap inside each strip between a macro halo and the
-core edge.
+Python API, did not mend the spot and was not kept.
+
+The mend went into the grid instead (``flow/pdn_strips.tcl``, after this
+run): rows that run from an SRAM to the core edge and whose rails end more
+than 3 um from the M5 of their net get a strap of that net over them. On
+run 29's floorplan that makes a VSS strap at x 148.692 um, east of FIFO
+SRAMs 2 and 3, and a VDD and a VSS strap west of deskew SRAMs 0 and 1
+(423 vias). We added them to a copy of sign-off's final database and ran
+sign-off's own IR script on it: VSS 1.89% (13.2 mV, at the same buffer)
+and VDD 2.62%. The straps there overlap the route, which the analysis
+ignores, so this is an estimate for a new run.
 
 Our checks on the same database
 -------------------------------

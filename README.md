@@ -49,7 +49,9 @@ stage that leaves a clean route alone (5f2673a):
   antenna, levels, faults, record`.
 - `ir` fails on VSS by 0.1 mV: 3.015% (21.1 mV, limit 3%) at the mapper's
   line clock root buffer, in the strip east of FIFO SRAMs 2 and 3 whose
-  rails reach M5 only at the core edge (VDD 2.62%).
+  rails reach M5 only at the core edge (VDD 2.62%). The grid in main now
+  lays an M5 strap there (`flow/pdn_strips.tcl`, after 5f2673a). It is
+  the only flow change since run 29, and no run has used it yet.
 - Timing is met in both modes at every corner: setup +8.3 ps SS (the
   framer request input), hold +10.3 ps FF in func and +5.0 ps SS in shift.
   `routing`, `drc`, `lvs`, `clocks` (worst clock slew 52.4 ps at TT),
@@ -140,13 +142,19 @@ Closed:
 Open:
 - Static IR drop: run 29 misses 3% on VSS by 0.1 mV (3.015%, 21.1 mV) at
   the mapper's line clock root buffer in the strip between FIFO SRAMs 2
-  and 3 and the east core edge, where the core grid has no M5 strap and the
-  rails reach M5 only at the edge. Run 25 met it (VDD 2.58%, VSS 2.89%)
+  and 3 and the east core edge, where the core grid had no M5 strap and the
+  rails reached M5 only at the edge. Run 25 met it (VDD 2.58%, VSS 2.89%)
   with the same grid and the same buffer in the strip at 23.8 uW against
-  36.7 uW now. A stage that sets via stacks from such rails to the M6 strap
-  above them found room for 6 of 52 on the routed database, not at the
-  spot, and was not kept. Next: a core M5 strap in each strip between a
-  macro halo and the core edge, and a new run with `make signoff`.
+  36.7 uW now. A stage that set via stacks from such rails to the M6 strap
+  above them on the routed database found room for 6 of 52, not at the
+  spot, and was not kept. The grid now lays an M5 strap over rows that run
+  from an SRAM to the core edge and end more than 3 um from the grid's M5
+  (`flow/pdn_strips.tcl`: one VSS strap east of FIFO SRAMs 2 and 3, a VDD
+  and a VSS strap west of deskew SRAMs 0 and 1). With those straps added
+  to a copy of run 29's final database, sign-off's own IR script gave VSS
+  1.89% and VDD 2.62% (a probe of ours: the straps there overlap routes,
+  which a new run would route around). No run has laid the block out with
+  them yet.
 - Sign-off's `rtl` on run 29: open on its two `tool:` rows, with 491
   registers and 22 SRAM inputs unmatched (release 1.0: 470); `make clones`
   pairs the 122 gate copies with their gates and passes.
