@@ -43,23 +43,23 @@ set patch_y [expr {round(0.017 * $strip_dbu)}]
 
 # Rails, rail vias and M6 straps of each net
 foreach net_name {VDD VSS} {
-  set rails($net_name) {}
-  set links($net_name) {}
-  set m6($net_name) {}
+  set strip_rails($net_name) {}
+  set strip_links($net_name) {}
+  set strip_straps($net_name) {}
   foreach swire [[$strip_block findNet $net_name] getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
         set via [$sbox getBlockVia]
         if {$via ne "NULL" && [string match VIA23* [$via getName]]} {
-          lappend links($net_name) [$sbox getViaXY]
+          lappend strip_links($net_name) [$sbox getViaXY]
         }
         continue
       }
       set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
       if {[$sbox getTechLayer] eq $strip_m2 && [$sbox getDY] < [$sbox getDX]} {
-        lappend rails($net_name) $box
+        lappend strip_rails($net_name) $box
       } elseif {[$sbox getTechLayer] eq $strip_m6} {
-        lappend m6($net_name) $box
+        lappend strip_straps($net_name) $box
       }
     }
   }
@@ -99,10 +99,10 @@ foreach bterm [$strip_block getBTerms] {
 # Rail ends out of reach, by the place of their strap
 set places [dict create]
 foreach net_name {VDD VSS} {
-  foreach rail $rails($net_name) {
+  foreach rail $strip_rails($net_name) {
     lassign $rail x0 y0 x1 y1
     set xs {}
-    foreach link $links($net_name) {
+    foreach link $strip_links($net_name) {
       lassign $link x y
       if {$y >= $y0 && $y <= $y1} { lappend xs $x }
     }
@@ -122,7 +122,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# One pair of straps for each place, over the rows whose rails end there
+# One strap for each place, over the rows whose rails end there
 set strap_count 0
 set via_count 0
 dict for {place ys} $places {
@@ -172,7 +172,7 @@ dict for {place ys} $places {
     incr strap_count
     utl::info FLW 948 [format "%s strap at x %.3f um, y %.3f to %.3f um." $net_name \
       [expr {$centre / double($strip_dbu)}] [expr {$y0 / double($strip_dbu)}] [expr {$y1 / double($strip_dbu)}]]
-    foreach rail $rails($net_name) {
+    foreach rail $strip_rails($net_name) {
       lassign $rail rx0 ry0 rx1 ry1
       set y [expr {($ry0 + $ry1) / 2}]
       if {$y < $y0 || $y > $y1 || $centre - $strip_width < $rx0 || $centre + $strip_width > $rx1} continue
@@ -183,7 +183,7 @@ dict for {place ys} $places {
         [expr {$centre + $patch_x}] [expr {$y + $patch_y}] STRIPE
       incr via_count
     }
-    foreach strap $m6($net_name) {
+    foreach strap $strip_straps($net_name) {
       lassign $strap sx0 sy0 sx1 sy1
       set y [expr {($sy0 + $sy1) / 2}]
       if {$y - $strap_via_half < $y0 || $y + $strap_via_half > $y1 || $centre < $sx0 || $centre > $sx1
