@@ -50,7 +50,7 @@ stage that leaves a clean route alone (5f2673a):
 - `ir` fails on VSS by 0.1 mV: 3.015% (21.1 mV, limit 3%) at the mapper's
   line clock root buffer, in the strip east of FIFO SRAMs 2 and 3 whose
   rails reach M5 only at the core edge (VDD 2.62%). The grid in main now
-  lays an M5 strap there (`flow/pdn_strips.tcl`, after 5f2673a). It is
+  lays an M5 strap there (`flow/pdn_strips.tcl`, cebb00a and 32168da). It is
   the only flow change since run 29, and no run has used it yet.
 - Timing is met in both modes at every corner: setup +8.3 ps SS (the
   framer request input), hold +10.3 ps FF in func and +5.0 ps SS in shift.
@@ -131,8 +131,8 @@ Closed:
 - Hold at every corner in both modes, and setup, under sign-off on the
   routed database (run 29: setup +8.3 ps SS, hold +10.3 ps FF in func and
   +5.0 ps SS in shift).
-- CI (`make ci`, bench beside the flow) passed in 701 s on a clone of
-  2e14f7a with an empty HOME.
+- CI (`make ci`, bench beside the flow) passed in 568 s on a clone of
+  32168da with an empty HOME.
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner, and shift-mode timing models since
