@@ -288,10 +288,11 @@ proc eco_clock_gate_clones {block} {
           set best_arrival $arrival
         }
       }
-      # A copy whose best tree net misses the gate's arrival by more than
-      # ECO_CLOCK_CLONE_MISS ps is not made: in run 30 one for 3 registers
+      # No copy is made whose best tree net misses the gate's arrival by
+      # more than ECO_CLOCK_CLONE_MISS ps: in run 30 one for 3 registers
       # took a net at 462.9 ps against 342.0 ps at the gate, and clk_h's
-      # insertion reached 453.4 ps on the global route (limit 420).
+      # insertion reached 453.4 ps on the global route (limit 420). Run
+      # 29's copies, which passed, differed by 60.5 ps at most.
       if {$best ne "" && $best_cost <= $::env(ECO_CLOCK_CLONE_MISS)} {
         lappend plans [list $gate $group $x $y $best $best_arrival $target]
       } elseif {$best ne ""} {

@@ -101,7 +101,7 @@ flow-grt: flow-cts
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock_clones \
 	    CORNERS=slow HOLD_INPUT=5_1_clock.odb HOLD_OUTPUT=5_1_clock_clones.odb \
 	    ECO_CLOCK_CLONE_FAR=70 ECO_CLOCK_CLONE_LATE=425 ECO_CLOCK_CLONE_BUFFERED=6 \
-	    ECO_CLOCK_CLONE_MOST=40 ECO_CLOCK_CLONE_MISS=40 || exit 1; \
+	    ECO_CLOCK_CLONE_MOST=40 ECO_CLOCK_CLONE_MISS=100 || exit 1; \
 	fi
 	if [ ! $(FLOW_OUT)/5_1_clock_groups.odb -nt $(FLOW_OUT)/5_1_clock_clones.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock_groups \
