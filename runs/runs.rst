@@ -40,6 +40,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 27   repair, sign-off      run 26, 6d15c80    +10.5     0        +9.9 (FF)     8,347*     n/a       3,605   n/a          repair stopped; run 26 fails routing
 28   sign-off (pass 8)     a556faa, 5cc124a   +61.3     0        +10.5 (FF)    10,175     0 (GRT)   55      n/a          offsets met; clock slew, route fail
 29   sign-off (routed)     a556faa, 5f2673a   +8.3      0        +5.0 (shift)  10,047     0 (GRT)   0       15,214       clean route; only ir (3.015%) fails
+30   global route          32168da, 2fbb81a   n/a       n/a      n/a           n/a        0 (GRT)   n/a     n/a          grid strips; clk_h 430.9 ps fails
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -137,3 +138,7 @@ the repair stage of 5f2673a (``r29_channel_ease.rst``); its timing is
 sign-off's on the routed database, its hold buffer count is the tree
 stage's and the global route's sessions' with the 6 before scan inputs,
 and its area is the router's design area.
+Run 30 is the flow of 32168da from an empty build folder to global routing,
+with the copy limit of 2fbb81a from the copy session on
+(``r30_grid_strips.rst``); its figure is the clock report's on the global
+route, and its route had not ended when the session landed.

@@ -50,8 +50,13 @@ stage that leaves a clean route alone (5f2673a):
 - `ir` fails on VSS by 0.1 mV: 3.015% (21.1 mV, limit 3%) at the mapper's
   line clock root buffer, in the strip east of FIFO SRAMs 2 and 3 whose
   rails reach M5 only at the core edge (VDD 2.62%). The grid in main now
-  lays an M5 strap there (`flow/pdn_strips.tcl`, cebb00a and 32168da). It is
-  the only flow change since run 29, and no run has used it yet.
+  lays an M5 strap there (`flow/pdn_strips.tcl`, cebb00a and 32168da), and
+  since 2fbb81a no gate copy is made that misses its gate's arrival by
+  more than 100 ps. Run 30 (`runs/r30_grid_strips.rst`) took both to
+  global routing, where the clock report fails at slow: clk_h reaches
+  430.9 ps (limit 420) at `u_deskew.u_write.hold_head[9]`, a lone load of
+  a split buffer, the register that stood 1.1 ps inside the limit in run
+  29. Its route had not ended when the session landed.
 - Timing is met in both modes at every corner: setup +8.3 ps SS (the
   framer request input), hold +10.3 ps FF in func and +5.0 ps SS in shift.
   `routing`, `drc`, `lvs`, `clocks` (worst clock slew 52.4 ps at TT),
@@ -154,7 +159,8 @@ Open:
   to a copy of run 29's final database, sign-off's own IR script gave VSS
   1.89% and VDD 2.62% (a probe of ours: the straps there overlap routes,
   which a new run would route around). No run has laid the block out with
-  them yet.
+  them yet, and run 30's global route with them fails the clock report on
+  clk_h's insertion (see Status).
 - Sign-off's `rtl` on run 29: open on its two `tool:` rows, with 491
   registers and 22 SRAM inputs unmatched (release 1.0: 470); `make clones`
   pairs the 122 gate copies with their gates and passes.
