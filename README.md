@@ -136,8 +136,8 @@ Closed:
 - Hold at every corner in both modes, and setup, under sign-off on the
   routed database (run 29: setup +8.3 ps SS, hold +10.3 ps FF in func and
   +5.0 ps SS in shift).
-- CI (`make ci`, bench beside the flow) passed in 568 s on a clone of
-  32168da with an empty HOME.
+- CI (`make ci`, bench beside the flow) passed in 658 s on a clone of
+  c49ecb3 with an empty HOME.
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner, and shift-mode timing models since
