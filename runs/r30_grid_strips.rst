@@ -36,7 +36,8 @@ register that set run 29's figure too, 1.1 ps inside the limit on the
 global route and 407.7 ps routed, so the straps' small change to the
 global route was enough to take it over.
 
-The detailed route was started on that database at 10:26 and was
-still running when the session landed; its result is not part of this
-record. Next: an earlier clock for the lone split loads of the first clock
+The detailed route was started on that database at 10:26 (paused for CI
+from 10:36 to 10:47). It left 53,342 violations after pass 0 and 12,252
+after pass 1 (run 29: 51,845 and 12,215), and was still running when the
+session landed; its result is not part of this record. Next: an earlier clock for the lone split loads of the first clock
 session, then the route and sign-off with the straps.
