@@ -63,12 +63,13 @@ overview:
 
 # Every landing: bench with mutants beside the flow through global placement,
 # then early sign-off beside the two checks of the placed design. Each part
-# keeps its own thread count (SIGNOFF_CORES, FLOW_CORES), so that the bench
+# keeps its own thread count (SIGNOFF_CORES, CI_FLOW_CORES), so that the bench
 # and the flow together take 14 of the 15 cores.
 CI_JOBS ?= 4
+CI_FLOW_CORES ?= 6
 
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) function flow-ci early
+	$(MAKE) --no-print-directory -j $(CI_JOBS) function flow-ci early FLOW_CORES=$(CI_FLOW_CORES)
 
 # Whole sign-off from a clean checkout, on the final database (the routed one
 # after the repair of its last violations, flow-drc)

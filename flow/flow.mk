@@ -7,7 +7,9 @@ FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # from another checkout is redone only where an input has changed
 $(shell bash $(FLOW_ROOT)/scripts/source_times.sh)
 FLOW_WORK  ?= $(FLOW_ROOT)/build/flow
-FLOW_CORES ?= 6
+# The flow's threads. The detailed route repeats exactly only at one thread
+# count, and the recorded runs (runs/) and runs/signoff.csv are at 14.
+FLOW_CORES ?= 14
 FLOW_OUT    = $(FLOW_WORK)/results/asap7/craton_gmp/base
 
 # The platform sets DONT_USE_CELLS with '=', so ours must come from the command line.
@@ -81,6 +83,9 @@ flow-cts:
 # -75.8 ps in the clock report at global routing and -80.4 ps routed (limit
 # 80); on run 23's first clock session the crossing pads gave -59.0 ps slow
 # and -66.6 ps fast in the clock report at global routing.
+# The hold and repair sessions on the global route keep port paths
+# GRT_PORT_MARGINS inside the SDC's port budgets (flow/port_margin.tcl).
+GRT_PORT_MARGINS = FLOW_PORT_SETUP_MARGIN=25 FLOW_PORT_HOLD_MARGIN=20
 HOLD_GRT_STEPS = slow:func:5_1_clock_groups:5_1_design_slow \
                  fast:func:5_1_design_slow:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
                  typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
@@ -115,13 +120,13 @@ flow-grt: flow-cts
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=$$output \
 	      CORNERS=$$corner HOLD_MODE=$$mode HOLD_INPUT=$$input.odb HOLD_OUTPUT=$$output.odb \
 	      HOLD_PARASITICS=global_routing ECO_SCAN_PORT_MARGIN=35 \
-	      GRT_SLEW_MARGIN=35 ECO_SIGNAL_SLEW=208 ECO_SIGNAL_FAR=60 || exit 1; \
+	      GRT_SLEW_MARGIN=35 ECO_SIGNAL_SLEW=208 ECO_SIGNAL_FAR=60 $(GRT_PORT_MARGINS) || exit 1; \
 	  fi; \
 	done
 	if [ ! $(FLOW_OUT)/5_1_slew.odb -nt $(FLOW_OUT)/5_1_hold_slow.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=5_1_slew \
 	    CORNERS=slow HOLD_MODE=func HOLD_INPUT=5_1_hold_slow.odb HOLD_OUTPUT=5_1_slew.odb \
-	    HOLD_PARASITICS=global_routing SLEW_ONLY=1 ECO_SIGNAL_SLEW=208 ECO_SIGNAL_FAR=60 || exit 1; \
+	    HOLD_PARASITICS=global_routing SLEW_ONLY=1 ECO_SIGNAL_SLEW=208 ECO_SIGNAL_FAR=60 $(GRT_PORT_MARGINS) || exit 1; \
 	fi
 	if [ $(FLOW_OUT)/5_1_slew.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \
 	  cp -p $(FLOW_OUT)/5_1_slew.odb $(FLOW_OUT)/5_1_grt.odb; \

@@ -281,7 +281,7 @@ package `rumur`).
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
 | `make port-timing` | Ports of the slow and fast timing models of both modes against the flat netlist with its parasitics (5 ps or 5%) |
 | `make xcheck`, `make scan`, `make clocks`, `make clones` | Four-state check, scan shift through every chain, clock tree report (`CLOCK_REPORT_CASES=func:typical make clocks` for the typical corner), clock region copies against their gates |
-| `make signoff` | The whole flow to GDS (with `flow-drc`, without the timing ECO), the views, the full sign-off run on the routed database, the floorplan and scan targets, the four checks above and the port timing script; `FLOW_CORES` sets the flow's threads (run 24: 12) |
+| `make signoff` | The whole flow to GDS (with `flow-drc`, without the timing ECO), the views, the full sign-off run on the routed database, the floorplan and scan targets, the four checks above and the port timing script; `FLOW_CORES` sets the flow's threads (14 unless given, the count of the recorded runs; the detailed route repeats exactly only at one count) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
