@@ -41,6 +41,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 28   sign-off (pass 8)     a556faa, 5cc124a   +61.3     0        +10.5 (FF)    10,175     0 (GRT)   55      n/a          offsets met; clock slew, route fail
 29   sign-off (routed)     a556faa, 5f2673a   +8.3      0        +5.0 (shift)  10,047     0 (GRT)   0       15,214       clean route; only ir (3.015%) fails
 30   global route          32168da, 2fbb81a   n/a       n/a      n/a           n/a        0 (GRT)   n/a     n/a          grid strips; clk_h 430.9 ps fails
+31   sign-off (routed)     8029280, 33cca41   +20.8     0        +5.7 (FF)     10,808     0 (GRT)   0       15,273       port margins; clk_h 430.5 ps fails
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -142,3 +143,9 @@ Run 30 is the flow of 32168da from an empty build folder to global routing,
 with the copy limit of 2fbb81a from the copy session on
 (``r30_grid_strips.rst``); its figure is the clock report's on the global
 route, and its route had not ended when the session landed.
+Run 31 is the flow of 8029280 from an empty build folder with the port
+margins of 33cca41 in the sessions on the global route
+(``r31_port_margins.rst``); its timing is sign-off's on the routed
+database, its hold buffer count is the tree stage's and the global route's
+sessions' with the 4 before scan inputs, and its area is the router's
+design area.
