@@ -94,18 +94,23 @@ Sign-off
 ``signoff run signoff/craton_gmp.toml -j 12 --record`` from the worktree
 (from 03:37):
 
-Sign-off was still running at the first landing of this record; passed
-by then: ``slack``, ``electrical``, ``drc``, ``lvs``, ``equiv``,
-``crossings``, ``gatesim``, ``bench``, ``coverage``, ``mutants``,
-``power``, ``grid``, ``placement``, ``macros``, ``corners``,
-``parasitics``, ``rebuilt``; ``rtl`` open on its two ``tool:`` rows.
+``SIGNOFF OPEN craton_gmp (not signed off): 28 passed; open: rtl; not
+applicable: frozen, antenna, levels, faults, record`` (80 minutes).
 
+- ``ir`` passed with the grid straps: VDD 2.64% (18.5 mV at
+  ``clkbuf_0_u_mapper.line_clk``, 149.2, 105.6 um), VSS 1.89% (13.3 mV).
+- ``routing``, ``drc``, ``lvs``, ``clocks`` (worst clock slew 59.0 ps at
+  TT, limit 60, ``g_caui[1].u_caui_rx.data_q[105]``), ``equiv``,
+  ``crossings``, ``electrical``, ``power`` (59.3 mW), ``rebuilt`` and the
+  rest passed.
+- ``rtl`` stayed open on its two ``tool:`` rows (491 registers and 22 SRAM
+  inputs unmatched).
+- ``record`` wrote this run's figures to ``runs/signoff.csv``.
 - ``slack`` 36 of 36: setup +20.8 ps SS (``u_fifo.fill[8]`` to the
   enable of the block filter's clock gate), +128.9 ps TT, +191.3 ps FF;
   hold +28.9, +15.1 and +5.7 ps in func, +15.8, +15.1 and +5.7 ps in shift
   (the FF figure in both modes: a deskew hold register to SRAM 1's data
-  input); shift setup +4.31 ns SS. (Figures read from sign-off's path
-  reports.)
+  input); shift setup +4.31 ns SS.
 - Our probe on the final database with the views' parasitics, the SDCs as
   committed: ``ln_req`` to ``request_sof`` +112.7 ps setup SS,
   ``cl_data2[44]`` to ``data_q[44]`` +82.3 ps shift hold FF (scan_en free,
@@ -149,6 +154,7 @@ Not done
 - clk_h's insertion and skew at slow (above): ``make signoff`` on this
   layout exits with a failure from our clock report.
 - Hold at FF is +5.7 ps on an SRAM data input (typical-only SRAM model),
-  and clk_core to clk_q is -79.8 ps at slow against 80.
+  clk_core to clk_q is -79.8 ps at slow against 80, and the worst clock
+  pin slew 59.0 ps at TT against 60.
 - The route took 2 h 47 min, an hour more than run 29's, with passes 1
   and 2 at about 40 minutes each (run 29: 30 and 23).

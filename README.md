@@ -31,7 +31,7 @@ fails on release 1.0's RTL and passes now:
   `cfg_req` (`cfg_cut_values`: FILL_WINDOW read 0xC3 in 8 of 40 cuts on
   the old RTL). The handshake model checks it too (38380db).
 
-Run 29's sign-off at 5f2673a ran the bench 17 of 17 with lines at 99.8%,
+Run 31's sign-off at 33cca41 ran the bench 17 of 17 with lines at 99.8%,
 branches at 97.6% and mutants at 100% in both sets.
 
 Run 31 (`runs/r31_port_margins.rst`) is the flow of main (33cca41) from
@@ -46,13 +46,14 @@ by 12.9 ps (`ln_req` to `u_mapper.request_sof`) and shift hold at FF by
   2 h 47 min of routing on 14 threads). The flow took 4 h 35 min to the
   final database, with a route stopped and the global route's sessions run
   again once, and a 17-minute pause for CI.
-- Sign-off (`-j 12 --record`, started 03:37) was still running at this
-  landing. Passed so far: `slack` (36 of 36), `electrical`, `drc`, `lvs`,
-  `equiv`, `crossings`, `gatesim`, `bench`, `coverage`, `mutants`,
-  `power`, `grid`, `placement`, `macros`, `corners`, `parasitics` and
-  `rebuilt`; `rtl` open on its two `tool:` rows. Not finished: `ir`,
-  `clocks`, `routing`, `sdc`, `constrained`, `exceptions`, `goals` and
-  `record`, so `runs/signoff.csv` still holds run 29's figures.
+- Sign-off (`-j 12 --record`, 80 minutes): `SIGNOFF OPEN craton_gmp (not
+  signed off): 28 passed; open: rtl; not applicable: frozen, antenna,
+  levels, faults, record`. `slack` passes 36 of 36, and `ir` passes with
+  the grid straps: VDD 2.64% (18.5 mV at the mapper's line clock root
+  buffer), VSS 1.89% (run 29: VSS 3.015%). `routing`, `drc`, `lvs`,
+  `clocks` (worst clock slew 59.0 ps at TT, limit 60), `equiv`,
+  `crossings`, `electrical`, `power` (59.3 mW) and `rebuilt` pass. `rtl`
+  stays open on its two `tool:` rows (491 registers, 22 SRAM inputs).
 - Timing is met in both modes at every corner: setup +20.8 ps SS (a clock
   gate enable in the block filter), hold +5.7 ps FF (a deskew register to
   SRAM 1's data input, in both modes). The two paths of issue 33 read, in
@@ -69,7 +70,8 @@ by 12.9 ps (`ln_req` to `u_mapper.request_sof`) and shift hold at FF by
 - Our other checks on it pass: scan shift (16 chains, 958 cycles),
   four-state, floorplan, the clone check (140 copies) and port timing in
   both modes.
-- `views/` holds this database's views.
+- `views/` holds this database's views, and `runs/signoff.csv` holds its
+  figures (written by `--record`).
 - `make signoff` now runs the flow on 14 threads unless `FLOW_CORES` is
   given, the count of runs 29 to 31: the detailed route repeats exactly
   only at one thread count.
@@ -140,6 +142,8 @@ Closed:
   routed database (run 31: setup +20.8 ps SS, hold +5.7 ps FF in both
   modes). The repair sessions on the global route keep port paths 25 ps
   (setup) and 20 ps (hold) inside the port budgets (33cca41).
+- Static IR drop with the grid's M5 straps over rows out of the core
+  grid's reach (`flow/pdn_strips.tcl`; run 31: VDD 2.64%, VSS 1.89%).
 - CI (`make ci`, bench beside the flow) passed in 1,015 s on a clone of
   33cca41 with an empty HOME, with run 31's route paused beside it.
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
@@ -149,25 +153,9 @@ Closed:
   passed on it), and `scripts/port_timing.sh` passes there in both modes.
 
 Open:
-- Static IR drop: run 29 misses 3% on VSS by 0.1 mV (3.015%, 21.1 mV) at
-  the mapper's line clock root buffer in the strip between FIFO SRAMs 2
-  and 3 and the east core edge, where the core grid had no M5 strap and the
-  rails reached M5 only at the edge. Run 25 met it (VDD 2.58%, VSS 2.89%)
-  with the same grid and the same buffer in the strip at 23.8 uW against
-  36.7 uW now. A stage that set via stacks from such rails to the M6 strap
-  above them on the routed database found room for 6 of 52, not at the
-  spot, and was not kept. The grid now lays an M5 strap over rows that run
-  from an SRAM to the core edge and end more than 3 um from the grid's M5
-  (`flow/pdn_strips.tcl`: one VSS strap east of FIFO SRAMs 2 and 3, a VDD
-  and a VSS strap west of deskew SRAMs 0 and 1). With those straps added
-  to a copy of run 29's final database, sign-off's own IR script gave VSS
-  1.89% and VDD 2.62% (a probe of ours: the straps there overlap routes,
-  which a new run would route around). No run has laid the block out with
-  them yet, and run 30's global route with them fails the clock report on
-  clk_h's insertion (see Status).
-- Sign-off's `rtl` on run 29: open on its two `tool:` rows, with 491
+- Sign-off's `rtl` on run 31: open on its two `tool:` rows, with 491
   registers and 22 SRAM inputs unmatched (release 1.0: 470); `make clones`
-  pairs the 122 gate copies with their gates and passes.
+  pairs the 140 gate copies with their gates and passes.
 - Clock targets on run 31 (our clock report, sign-off's parasitics): at
   slow in func, clk_h's insertion is 430.5 ps against at most 420 and its
   skew 94.6 ps against at most 80, both at `u_deskew.u_write.hold_head[9]`
@@ -180,7 +168,8 @@ Open:
   of about four and a half hours.
 - Thin margins on run 31: hold +5.7 ps FF on a deskew register to SRAM 1's
   data input (typical-only SRAM model), clk_core to clk_q -79.8 ps at slow
-  against the 80 ps limit.
+  against the 80 ps limit, and the worst clock pin slew 59.0 ps at TT
+  against 60 (`g_caui[1].u_caui_rx.data_q[105]`).
 - Shift mode: clk_h's tree reaches 454.8 ps at slow in shift (func
   430.5 ps); the clock report judges insertion in func only.
 - Port timing on run 31 notes that the flat netlist drives `ln_data[97]`
@@ -200,6 +189,12 @@ Open:
   that first takes a request breaks that rule: the held registers, the
   request register and the gate's enable would then sample independently,
   and the access could take a mix of values. No test covers such a master.
+- Run 31 was not one `make signoff` from a clean checkout: it ran the
+  flow's stages in a worktree, stopped its first route, ran the sessions
+  on the global route again once the margins were in, and ran `make views`,
+  sign-off with `--record` and our checks by hand. Its files are those of
+  33cca41, so `make signoff` at 33cca41 on 14 threads is expected to
+  repeat it, but that has not been run.
 - Sign-off's `rtl` `tool:` rows (runs 17 to 31); the block cannot be
   signed off while they stand, so `--release` has not been run.
 - Incremental detailed routes on this block stop with DRT-1231 in their
@@ -209,7 +204,7 @@ Open:
   violations, nor has the timing ECO (`make flow-eco`).
 - Run time: run 31's route took 2 h 47 min on 14 threads (run 29's
   1 h 47 min), its flow about four hours to the final database without
-  its stop and restart, and its sign-off over an hour, so
+  its stop and restart, and its sign-off 80 minutes, so
   `make signoff` from an empty folder takes about five hours.
 - `make signoff` of run 25 did not end inside the session: after sign-off
   and the floorplan check, the checks of ours that follow were cut off by
@@ -228,7 +223,7 @@ Open:
 | `--release` | not run: it admits nothing open, and `rtl` is open |
 | Views delivered | at ee848b3 in `views/`, equal to run 25's (`rebuilt`): `craton_gmp.lef`, `craton_gmp_slow.lib`, `craton_gmp_typical.lib`, `craton_gmp_fast.lib`, `craton_gmp_func.sdc`, `craton_gmp_shift.sdc`, `craton_gmp_pins.txt`; built by `make views` only: `craton_gmp.gds`, `craton_gmp.v`, `craton_gmp_pg.v`, `craton_gmp_{slow,typical,fast}.spef` |
 | Our checks | pass on run 25's database: floorplan and scan targets inside `make signoff`; clock report, scan shift (16 chains), four-state check, clone check and port timing (1,540 arcs a corner, none differing) run by hand beside it, since the landing cut `make signoff` off after the floorplan check |
-| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; a request cut by `rst_cfg_n` can be performed with values driven after `cfg_req` fell; no shift-mode timing models. Mended in main at 7217f8e and a556faa and laid out clean in run 29, which fails sign-off on `ir` alone; `views/` in main now holds run 29's views, not release 1.0's |
+| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; a request cut by `rst_cfg_n` can be performed with values driven after `cfg_req` fell; no shift-mode timing models. Mended in main at 7217f8e and a556faa and laid out clean in run 31, whose sign-off is open on `rtl` alone and whose clock report misses clk_h's insertion and skew; `views/` in main now holds run 31's views, not release 1.0's |
 | Open | `rtl` (two `tool:` rows; `make clones` stands in); hold +0.5 ps at FF on an SRAM read address (met, thin; typical-only SRAM model); run time over six hours on this machine; the ECO stage not completed (no violation for it on this database) |
 
 ### RTL freeze and outline
@@ -259,7 +254,7 @@ Figures name the run and commit that made them; run records are in `runs/`.
 | Setup, every corner, OCV | no negative slack | +20.8 ps SS, +128.9 ps TT, +191.3 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 31 (33cca41) |
 | Hold, every corner | no negative slack | met in both modes: func +28.9 ps SS, +15.1 ps TT, +5.7 ps FF; shift +15.8 ps SS, +15.1 ps TT, +5.7 ps FF; sign-off | run 31 |
 | Signal slew | 320 ps | met at every corner in both modes (sign-off `electrical`; run 24: worst 286 ps SS) | run 31 |
-| Clock slew at TT | 60 ps | met: no clock pin over, worst 52.4 ps | run 29 |
+| Clock slew at TT | 60 ps | met: no clock pin over, worst 59.0 ps | run 31 |
 | Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports: no arc over 5 ps or 5% (largest difference -12.9 ps on a scan output, within 5%) | run 31, `scripts/port_timing.sh` |
 | Insertion delay | clk_core 350 ps, divided 420 ps | missed on clk_h: 337.3, 430.5, 401.5 ps (slow, func, routed); fast 215.5, 290.3, 281.9 ps (run 29: 336.6, 407.7, 403.7 ps slow) | run 31, `make clocks` |
 | Skew per domain | 80 ps | missed on clk_h: 39.4, 94.6, 65.4 ps (slow, routed); fast 27.1, 73.5, 67.0 ps | run 31 |
@@ -268,8 +263,8 @@ Figures name the run and commit that made them; run records are in `runs/`.
 | Starting utilization, outline | 52%, near-square | 52.1%, die 156.06 x 156.06 um; 64.5% placed, 65% after routing | run 20 |
 | Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 31) | run 31 |
 | Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7 with no violation, 813 of 2,438 M7 tracks kept free; sign-off `routing`, `lvs` and `drc` pass | run 20 |
-| Static IR drop | at most 3% per rail | missed: VDD 2.62%, VSS 3.015% (21.1 mV) at the line clock root buffer east of FIFO SRAMs 2 and 3 (run 24: VDD 2.58%, VSS 2.89%) | run 29, sign-off `ir` |
-| Placed instances | planned about 50,000 | 72,513 placed (run 8); 87,743 cells after routing in run 29 (sign-off's count), with 10,047 hold buffers made on the way | runs 8 and 29 |
+| Static IR drop | at most 3% per rail | met: VDD 2.64% (18.5 mV), VSS 1.89% (13.3 mV), with the M5 straps of `flow/pdn_strips.tcl` (run 29 without them: VSS 3.015%) | run 31, sign-off `ir` |
+| Placed instances | planned about 50,000 | 72,513 placed (run 8); 88,428 cells after routing in run 31 (sign-off's count), with 10,808 hold buffers made on the way | runs 8 and 31 |
 
 ## Tools
 
