@@ -144,8 +144,8 @@ Closed:
   (setup) and 20 ps (hold) inside the port budgets (33cca41).
 - Static IR drop with the grid's M5 straps over rows out of the core
   grid's reach (`flow/pdn_strips.tcl`; run 31: VDD 2.64%, VSS 1.89%).
-- CI (`make ci`, bench beside the flow) passed in 1,015 s on a clone of
-  33cca41 with an empty HOME, with run 31's route paused beside it.
+- CI (`make ci`, bench beside the flow) passed in 1,001 s on a clone of
+  6df8295 with an empty HOME (1,015 s on 33cca41).
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner, and shift-mode timing models since
