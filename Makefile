@@ -73,19 +73,21 @@ ci:
 
 # Whole sign-off from a clean checkout, on the final database (the routed one
 # after the repair of its last violations, flow-drc)
-# Each of our own checks runs whatever the verdict before it, and any failure
-# fails the target. The views come first, since sign-off compares the
-# committed ones with them.
+# Each of our own checks runs whatever the verdict before it, under its key
+# in signoff/pending (scripts/own_check.sh): a failure fails the target
+# unless that key is listed, and a listed key whose check passes fails it.
+# The views come first, since sign-off compares the committed ones with them.
+OWN = bash scripts/own_check.sh
 signoff: flow-drc
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory floorplan-check FLOW_CHECK_ODB=$(FINAL_OUT)/6_final.odb || status=1; \
-	bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v || status=1; \
-	bash tests/scan/run.sh $(FINAL_OUT)/6_final.odb || status=1; \
-	bash scripts/clock_report.sh $(FINAL_OUT)/6_final.odb build/signoff/craton_gmp/parasitics || status=1; \
-	bash scripts/port_timing.sh $(VIEWS_DIR) || status=1; \
-	$(MAKE) --no-print-directory clones || status=1; \
+	$(OWN) floorplan $(MAKE) --no-print-directory floorplan-check FLOW_CHECK_ODB=$(FINAL_OUT)/6_final.odb || status=1; \
+	$(OWN) xcheck bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v || status=1; \
+	$(OWN) scan bash tests/scan/run.sh $(FINAL_OUT)/6_final.odb || status=1; \
+	$(OWN) clocks bash scripts/clock_report.sh $(FINAL_OUT)/6_final.odb build/signoff/craton_gmp/parasitics || status=1; \
+	$(OWN) port_timing bash scripts/port_timing.sh $(VIEWS_DIR) || status=1; \
+	$(OWN) clones $(MAKE) --no-print-directory clones || status=1; \
 	exit $$status
 
 clean: flow-clean views-clean

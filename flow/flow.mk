@@ -61,7 +61,11 @@ flow-cts:
 # group gates for their far or late registers (flow/eco_clock.tcl), a third
 # clock session that pads early register groups, takes out delay buffers
 # ahead of the latest registers and moves clk_core up to the divided clocks
-# (flow/grt_clock_groups.tcl), then hold repair again on the
+# (flow/grt_clock_groups.tcl; it first moves every register that the
+# earlier sessions left past its clock's late limit, CLOCK_GRT_LATE, and
+# the later register of a crossing that no pad can bring within
+# CLOCK_GRT_OFFSET, onto another tree net of its gate), then hold repair
+# again on the
 # global route's parasitics in sessions of one corner and one mode each
 # (flow/hold_repair.tcl; the fast shift session also buffers scan inputs
 # short of ECO_SCAN_PORT_MARGIN), written back as the global route's result.
@@ -86,6 +90,11 @@ flow-cts:
 # The hold and repair sessions on the global route keep port paths
 # GRT_PORT_MARGINS inside the SDC's port budgets (flow/port_margin.tcl).
 GRT_PORT_MARGINS = FLOW_PORT_SETUP_MARGIN=25 FLOW_PORT_HOLD_MARGIN=20
+# The chain's result goes on to detailed routing only when the project's
+# clock report passes on it at global routing, in both modes at both
+# corners, with every limit tightened by GRT_CLOCK_MARGIN ps (its report in
+# build/flow/clocks_grt); otherwise the flow stops there.
+GRT_CLOCK_MARGIN = 5
 HOLD_GRT_STEPS = slow:func:5_1_clock_groups:5_1_design_slow \
                  fast:func:5_1_design_slow:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
                  typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
@@ -112,7 +121,8 @@ flow-grt: flow-cts
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock_groups \
 	    CORNERS=slow HOLD_INPUT=5_1_clock_clones.odb HOLD_OUTPUT=5_1_clock_groups.odb \
 	    CLOCK_GRT_SKEW=45 CLOCK_GRT_PAD_STEP=20 CLOCK_GRT_TRIM=3 CLOCK_GRT_OFFSET=60 \
-	    CLOCK_GRT_CAP=425 CLOCK_GRT_CORE_LEAD=30 CLOCK_GRT_CORE_CAP=385 || exit 1; \
+	    CLOCK_GRT_CAP=425 CLOCK_GRT_CORE_LEAD=30 CLOCK_GRT_CORE_CAP=385 \
+	    CLOCK_GRT_LATE=445 CLOCK_GRT_CORE_LATE=370 CLOCK_GRT_MOVE_MOST=2 || exit 1; \
 	fi
 	for step in $(HOLD_GRT_STEPS); do \
 	  IFS=: read corner mode input output <<< "$$step"; \
@@ -129,6 +139,8 @@ flow-grt: flow-cts
 	    HOLD_PARASITICS=global_routing SLEW_ONLY=1 ECO_SIGNAL_SLEW=208 ECO_SIGNAL_FAR=60 $(GRT_PORT_MARGINS) || exit 1; \
 	fi
 	if [ $(FLOW_OUT)/5_1_slew.odb -nt $(FLOW_OUT)/5_1_grt.odb ]; then \
+	  CLOCK_REPORT_DIR=$(FLOW_WORK)/clocks_grt CLOCK_REPORT_MARGIN=$(GRT_CLOCK_MARGIN) \
+	    bash $(FLOW_ROOT)/scripts/clock_report.sh $(FLOW_OUT)/5_1_slew.odb global_routing || exit 1; \
 	  cp -p $(FLOW_OUT)/5_1_slew.odb $(FLOW_OUT)/5_1_grt.odb; \
 	  touch -r $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt.chain; \
 	fi

@@ -76,6 +76,165 @@ proc eco_clock_is_register {sink} {
   return 0
 }
 
+# Moves of single registers onto another tree net of their own gate
+# A register's candidates are the tree nets of its gate (reached from the
+# register through buffers only, so that the polarity stays), each driven by
+# a buffer, and none that clocks an SRAM: the SRAMs' data inputs have the
+# least hold to spare. Its arrival there is read as the driver's arrival
+# plus 0.3 ps a um of wire to the register, among the nets whose driver
+# lies within 25 um of the register (or the nearest one), and at most
+# CLOCK_GRT_MOVE_MOST registers join one net, so that the load added to a
+# net above others moves their arrivals little. A net earlier than "low"
+# serves with pads (CLOCK_GRT_PAD_STEP ps each) between it and the
+# register, as few as bring the register to "low" or later; each pad
+# counts as 5 ps off the target. In run 31 the leaf nets near the late
+# deskew registers were as late as they (465 to 470 ps as read), and the
+# nets above them 320 to 340 ps. Returns {net arrival pads} for the
+# candidate that comes nearest to "target" within low to high ps, or {}
+# when none does.
+set ::eco_clock_candidates [dict create]
+set ::eco_clock_joined [dict create]
+set ::eco_clock_base [dict create]
+proc eco_clock_move_pick {block iterm low high target} {
+  set dbu [$block getDbUnitsPerMicron]
+  set step $::env(CLOCK_GRT_PAD_STEP)
+  set net [$iterm getNet]
+  set source ""
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      set source [$driver getInst]
+      break
+    }
+    if {![string match BUF* $master]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$source eq ""} {
+    set ::eco_clock_pick_note "no gate above it through buffers"
+    return {}
+  }
+  set source_name [$source getName]
+  if {![dict exists $::eco_clock_candidates $source_name]} {
+    set candidates {}
+    set queue [list [[$source findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+      set tree_net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$tree_net eq "NULL"} continue
+      set macros 0
+      foreach load [$tree_net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[$master isBlock]} {
+          incr macros
+        }
+      }
+      set driver [$tree_net getFirstOutput]
+      if {$driver eq "NULL" || $macros > 0} continue
+      if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      lassign [$driver getAvgXY] found x y
+      lappend candidates [list $tree_net [get_property [clock_sta_pin $driver] arrival_max_rise] $x $y]
+    }
+    dict set ::eco_clock_candidates $source_name $candidates
+  }
+  set candidates [dict get $::eco_clock_candidates $source_name]
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest ""
+  foreach candidate $candidates {
+    lassign $candidate tree_net tree_arrival net_x net_y
+    if {$tree_net eq [$iterm getNet]} continue
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest eq ""} {
+    set ::eco_clock_pick_note "its gate $source_name has no other candidate net"
+    return {}
+  }
+  set reach [expr {max(25.0, $nearest)}]
+  set best {}
+  set seen {}
+  foreach candidate $candidates {
+    lassign $candidate tree_net tree_arrival net_x net_y
+    if {![string is double -strict $tree_arrival]} continue
+    if {$tree_net eq [$iterm getNet]} continue
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+    if {$distance <= $reach} {
+      lappend seen [expr {$tree_arrival + 0.3 * $distance}]
+    }
+    if {[dict exists $::eco_clock_joined [$tree_net getName]]
+        && [dict get $::eco_clock_joined [$tree_net getName]] >= $::env(CLOCK_GRT_MOVE_MOST)} continue
+    if {$distance > $reach} continue
+    set predicted [expr {$tree_arrival + 0.3 * $distance}]
+    # An early net takes pads ahead of the register, as few as bring it in
+    set pads 0
+    if {$predicted < $low} {
+      set pads [expr {int(ceil(($low - $predicted) / $step))}]
+      set predicted [expr {$predicted + $pads * $step}]
+    }
+    if {$predicted > $high} continue
+    set cost [expr {abs($predicted - $target) + 5.0 * $pads}]
+    if {$best eq {} || $cost < $best_cost} {
+      set best [list $tree_net $predicted $pads]
+      set best_cost $cost
+    }
+  }
+  if {$best ne {}} {
+    dict incr ::eco_clock_joined [[lindex $best 0] getName]
+  }
+  # What was seen, for the session's messages
+  if {[llength $seen]} {
+    set ::eco_clock_pick_note [format "%d nets of %s within %.0f um, %.1f to %.1f ps there, wanted %.1f to %.1f" \
+      [llength $seen] $source_name $reach [tcl::mathfunc::min {*}$seen] [tcl::mathfunc::max {*}$seen] $low $high]
+  } else {
+    set ::eco_clock_pick_note "no net of $source_name within [format %.0f $reach] um"
+  }
+  return $best
+}
+
+# Late registers: each register whose arrival as read is past its clock's
+# late limit (CLOCK_GRT_LATE for the divided clocks, CLOCK_GRT_CORE_LATE for
+# clk_core, in the plan's terms: the latest rise at slow, which reads about
+# 8% above the clock report's mean of early and late) moves to the
+# candidate nearest to the middle of the pads' window floor (CLOCK_GRT_CAP
+# less CLOCK_GRT_SKEW, "low") and that limit.
+# The first clock session's splits and the gate copies can put a register
+# there: in run 31 a split left u_deskew.u_write.hold_head[9] the lone load
+# of a buffer at the register, 463.2 ps as read, and 430.5 ps routed in the
+# clock report (limit 420). A register that no candidate brings within the
+# limit is named (FLW 952) and left; the flow's clock report on the global
+# route's result then stops the flow.
+# Returns the plan's moves and the arrivals as they leave them.
+proc eco_clock_late_moves {block divider arrival late low} {
+  set moves {}
+  dict for {name value} $arrival {
+    if {$value <= $late} continue
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pick [eco_clock_move_pick $block $iterm $low $late [expr {($low + $late) / 2.0}]]
+    if {$pick eq {}} {
+      utl::info FLW 952 [format "clock %s: %s at %.1f ps (late limit %s) left: %s" \
+        $divider $name $value $late $::eco_clock_pick_note]
+      continue
+    }
+    lassign $pick net predicted pads
+    lappend moves [list move $iterm $net]
+    if {$pads > 0} {
+      lappend moves [list net [list $iterm] $pads]
+    }
+    dict set arrival $name $predicted
+    utl::info FLW 951 [format "clock %s: %s from %s at %.1f ps onto %s with %d pads, %.1f ps planned (late limit %s)" \
+      $divider $name [[$iterm getNet] getName] $value [$net getName] $pads $predicted $late]
+  }
+  return [list $moves $arrival]
+}
+
 proc eco_clock_group_plan {block} {
   set window $::env(CLOCK_GRT_SKEW)
   set step $::env(CLOCK_GRT_PAD_STEP)
@@ -107,6 +266,14 @@ proc eco_clock_group_plan {block} {
     set values [dict values $arrival]
     utl::info FLW 959 [format "clock %s: %d registers, %.1f to %.1f ps as read" \
       $divider [dict size $arrival] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    # Late registers first: none may stay past its clock's cap, whichever
+    # session put it there
+    set late [expr {$divider eq "core" ? $::env(CLOCK_GRT_CORE_LATE) : $::env(CLOCK_GRT_LATE)}]
+    set cap [expr {$divider eq "core" ? $::env(CLOCK_GRT_CORE_CAP) : $::env(CLOCK_GRT_CAP)}]
+    lassign [eco_clock_late_moves $block $divider $arrival $late [expr {$cap - $window}]] moves arrival
+    lappend plan {*}$moves
+    # Arrivals before any pad, as the crossing moves count them
+    set ::eco_clock_base [dict merge $::eco_clock_base $arrival]
     # Trims: a delay buffer of the tree builder's on the way to the latest
     # register is taken out when every register below it then stays within
     # the window of the clock's new latest register (nearest the register
@@ -375,6 +542,7 @@ proc eco_clock_crossing_pads {block arrival clock_of latest_of} {
     [llength $pairs] $worst $limit]
   set plan {}
   set padded [dict create]
+  set moved [dict create]
   foreach pair [lsort -unique $pairs] {
     lassign $pair launch capture
     set offset [expr {[dict get $arrival $launch] - [dict get $arrival $capture]}]
@@ -411,7 +579,56 @@ proc eco_clock_crossing_pads {block arrival clock_of latest_of} {
     }
     utl::info FLW 953 [format "crossing %s -> %s at %+.1f ps: leaf %s, %d registers up to %.1f ps against the latest %.1f, %d pads" \
       $launch $capture $offset $net_name [llength $names] $high $latest $count]
-    if {$count == 0} continue
+    if {$count == 0} {
+      # No pad for the earlier register: the later one, if it is a divided
+      # clock's, moves onto an earlier tree net of its own gate
+      # (eco_clock_move_pick), within its clock's window and by no more than
+      # brings the offset within the limit and keeps its other crossings
+      # there. Run 31 routed u_clock_reset.rst_core to rst_quarter at
+      # -79.8 ps (limit 80), with -79.3 ps as planned and no room for a pad
+      # on rst_core's leaf.
+      set late_name [expr {$offset < 0 ? $capture : $launch}]
+      set late_clock [dict get $clock_of $late_name]
+      if {$late_clock eq "core" || [dict exists $moved $late_name]} continue
+      set planned [dict get $arrival $late_name]
+      set pads [expr {$planned - [dict get $::eco_clock_base $late_name]}]
+      if {$pads < -0.01 || abs($pads - $step * round($pads / $step)) > 0.01} continue
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $late_name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set need [expr {abs($offset) - $limit}]
+      set high_move [expr {$planned - $need - $pads}]
+      set low_move [expr {[dict get $latest_of $late_clock] - $::env(CLOCK_GRT_SKEW) - $pads}]
+      set pick [eco_clock_move_pick $block $iterm $low_move $high_move [expr {$high_move - 5.0}]]
+      if {$pick eq {}} {
+        utl::info FLW 949 [format "crossing %s -> %s at %+.1f ps: no tree net takes %s (%.1f ps as planned, %.0f of it pads) %.1f ps earlier within its clock's window: %s" \
+          $launch $capture $offset $late_name $planned $pads $need $::eco_clock_pick_note]
+        continue
+      }
+      lassign $pick net predicted move_pads
+      set shift [expr {$planned - ($predicted + $pads)}]
+      set ok 1
+      foreach other [dict get $pairs_of $late_name] {
+        lassign $other other_launch other_capture
+        set before [expr {[dict get $arrival $other_launch] - [dict get $arrival $other_capture]}]
+        set after [expr {$other_launch eq $late_name ? $before - $shift : $before + $shift}]
+        if {abs($after) > max($limit, abs($before))} { set ok 0 }
+      }
+      if {!$ok} {
+        dict incr ::eco_clock_joined [$net getName] -1
+        utl::info FLW 949 [format "crossing %s -> %s at %+.1f ps: moving %s onto %s would take another of its crossings past the limit" \
+          $launch $capture $offset $late_name [$net getName]]
+        continue
+      }
+      lappend plan [list move $iterm $net]
+      if {$move_pads > 0} {
+        lappend plan [list net [list $iterm] $move_pads]
+      }
+      dict set moved $late_name 1
+      dict set arrival $late_name [expr {$predicted + $pads}]
+      utl::info FLW 948 [format "crossing %s -> %s at %+.1f ps: %s from %s onto %s with %d pads, %.1f ps earlier as planned" \
+        $launch $capture $offset $late_name [[$iterm getNet] getName] [$net getName] $move_pads $shift]
+      continue
+    }
     dict set padded $net_name 1
     lappend plan [list net [lmap member $members {lindex $member 1}] $count]
     foreach name $names {
@@ -448,7 +665,14 @@ proc eco_clock_group_pads {block plan prefix} {
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
   set dbu [$block getDbUnitsPerMicron]
   set ::eco_clock_pad_count 0
-  # Trims first: the buffer's loads go on its input net
+  # Late registers' moves first, while every net that they name stands,
+  # then the trims: a trimmed buffer's loads go on its input net
+  foreach entry $plan {
+    lassign $entry kind object net
+    if {$kind ne "move"} continue
+    $object disconnect
+    $object connect $net
+  }
   foreach entry $plan {
     lassign $entry kind object count
     if {$kind ne "trim"} continue
@@ -456,7 +680,7 @@ proc eco_clock_group_pads {block plan prefix} {
   }
   foreach entry $plan {
     lassign $entry kind object count
-    if {$kind eq "trim"} continue
+    if {$kind in {trim move}} continue
     if {$kind eq "gate"} {
       lassign [$object getLocation] x y
       eco_clock_pad_chain $block $master $prefix [list [$object findITerm CLK]] \
@@ -473,5 +697,21 @@ proc eco_clock_group_pads {block plan prefix} {
       }
     }
   }
-  utl::info FLW 958 "Clock group pads: $::eco_clock_pad_count made."
+  # Buffers that the moves left without loads
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set again 1
+    }
+  }
+  utl::info FLW 958 "Clock group pads: $::eco_clock_pad_count made, $removed buffers without loads taken out."
 }

@@ -14,6 +14,22 @@ set tree_roots [dict create \
   clk_cfg  {u_clock_reset.u_cfg_mux.u_select/Y}]
 set datapath_trees {clk_core clk_h clk_q}
 
+# CLOCK_REPORT_MARGIN (ps, 0 unless given) tightens every limit by itself:
+# the flow judges the global route's estimate with one, since routing moves
+# the arrivals by a few ps either way
+set margin 0
+if {[info exists ::env(CLOCK_REPORT_MARGIN)]} {
+  set margin $::env(CLOCK_REPORT_MARGIN)
+}
+set margin_ok [expr {[string is double -strict $margin] && $margin >= 0}]
+if {$margin_ok} {
+  foreach tree [dict keys $insertion_limit] {
+    dict set insertion_limit $tree [expr {[dict get $insertion_limit $tree] - $margin}]
+  }
+  set skew_limit [expr {$skew_limit - $margin}]
+  set offset_limit [expr {$offset_limit - $margin}]
+}
+
 set corner $::env(CORNER)
 set sdc_file [file normalize $::env(SDC)]
 if {[info exists ::env(MODE)]} {
@@ -64,6 +80,10 @@ proc finish {} {
 # Liberty for the corner
 # The typical corner is reported for the integration notes; the targets
 # are judged at slow and fast (scripts/clock_report.sh)
+if {!$margin_ok} {
+  judge 0 "CLOCK_REPORT_MARGIN '$margin' is not a number of ps of 0 or more"
+  finish
+}
 set corner_tags [dict create slow SS typical TT fast FF]
 if {![dict exists $corner_tags $corner]} {
   judge 0 "unknown corner '$corner' (slow, typical or fast)"
@@ -114,6 +134,9 @@ if {$mode eq "shift"} {
 
 say "clock report: [file tail $::env(ODB)], mode $mode ($sdc_file), corner $corner, $parasitics"
 say "arrival at the register clock pins: mean of early and late (ps)"
+if {$margin > 0} {
+  say "limits tightened by a margin of $margin ps"
+}
 
 set clocks [all_clocks]
 if {[llength $clocks] == 0} {
@@ -330,11 +353,11 @@ foreach tree [dict keys $sinks] {
   # takes the same trees, and its insertion is only printed.
   if {[dict exists $insertion_limit $tree] && $mode eq "func"} {
     set limit [dict get $insertion_limit $tree]
-    judge [expr {$high <= $limit}] [format "%s insertion delay %.1f <= %d (latest %s)" $tree $high $limit [plain $high_name]]
+    judge [expr {$high <= $limit}] [format "%s insertion delay %.1f <= %g (latest %s)" $tree $high $limit [plain $high_name]]
   } elseif {[dict exists $insertion_limit $tree]} {
     say [format "INFO %s insertion delay %.1f from scan_clk (latest %s)" $tree $high [plain $high_name]]
   }
-  judge [expr {$high - $low <= $skew_limit}] [format "%s skew %.1f <= %d (%s %.1f, %s %.1f)" \
+  judge [expr {$high - $low <= $skew_limit}] [format "%s skew %.1f <= %g (%s %.1f, %s %.1f)" \
     $tree [expr {$high - $low}] $skew_limit [plain $low_name] $low [plain $high_name] $high]
 }
 
@@ -460,7 +483,7 @@ foreach launch_tree $datapath_trees {
     }
     lassign $worst offset launch capture
     say [format "%-18s %9d %+9.1f  %s -> %s" $pair [dict size $endpoints] $offset [plain $launch] [plain $capture]]
-    judge [expr {abs($offset) <= $offset_limit}] [format "%s offset %+.1f within %d" $pair $offset $offset_limit]
+    judge [expr {abs($offset) <= $offset_limit}] [format "%s offset %+.1f within %g" $pair $offset $offset_limit]
   }
 }
 
