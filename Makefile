@@ -4,6 +4,9 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/craton_gmp.toml
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS=--record makes the run renew runs/signoff.csv, when a change
+# has moved its figures and the run is the new reference
+SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 include flow/views.mk
@@ -81,7 +84,7 @@ OWN = bash scripts/own_check.sh
 signoff: flow-drc
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN) floorplan $(MAKE) --no-print-directory floorplan-check FLOW_CHECK_ODB=$(FINAL_OUT)/6_final.odb || status=1; \
 	$(OWN) xcheck bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v || status=1; \
 	$(OWN) scan bash tests/scan/run.sh $(FINAL_OUT)/6_final.odb || status=1; \
