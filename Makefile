@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all ci bench function early model cases model-test xcheck scan clocks clones overview signoff clean
+.PHONY: all ci own-check-test bench function early model cases model-test xcheck scan clocks clones overview signoff clean
 
 all: views
 
@@ -65,14 +65,19 @@ overview:
 	python3 scripts/overview_image.py $(OVERVIEW_PNG:.png=.txt) $(OVERVIEW_PNG) 5
 
 # Every landing: bench with mutants beside the flow through global placement,
-# then early sign-off beside the two checks of the placed design. Each part
+# then early sign-off beside the two checks of the placed design, and the
+# test of the pending rule of make signoff's own checks. Each part
 # keeps its own thread count (SIGNOFF_CORES, CI_FLOW_CORES), so that the bench
 # and the flow together take 14 of the 15 cores.
 CI_JOBS ?= 4
 CI_FLOW_CORES ?= 6
 
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) function flow-ci early FLOW_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory -j $(CI_JOBS) function flow-ci early own-check-test FLOW_CORES=$(CI_FLOW_CORES)
+
+# The pending rule of make signoff's own checks (scripts/own_check.sh)
+own-check-test:
+	bash tests/own_check/run.sh
 
 # Whole sign-off from a clean checkout, on the final database (the routed one
 # after the repair of its last violations, flow-drc)
