@@ -48,7 +48,7 @@ clk_q       +117.7      0      ``g_caui[1].u_caui_rx.data_q[16]/SI`` (scan)
 clk_cfg     +4635.1     0      ``scan_lockup_3/D``
 ==========  ==========  =====  ==============================================
 
-The issue's bar (worst slack no worse than -44, -89 and -178 ps) is met with
+The bar for the first placement (worst slack no worse than -44, -89 and -178 ps) is met with
 positive slack on every clock. There are no slew, capacitance or fanout
 violators. Hold at the fast corner before any hold repair is -37 ps on
 clk_core (SRAM read addresses) and -54 ps on clk_h (SRAM write data), left

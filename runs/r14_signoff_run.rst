@@ -47,17 +47,17 @@ nothing: a 30 um sink cluster diameter (clock nets with a load beyond 40 um,
 Hold sessions and global routing
 --------------------------------
 
-=============================  ===================  ========================
-Figure                         Run 13               Run 14
-=============================  ===================  ========================
-Fast func: endpoints, buffers  5,452 / 6,564        10,327 / 11,226
-Fast shift: endpoints, buffers 512 / 571            1,633 / 2,773
-TT, slow                       no session / +16.5   +22.6 / +35.3 ps
-Setup, slow (estimate)         +70.4 ps             +76.7 ps
-5 um bins over 80% cells       52 of 892 (88%)      93 of 890 (88%)
-GRT usage, overflow            43.7%, 0             47.8%, 0
-GRT wire length                861,453 um           937,242 um
-=============================  ===================  ========================
+==============================  ===================  ========================
+Figure                          Run 13               Run 14
+==============================  ===================  ========================
+Fast func: endpoints, buffers   5,452 / 6,564        10,327 / 11,226
+Fast shift: endpoints, buffers  512 / 571            1,633 / 2,773
+TT, slow                        no session / +16.5   +22.6 / +35.3 ps
+Setup, slow (estimate)          +70.4 ps             +76.7 ps
+5 um bins over 80% cells        52 of 892 (88%)      93 of 890 (88%)
+GRT usage, overflow             43.7%, 0             47.8%, 0
+GRT wire length                 861,453 um           937,242 um
+==============================  ===================  ========================
 
 The fast func session ended with RSZ-0064 (-31.5 ps left, mostly on scan
 inputs in func mode), which the shift session then mended.

@@ -94,13 +94,13 @@ Clock trees on global routes
 global routes. On run 16 it gives, at the slow corner in func mode, nearly
 what run 14 gave after detailed routing:
 
-==========================  ==============  ==================  ============
-Figure (slow, func)         Run 16 placed   Run 16 global route Run 14 routed
-==========================  ==============  ==================  ============
-clk_h insertion, skew       378.9, 59.2     508.4, 179.3        439.6, 137.8
-clk_q insertion, skew       394.5, 88.2     412.7, 89.1         411.0, 95.9
-clk_q to clk_h offset       -63.3           -111.3              -117.1
-==========================  ==============  ==================  ============
+==========================  ==============  ===================  ============
+Figure (slow, func)         Run 16 placed   Run 16 global route  Run 14 routed
+==========================  ==============  ===================  ============
+clk_h insertion, skew       378.9, 59.2     508.4, 179.3         439.6, 137.8
+clk_q insertion, skew       394.5, 88.2     412.7, 89.1          411.0, 95.9
+clk_q to clk_h offset       -63.3           -111.3               -117.1
+==========================  ==============  ===================  ============
 
 The clk_h outlier is one leaf net of the deskew read's output registers
 (``clknet_leaf_18_u_deskew.u_read.out_clk``). It takes 351 to 557 ps on
@@ -140,40 +140,40 @@ G       as E with the clock and reset unit's registers kept in the
 
 On the placement estimate, slow, func:
 
-================  ========  ========  ========  ========
-Figure (ps)       Run 16    A         C         E
-================  ========  ========  ========  ========
-Branch target     369.9     434.0     367.7     389.8
-clk_core ins.     306.8     373.1     317.5     344.3
-clk_h ins., skew  378.9/59  433/48    354/40    385/45
-clk_q ins., skew  395/88    432/52    378/90    407/93
-clk_q to clk_h    -63.3     -37.2     -56.0     -57.2
-clk_core to clk_h -64.7     -60.7     -35.9     -35.4
-================  ========  ========  ========  ========
+=================  ========  ========  ========  ========
+Figure (ps)        Run 16    A         C         E
+=================  ========  ========  ========  ========
+Branch target      369.9     434.0     367.7     389.8
+clk_core ins.      306.8     373.1     317.5     344.3
+clk_h ins., skew   378.9/59  433/48    354/40    385/45
+clk_q ins., skew   395/88    432/52    378/90    407/93
+clk_q to clk_h     -63.3     -37.2     -56.0     -57.2
+clk_core to clk_h  -64.7     -60.7     -35.9     -35.4
+=================  ========  ========  ========  ========
 
 Trial A's trunk (root, centre and region buffers) put the gates at 150 to
 165 ps, and padding then lifted every branch to the slowest one's mean, so
 the trees came out 65 ps later. Trial D gave the same tree as C to 0.1 ps,
 since the tree builder places the register group gates itself. The
-reviewer's first case (C1 in the review table) moved the gates side by side,
+review table's first case (C1) moved the gates side by side,
 which costs about 20 ps.
 
 Trial E on global routes against run 16 on global routes (slow and fast,
 func):
 
-=========================  ===================  ===================
-Figure                     Run 16               Trial E
-=========================  ===================  ===================
-clk_core insertion (SS)    331.9                361.3 (misses)
-clk_h insertion, skew      508.4, 179.3         519.2, 174.1
-clk_q insertion, skew      412.7, 89.1          421.9, 103.0
-clk_q to clk_h, SS / FF    -111.3 / -89.7       -65.5 / -47.1
-Offsets over 80 ps         2                    0
-Hold buffers, all sessions 11,240               9,202
-Fast func after GRT        -89.6 to -22.3 ps    -143.0 to +13.4 ps
-Setup after GRT (SS)       +34.2 ps             +11.8 ps
-GRT usage, overflow        45.07%, 0            44.84%, 0
-=========================  ===================  ===================
+==========================  ===================  ===================
+Figure                      Run 16               Trial E
+==========================  ===================  ===================
+clk_core insertion (SS)     331.9                361.3 (misses)
+clk_h insertion, skew       508.4, 179.3         519.2, 174.1
+clk_q insertion, skew       412.7, 89.1          421.9, 103.0
+clk_q to clk_h, SS / FF     -111.3 / -89.7       -65.5 / -47.1
+Offsets over 80 ps          2                    0
+Hold buffers, all sessions  11,240               9,202
+Fast func after GRT         -89.6 to -22.3 ps    -143.0 to +13.4 ps
+Setup after GRT (SS)        +34.2 ps             +11.8 ps
+GRT usage, overflow         45.07%, 0            44.84%, 0
+==========================  ===================  ===================
 
 Trial F added one step to trial E: after the tree, a register whose leaf
 buffer stands across an SRAM column from it moved to the nearest leaf of the
@@ -181,16 +181,16 @@ same gate on its side (123 registers), and the tree builder's dummy loads
 were left out of the leaf buffer move (66 buffers moved). It made things
 worse on global routes and was dropped:
 
-=========================  ===================  ===================
-Figure                     Trial E              Trial F
-=========================  ===================  ===================
-clk_core insertion (SS)    361.3                338.3
-clk_h insertion, skew      519.2, 174.1         503.6, 178.2
-clk_q skew                 103.0                100.5
-clk_q to clk_h, SS / FF    -65.5 / -47.1        -92.6 / +81.4
-Hold buffers, all sessions 9,202                10,338
-Fast func after GRT, left  +13.4 ps             -11.3 ps
-=========================  ===================  ===================
+==========================  ===================  ===================
+Figure                      Trial E              Trial F
+==========================  ===================  ===================
+clk_core insertion (SS)     361.3                338.3
+clk_h insertion, skew       519.2, 174.1         503.6, 178.2
+clk_q skew                  103.0                100.5
+clk_q to clk_h, SS / FF     -65.5 / -47.1        -92.6 / +81.4
+Hold buffers, all sessions  9,202                10,338
+Fast func after GRT, left   +13.4 ps             -11.3 ps
+==========================  ===================  ===================
 
 The clk_h outlier stayed: the deskew read leaf kept its seven channel
 registers and still took 222 ps on global routes without the register east

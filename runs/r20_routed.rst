@@ -1,5 +1,5 @@
 Run 20: the block routed with the clock and scan-input repairs before detailed routing, and sign-off on it
-======================================================================================================
+==========================================================================================================
 
 Run 20 is main at 2580b82 (the flow of run 19) made from synthesis in an
 empty build folder on this session's machine (the build folder of run 19
@@ -69,7 +69,7 @@ Pass      Run 17      Run 20      Minutes
 6         92          87          2.6
 7         16          11          13.6
 8         10          0           0.4
-9 to 12   10, 8, 1, 0
+9 to 12   10/8/1/0    -           -
 ========  ==========  ==========  =======
 
 Passes 0 to 3 took 75 minutes here against 163 in run 17; the counts are

@@ -1,5 +1,5 @@
 Run 24: from an empty build folder with crossing pads, routed and signed off
-===========================================================================
+============================================================================
 
 Run 24 is the whole flow from an empty build folder in a worktree of its
 own (``build/`` linked to an empty cache folder, the locked limits beside

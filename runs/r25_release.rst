@@ -137,7 +137,7 @@ Weaknesses seen here
 --------------------
 
 - The run time: 6 h 25 min from the empty folder to the final database
-  on this machine, over the six hours that the closure issue sets for the
+  on this machine, over six hours for the
   whole ``make signoff``; detailed routing is 4 h 51 min of it, its first
   four passes about 50 minutes each.
 - ``make signoff`` did not run to its end inside the session; its own

@@ -1,5 +1,5 @@
-Run 26: the mended RTL of issue 24 through the flow (not signed off)
-====================================================================
+Run 26: the mended RTL of 7217f8e through the flow (not signed off)
+===================================================================
 
 Run 26 is ``make flow-final FLOW_CORES=12`` in a new worktree of main at
 7217f8e (the JC with II and DI of ITU-T G.709 Annex D, Table D.2, and the

@@ -1,11 +1,11 @@
-Run 28: the RTL of issues 24 and 28, with eased placement and mended clock trees
-================================================================================
+Run 28: the RTL of a556faa, with eased placement and mended clock trees
+=======================================================================
 
 Run 28 is the whole flow from an empty build folder in a worktree of its
 own, on 12 threads to global routing and 14 for detailed routing. The RTL
-is a556faa: run 26's (7217f8e, issue 24) with the register port taking the
+is a556faa: run 26's (7217f8e) with the register port taking the
 write flag, address and data into clk_cfg registers as it first sees a
-request (issue 28). Two flow changes ran from the start (a556faa): global
+request. Two flow changes ran from the start (a556faa): global
 placement takes cells at half density in x 46 to 67 um, y 34 to 54 um, the
 south mouth of the channel between deskew SRAMs 0 and 2 where run 26 left
 127 of its 185 route violations, and the route writes a snapshot after each

@@ -2,7 +2,7 @@ Run 29: a clean route of the mended RTL, missing static IR drop by 0.1 mV
 =========================================================================
 
 Run 29 is the whole flow from an empty build folder in a worktree of its
-own, on 14 threads, with the RTL of a556faa (issues 24 and 28). Two changes
+own, on 14 threads, with the RTL of a556faa (the mends of 7217f8e and a556faa). Two changes
 ran from the start (ae24455). Placement is eased at half density also in
 front of deskew SRAMs 1 and 3's read and write data pins (x 46 to 67 um,
 y 76 to 98 um), where run 28's route left 85 of its 103 violations after

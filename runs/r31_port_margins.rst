@@ -1,10 +1,10 @@
-Run 31: port margins on the global route (issue 33)
-===================================================
+Run 31: port margins on the global route
+========================================
 
 Run 31 is the flow of 8029280 (run 30's: the grid strips and the gate copy
 limits) from an empty build folder in a worktree of its own, on 14 threads,
 with the port margins of 33cca41 in the repair sessions on the global
-route. Issue 33 reported that ``make signoff`` at 8029280 missed setup at
+route. A ``make signoff`` at 8029280 had missed setup at
 SS by 12.9 ps on ``ln_req`` to ``u_mapper.request_sof`` and shift hold at
 FF by 6.0 ps on ``cl_data2[44]`` to ``g_caui[2].u_caui_rx.data_q[44]``.
 
@@ -28,7 +28,7 @@ Detailed route (clean after pass 9)                      03:17
 Everything up to the clock sessions is run 30's (the same global route
 length and copies). The sessions on the global route first ran with the
 flow of 8029280, and the route was started on their result; we stopped it
-at once, read the two paths of the issue on that database with our probe
+at once, read the two paths that missed at 8029280 on that database with our probe
 (the SDCs as committed, global-route parasitics, one corner a session),
 and ran the sessions again from the clock sessions' database with the
 margins.

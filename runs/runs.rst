@@ -120,13 +120,13 @@ Run 25 is release 1.0, one ``make signoff`` from a clean checkout of main
 at ee848b3 with an empty build folder (``r25_release.rst``); it repeated
 run 24 step by step; its timing is sign-off's, and ``make signoff`` was
 cut off by the landing after sign-off and the floorplan check.
-Run 26 is the flow of 7217f8e (the RTL mended for issue 24) from an empty
+Run 26 is the flow of 7217f8e (the JC and ``cfg_ack`` mends) from an empty
 build folder to the final database (``r26_mended_rtl.rst``); the figures
 marked * are the flow's own after the last session on the global route
 (setup slow, hold typical) and the tree stage's fast func hold buffers,
 not sign-off's; its route left 185 violations after pass 16, and it was
 not signed off.
-Run 28 is the flow of a556faa (the RTL of issue 28) from an empty build
+Run 28 is the flow of a556faa (the register port mend) from an empty build
 folder, with the clock sessions of 5cc124a from global routing on
 (``r28_cut_values.rst``); its route was stopped in pass 11 at 53
 violations, and its timing is sign-off's on the snapshot of pass 8 (55

@@ -22,11 +22,11 @@ The block is not signed off.
 
 Main mends three RTL faults of release 1.0, each with a bench run that
 fails on release 1.0's RTL and passes now:
-- 7217f8e (issue 24): the JC bytes carry the increment and decrement
+- 7217f8e: the JC bytes carry the increment and decrement
   indicators and inversion patterns of ITU-T G.709 Annex D, Table D.2
   (`jc_steps`), and `cfg_ack` no longer falls under a held request after
   `rst_cfg_n` cut the one before it (`cfg_cut`).
-- a556faa (issue 28): a request cut by `rst_cfg_n` is never performed with
+- a556faa: a request cut by `rst_cfg_n` is never performed with
   the write flag, address or data that the master drove after dropping
   `cfg_req` (`cfg_cut_values`: FILL_WINDOW read 0xC3 in 8 of 40 cuts on
   the old RTL). The handshake model checks it too (38380db).
@@ -34,14 +34,13 @@ fails on release 1.0's RTL and passes now:
 Run 31's sign-off at 33cca41 ran the bench 17 of 17 with lines at 99.8%,
 branches at 97.6% and mutants at 100% in both sets.
 
-Run 31 (`runs/r31_port_margins.rst`) is the flow of main (33cca41) from
-an empty build folder on 14 threads: run 30's grid straps and gate copy
-limits, and port margins in the repair sessions on the global route
+The layout in `views/` and `runs/signoff.csv` is run 31's
+(`runs/r31_port_margins.rst`): the flow of 33cca41 from an empty build
+folder on 14 threads, with the grid straps, the gate copy limits and the
+port margins of the repair sessions on the global route
 (`flow/port_margin.tcl`: each -max port delay 25 ps larger and each -min
 one 20 ps smaller there; the SDCs, sign-off and the views keep the
-budgets). Issue 33 found that `make signoff` at 8029280 missed setup at SS
-by 12.9 ps (`ln_req` to `u_mapper.request_sof`) and shift hold at FF by
-6.0 ps (`cl_data2[44]` to `g_caui[2].u_caui_rx.data_q[44]`).
+budgets).
 - The route ended clean after pass 9 (53,428 violations after pass 0,
   2 h 47 min of routing on 14 threads). The flow took 4 h 35 min to the
   final database, with a route stopped and the global route's sessions run
@@ -56,9 +55,10 @@ by 12.9 ps (`ln_req` to `u_mapper.request_sof`) and shift hold at FF by
   stays open on its two `tool:` rows (491 registers, 22 SRAM inputs).
 - Timing is met in both modes at every corner: setup +20.8 ps SS (a clock
   gate enable in the block filter), hold +5.7 ps FF (a deskew register to
-  SRAM 1's data input, in both modes). The two paths of issue 33 read, in
-  our probe on the final database with the views' parasitics, +112.7 ps
-  (setup SS) and +82.3 ps (shift hold FF); `ln_req`'s FF hold +53.7 ps.
+  SRAM 1's data input, in both modes). In our probe on the final database
+  with the views' parasitics, `ln_req` to `u_mapper.request_sof` has
+  +112.7 ps of setup at SS and +53.7 ps of hold at FF, and `cl_data2[44]`
+  to `g_caui[2].u_caui_rx.data_q[44]` +82.3 ps of shift hold at FF.
 - Our clock report fails at slow: clk_h reaches 430.5 ps (limit 420) and
   its skew 94.6 ps (limit 80) at `u_deskew.u_write.hold_head[9]`, the lone
   load of a split buffer of the first clock session, in func and in shift
@@ -75,6 +75,26 @@ by 12.9 ps (`ln_req` to `u_mapper.request_sof`) and shift hold at FF by
 - `make signoff` now runs the flow on 14 threads unless `FLOW_CORES` is
   given, the count of runs 29 to 31: the detailed route repeats exactly
   only at one thread count.
+
+Main's flow has changed since run 31, and no layout of it has ended yet:
+- 3812597: the last clock session on the global route first moves every
+  register past its clock's late limit, and the later register of a
+  crossing that no pad brings within its offset, onto another tree net of
+  its own gate (`flow/grt_clock_groups.tcl`). On run 31's databases it
+  moves the six late deskew head registers (460.1 to 463.2 ps as planned,
+  `hold_head[9]` among them) to 380.1 to 417.3 ps, and `rst_quarter`
+  29.4 ps earlier.
+- 3812597: the flow stops after global routing unless the clock report
+  passes on its result with every limit 5 ps tighter (`GRT_CLOCK_MARGIN`);
+  run 31's result fails it (clk_h 430.9 ps, skew 88.3 ps, clk_core to
+  clk_q -75.5 ps at slow).
+- 3812597: `make signoff` runs each own check under its key in
+  `signoff/pending` (`scripts/own_check.sh`): a failing check fails the
+  target unless its key is listed there, and a listed key whose check
+  passes fails it. CI tests that rule (`tests/own_check/run.sh`).
+- Run 32 is one `make signoff FLOW_CORES=14 SIGNOFF_CORES=12
+  SIGNOFF_FLAGS=--record` from a clean checkout of 8286ed1 (these flow
+  files) with an empty build folder. It had not ended at this landing.
 
 Before it, run 29 (`runs/r29_channel_ease.rst`, the RTL of a556faa
 without the straps) failed `ir` alone (VSS 3.015%), with setup +8.3 ps SS
@@ -232,11 +252,11 @@ The RTL was frozen at 7962aa0, the RTL of run 8. It has changed three
 times since, each for a failing test named in its commit:
 - 737cf23: the SRAM wrapper holds the write enables low during shift, for
   the collision that run 14's scan shift simulation reported.
-- 7217f8e (issue 24): the JC bytes carry II, DI and the inversion patterns
+- 7217f8e: the JC bytes carry II, DI and the inversion patterns
   of ITU-T G.709 Annex D, Table D.2 (bench run `jc_steps`), and `cfg_ack`
   takes no acknowledge from an earlier request's level after a request cut
   by `rst_cfg_n` (bench run `cfg_cut`).
-- a556faa (issue 28): the register port takes the write flag, address and
+- a556faa: the register port takes the write flag, address and
   data into clk_cfg registers as it first sees a request, so a cut request
   is never performed with values driven after `cfg_req` fell (bench run
   `cfg_cut_values`).
@@ -279,18 +299,18 @@ package `rumur`).
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: `make ci` |
-| `make ci` | Bench with coverage and mutants under sign-off, the flow through global placement with its checks, and the early sign-off on the placed database |
+| `make ci` | Bench with coverage and mutants under sign-off, the flow through global placement with its checks, the early sign-off on the placed database, and the test of the own checks' pending rule |
 | `make bench` | The bench's twelve runs under sign-off (`make function` adds the five directed runs, coverage and mutants) |
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
-| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, `flow-grt` also the two clock sessions (`flow/grt_clock.tcl`: far and slow clock loads split, then register groups balanced, `flow/grt_clock_groups.tcl`), the scan-input hold buffers and the last slew session (`flow/grt_signal.tcl`), and `flow-grt` stops after global routing |
+| `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, `flow-grt` also the two clock sessions (`flow/grt_clock.tcl`: far and slow clock loads split, then register groups balanced, `flow/grt_clock_groups.tcl`), the scan-input hold buffers and the last slew session (`flow/grt_signal.tcl`), then the clock report on the result at global routing with a 5 ps margin (into `build/flow/clocks_grt`), which stops the flow when it fails; `flow-grt` stops after global routing |
 | `make flow-drc` | The block's final database: repair of the violations that the route left after its 16 passes (`flow/drc_repair.tcl`: the cells around them spread and their nets routed again), then the finish stage, into the variant `eco`; where the route left none, the repair copies the database |
 | `make flow-eco` | The timing ECO after that repair, one corner and mode a session, into the same variant (not on the sign-off path; its route has not completed) |
 | `make overview` | The picture above, from the final database (`OVERVIEW_ODB` for another) |
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
 | `make port-timing` | Ports of the slow and fast timing models of both modes against the flat netlist with its parasitics (5 ps or 5%) |
 | `make xcheck`, `make scan`, `make clocks`, `make clones` | Four-state check, scan shift through every chain, clock tree report (`CLOCK_REPORT_CASES=func:typical make clocks` for the typical corner), clock region copies against their gates |
-| `make signoff` | The whole flow to GDS (with `flow-drc`, without the timing ECO), the views, the full sign-off run on the routed database, the floorplan and scan targets, the four checks above and the port timing script; `FLOW_CORES` sets the flow's threads (14 unless given, the count of the recorded runs; the detailed route repeats exactly only at one count) |
+| `make signoff` | The whole flow to GDS (with `flow-drc`, without the timing ECO), the views, the full sign-off run on the routed database, the floorplan and scan targets, the four checks above and the port timing script, each under its key in `signoff/pending` (floorplan, xcheck, scan, clocks, port_timing, clones); `FLOW_CORES` sets the flow's threads (14 unless given, the count of the recorded runs; the detailed route repeats exactly only at one count), `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
