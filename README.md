@@ -93,8 +93,9 @@ Main's flow has changed since run 31, and no layout of it has ended yet:
   target unless its key is listed there, and a listed key whose check
   passes fails it. CI tests that rule (`tests/own_check/run.sh`).
 - Run 32 is one `make signoff FLOW_CORES=14 SIGNOFF_CORES=12
-  SIGNOFF_FLAGS=--record` from a clean checkout of 8286ed1 (these flow
-  files) with an empty build folder. It had not ended at this landing.
+  SIGNOFF_FLAGS=--record` from a clean checkout of 2af1003 with an empty
+  build folder. It had not ended at this landing. `signoff/pending` lists
+  `rebuilt` for it, since the committed views are run 31's.
 
 Before it, run 29 (`runs/r29_channel_ease.rst`, the RTL of a556faa
 without the straps) failed `ir` alone (VSS 3.015%), with setup +8.3 ps SS
@@ -164,8 +165,9 @@ Closed:
   (setup) and 20 ps (hold) inside the port budgets (33cca41).
 - Static IR drop with the grid's M5 straps over rows out of the core
   grid's reach (`flow/pdn_strips.tcl`; run 31: VDD 2.64%, VSS 1.89%).
-- CI (`make ci`, bench beside the flow) passed in 1,001 s on a clone of
-  6df8295 with an empty HOME (1,015 s on 33cca41).
+- CI (`make ci`, bench beside the flow) passed in 1,164 s on a clone of
+  156c415 with an empty HOME, beside a flow run on 14 threads (1,001 s
+  alone on 6df8295).
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner, and shift-mode timing models since
