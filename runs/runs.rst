@@ -42,6 +42,7 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 29   sign-off (routed)     a556faa, 5f2673a   +8.3      0        +5.0 (shift)  10,047     0 (GRT)   0       15,214       clean route; only ir (3.015%) fails
 30   global route          32168da, 2fbb81a   n/a       n/a      n/a           n/a        0 (GRT)   n/a     n/a          grid strips; clk_h 430.9 ps fails
 31   sign-off (routed)     8029280, 33cca41   +20.8     0        +5.7 (FF)     10,808     0 (GRT)   0       15,273       port margins; clk_h 430.5 ps fails
+32   sign-off (make)       2af1003            +22.6     0        +6.7 (FF)     10,693     0 (GRT)   0       15,262       clocks met; clock slew 61.47 fails
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -149,3 +150,6 @@ margins of 33cca41 in the sessions on the global route
 database, its hold buffer count is the tree stage's and the global route's
 sessions' with the 4 before scan inputs, and its area is the router's
 design area.
+Run 32 is one ``make signoff`` from a clean clone of 2af1003 with an
+empty build folder (``r32_late_registers.rst``), counted as run 31; its
+clock report passes, and sign-off fails clock slew at TT on three pins.

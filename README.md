@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Run 31 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r31_overview.png)
+![Run 32 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r32_overview.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -18,9 +18,11 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off.
+The block is not signed off. On main's layout (run 32) sign-off fails
+`clocks` on three clock pins at 61.47 ps of slew at TT against at most 60,
+and `rtl` stays open on its two `tool:` rows; our own checks pass.
 
-Main mends three RTL faults of release 1.0, each with a bench run that
+Main's RTL mends three faults of release 1.0, each with a bench run that
 fails on release 1.0's RTL and passes now:
 - 7217f8e: the JC bytes carry the increment and decrement
   indicators and inversion patterns of ITU-T G.709 Annex D, Table D.2
@@ -31,76 +33,59 @@ fails on release 1.0's RTL and passes now:
   `cfg_req` (`cfg_cut_values`: FILL_WINDOW read 0xC3 in 8 of 40 cuts on
   the old RTL). The handshake model checks it too (38380db).
 
-Run 31's sign-off at 33cca41 ran the bench 17 of 17 with lines at 99.8%,
-branches at 97.6% and mutants at 100% in both sets.
+Run 32 (`runs/r32_late_registers.rst`) is main's layout: one
+`make signoff FLOW_CORES=14 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from
+a clean clone of 2af1003 with an empty build folder and the locked limits
+beside it, from 06:25 to 12:08 on this machine, with nothing run by hand
+inside it. It exited with an error, from sign-off's `clocks` alone. The
+commits after 2af1003 change only the README, the run records, `views/`,
+`runs/signoff.csv` and `signoff/pending`; the flow, the constraints, the
+RTL and the checks are the run's.
+- Sign-off (80 minutes): `SIGNOFF FAIL craton_gmp (not signed off): 26
+  passed; failed: clocks; open: rtl, rebuilt; not applicable: frozen,
+  antenna, levels, faults, record`.
+  - `clocks` fails on clock slew at TT in both modes: 61.47 ps at
+    `g_lane[12].u_am_lock.countdown_q[1]`, 3 of 13,272 clock pins over 60
+    (run 31: 59.0 ps). Its leaf net's driver lies 69 um away, inside the
+    70 um far rule of the first clock session on the global route, which
+    left it on the net. `signoff/pending` lists it now.
+  - `rebuilt` was open on its pending row: the committed views were run
+    31's, 8 of 10 differed (the SDCs and the six timing models; LEF and
+    pin order equal). `views/` now holds run 32's views, and the row is
+    gone.
+  - `rtl`: its two `tool:` rows, the same 491 registers and 22 SRAM
+    inputs as run 31.
+  - `ir`: VDD 2.62% (18.3 mV), VSS 1.89% (13.2 mV); `power` 59.2 mW;
+    `routing`, `drc`, `lvs`, `equiv`, `crossings`, `electrical`,
+    `gatesim`, `bench`, `coverage`, `mutants`, `goals` and the rest pass.
+- Timing is met in both modes at every corner: setup +22.6 ps SS (the
+  block filter's clock gate enable, as in run 31), +129.7 ps TT,
+  +191.9 ps FF; hold +27.6, +14.1 and +6.7 ps in func and +15.6, +14.1
+  and +6.7 ps in shift (FF: a deskew hold register to SRAM 1's data
+  input); shift setup +4.31 ns SS.
+- Our clock report passes on sign-off's parasitics in both modes at both
+  corners: clk_core 337.3 ps with 36.9 ps of skew, clk_h 399.2 ps with
+  62.7 ps, clk_q 402.9 ps with 68.6 ps at slow (limits 350, 420 and 420,
+  skew 80); worst crossing offset -54.9 ps at slow (clk_q to clk_h) and
+  +42.8 ps at fast (limit 80).
+- Our other checks pass: scan shift (16 chains, 958 cycles), four-state
+  (2,208 cycles), floorplan and scan targets, the clone check (140 copies)
+  and port timing in both modes (1,540 func and 212 shift arcs a corner,
+  none differing; largest -10.2 ps, `scan_out[7]` setup at fast).
+- `views/` holds its views, and `runs/signoff.csv` its figures (written by
+  `--record`).
+- The flow since run 31 (3812597): the last clock session on the global
+  route first moves every register past its clock's late limit, and the
+  later register of a crossing that no pad brings within its offset, onto
+  another tree net of its own gate (`flow/grt_clock_groups.tcl`); the flow
+  stops after global routing unless the clock report passes on its result
+  with every limit 5 ps tighter (`GRT_CLOCK_MARGIN`; run 32: clk_h 398.3 ps,
+  skew 55.8 ps, worst offset -55.0 ps at slow); and `make signoff` runs
+  each own check under its key in `signoff/pending`
+  (`scripts/own_check.sh`): a failing check fails the target unless its
+  key is listed there, and a listed key whose check passes fails it.
 
-The layout in `views/` and `runs/signoff.csv` is run 31's
-(`runs/r31_port_margins.rst`): the flow of 33cca41 from an empty build
-folder on 14 threads, with the grid straps, the gate copy limits and the
-port margins of the repair sessions on the global route
-(`flow/port_margin.tcl`: each -max port delay 25 ps larger and each -min
-one 20 ps smaller there; the SDCs, sign-off and the views keep the
-budgets).
-- The route ended clean after pass 9 (53,428 violations after pass 0,
-  2 h 47 min of routing on 14 threads). The flow took 4 h 35 min to the
-  final database, with a route stopped and the global route's sessions run
-  again once, and a 17-minute pause for CI.
-- Sign-off (`-j 12 --record`, 80 minutes): `SIGNOFF OPEN craton_gmp (not
-  signed off): 28 passed; open: rtl; not applicable: frozen, antenna,
-  levels, faults, record`. `slack` passes 36 of 36, and `ir` passes with
-  the grid straps: VDD 2.64% (18.5 mV at the mapper's line clock root
-  buffer), VSS 1.89% (run 29: VSS 3.015%). `routing`, `drc`, `lvs`,
-  `clocks` (worst clock slew 59.0 ps at TT, limit 60), `equiv`,
-  `crossings`, `electrical`, `power` (59.3 mW) and `rebuilt` pass. `rtl`
-  stays open on its two `tool:` rows (491 registers, 22 SRAM inputs).
-- Timing is met in both modes at every corner: setup +20.8 ps SS (a clock
-  gate enable in the block filter), hold +5.7 ps FF (a deskew register to
-  SRAM 1's data input, in both modes). In our probe on the final database
-  with the views' parasitics, `ln_req` to `u_mapper.request_sof` has
-  +112.7 ps of setup at SS and +53.7 ps of hold at FF, and `cl_data2[44]`
-  to `g_caui[2].u_caui_rx.data_q[44]` +82.3 ps of shift hold at FF.
-- Our clock report fails at slow: clk_h reaches 430.5 ps (limit 420) and
-  its skew 94.6 ps (limit 80) at `u_deskew.u_write.hold_head[9]`, the lone
-  load of a split buffer of the first clock session, in func and in shift
-  (454.8 ps there, which the report does not judge). The same register
-  read 430.9 ps on run 30's global route, from the same clock sessions.
-  The crossing offsets pass (worst clk_core to clk_q -79.8 ps against 80).
-  With this failure, `make signoff` still exits with an error on this
-  layout.
-- Our other checks on it pass: scan shift (16 chains, 958 cycles),
-  four-state, floorplan, the clone check (140 copies) and port timing in
-  both modes.
-- `views/` holds this database's views, and `runs/signoff.csv` holds its
-  figures (written by `--record`).
-- `make signoff` now runs the flow on 14 threads unless `FLOW_CORES` is
-  given, the count of runs 29 to 31: the detailed route repeats exactly
-  only at one thread count.
-
-Main's flow has changed since run 31, and no layout of it has ended yet:
-- 3812597: the last clock session on the global route first moves every
-  register past its clock's late limit, and the later register of a
-  crossing that no pad brings within its offset, onto another tree net of
-  its own gate (`flow/grt_clock_groups.tcl`). On run 31's databases it
-  moves the six late deskew head registers (460.1 to 463.2 ps as planned,
-  `hold_head[9]` among them) to 380.1 to 417.3 ps, and `rst_quarter`
-  29.4 ps earlier.
-- 3812597: the flow stops after global routing unless the clock report
-  passes on its result with every limit 5 ps tighter (`GRT_CLOCK_MARGIN`);
-  run 31's result fails it (clk_h 430.9 ps, skew 88.3 ps, clk_core to
-  clk_q -75.5 ps at slow).
-- 3812597: `make signoff` runs each own check under its key in
-  `signoff/pending` (`scripts/own_check.sh`): a failing check fails the
-  target unless its key is listed there, and a listed key whose check
-  passes fails it. CI tests that rule (`tests/own_check/run.sh`).
-- Run 32 is one `make signoff FLOW_CORES=14 SIGNOFF_CORES=12
-  SIGNOFF_FLAGS=--record` from a clean checkout of 2af1003 with an empty
-  build folder. It had not ended at this landing. `signoff/pending` lists
-  `rebuilt` for it, since the committed views are run 31's.
-
-Before it, run 29 (`runs/r29_channel_ease.rst`, the RTL of a556faa
-without the straps) failed `ir` alone (VSS 3.015%), with setup +8.3 ps SS
-on `ln_req` and shift hold +5.0 ps SS on `rst_n`; run 30
-(`runs/r30_grid_strips.rst`) took the straps to global routing.
+Earlier runs, and what each decided, are in `runs/runs.rst`.
 
 Release 1.0 is run 25 (`runs/r25_release.rst`):
 one `make signoff FLOW_CORES=12 SIGNOFF_CORES=11` from a clean checkout of
@@ -156,48 +141,49 @@ Closed:
   (a7d292e). Since 5cc124a a session after global routing copies register
   group gates for their far or late registers, divided clocks are padded
   to at most 425 ps as planned, and clk_core is padded up to the divided
-  clocks. All six crossing offsets are within 80 ps at both corners (run
-  31: worst -79.8 ps slow; run 29: -76.7 ps slow; run 26: four over,
-  worst +122.6 ps). clk_h's insertion and skew are not (see Open).
+  clocks. Since 3812597 that session first brings back every register past
+  its clock's late limit, and the flow stops after global routing unless
+  the clock report passes there with 5 ps to spare. Run 32 meets every
+  insertion, skew and offset target of the clock report at both corners
+  (clk_h 399.2 ps, skew 62.7 ps; worst offset -54.9 ps slow).
 - Hold at every corner in both modes, and setup, under sign-off on the
-  routed database (run 31: setup +20.8 ps SS, hold +5.7 ps FF in both
+  routed database (run 32: setup +22.6 ps SS, hold +6.7 ps FF in both
   modes). The repair sessions on the global route keep port paths 25 ps
   (setup) and 20 ps (hold) inside the port budgets (33cca41).
 - Static IR drop with the grid's M5 straps over rows out of the core
-  grid's reach (`flow/pdn_strips.tcl`; run 31: VDD 2.64%, VSS 1.89%).
+  grid's reach (`flow/pdn_strips.tcl`; run 32: VDD 2.62%, VSS 1.89%).
 - CI (`make ci`, bench beside the flow) passed in 1,164 s on a clone of
   156c415 with an empty HOME, beside a flow run on 14 threads (1,001 s
   alone on 6df8295).
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner, and shift-mode timing models since
-  c99c855. The text views in `views/` are run 31's (sign-off's `rebuilt`
-  passed on it), and `scripts/port_timing.sh` passes there in both modes.
+  c99c855. The text views in `views/` are run 32's, and
+  `scripts/port_timing.sh` passes on them in both modes.
 
 Open:
-- Sign-off's `rtl` on run 31: open on its two `tool:` rows, with 491
+- Clock slew at TT on run 32: sign-off's `clocks` fails at 61.47 ps
+  against at most 60 (3 of 13,272 clock pins, worst
+  `g_lane[12].u_am_lock.countdown_q[1]`, 69 um from its leaf buffer). The
+  first clock session on the global route buffers registers more than
+  70 um from their driver or over 50 ps at slow there; this one was at
+  neither, and neither the flow's sessions nor its clock report at global
+  routing judges clock slew at TT. `signoff/pending` lists it. Not mended:
+  a new layout and sign-off take about six hours.
+- Sign-off's `rtl` on run 32: open on its two `tool:` rows, with 491
   registers and 22 SRAM inputs unmatched (release 1.0: 470); `make clones`
   pairs the 140 gate copies with their gates and passes.
-- Clock targets on run 31 (our clock report, sign-off's parasitics): at
-  slow in func, clk_h's insertion is 430.5 ps against at most 420 and its
-  skew 94.6 ps against at most 80, both at `u_deskew.u_write.hold_head[9]`
-  (335.9 ps at the earliest clk_h register), the lone load of a split
-  buffer (`grt_clkbuf_23` on run 30's global route) of the first clock
-  session after global routing. Run 29 had the same register 1.1 ps inside
-  the limit on its global route and at 407.7 ps routed; the grid straps
-  changed the global route enough to take it over (run 30). The clock
-  report fails, and so does `make signoff`. Not mended: it needs a new run
-  of about four and a half hours.
-- Thin margins on run 31: hold +5.7 ps FF on a deskew register to SRAM 1's
-  data input (typical-only SRAM model), clk_core to clk_q -79.8 ps at slow
-  against the 80 ps limit, and the worst clock pin slew 59.0 ps at TT
-  against 60 (`g_caui[1].u_caui_rx.data_q[105]`).
-- Shift mode: clk_h's tree reaches 454.8 ps at slow in shift (func
-  430.5 ps); the clock report judges insertion in func only.
-- Port timing on run 31 notes that the flat netlist drives `ln_data[97]`
-  up to 33.0 ps (slow) and 16.8 ps (fast) before the models' clock-to-output,
-  so a chip top that times hold on the line data with the models reads it
-  up to that much better than on the flat netlist.
+- Thin margins on run 32: hold +6.7 ps FF on a deskew register to SRAM 1's
+  data input (typical-only SRAM model); clk_q's skew 68.6 ps at slow
+  against 80.
+- Shift mode: the trees reach 424.2 ps (clk_h) and 427.9 ps (clk_q) at slow
+  in shift (func 399.2 and 402.9 ps); the clock report judges insertion in
+  func only.
+- Port timing on run 32 notes that the flat netlist drives `ln_data[97]`
+  up to 32.8 ps (slow) and `ln_data[33]` up to 16.8 ps (fast) before the
+  models' clock-to-output, so a chip top that times hold on the line data
+  with the models reads it up to that much better than on the flat
+  netlist.
 - The handshake model needs two clk_q edges in every clk_cfg cycle, which
   281.25 MHz against at most 105 MHz gives. On one thread it takes 361 s
   (179 s on two), and the deskew models take 450 s, 1,441 s and 635 s, over
@@ -211,26 +197,19 @@ Open:
   that first takes a request breaks that rule: the held registers, the
   request register and the gate's enable would then sample independently,
   and the access could take a mix of values. No test covers such a master.
-- Run 31 was not one `make signoff` from a clean checkout: it ran the
-  flow's stages in a worktree, stopped its first route, ran the sessions
-  on the global route again once the margins were in, and ran `make views`,
-  sign-off with `--record` and our checks by hand. Its files are those of
-  33cca41, so `make signoff` at 33cca41 on 14 threads is expected to
-  repeat it, but that has not been run.
-- Sign-off's `rtl` `tool:` rows (runs 17 to 31); the block cannot be
+- Sign-off's `rtl` `tool:` rows (runs 17 to 32); the block cannot be
   signed off while they stand, so `--release` has not been run.
-- Incremental detailed routes on this block stop with DRT-1231 in their
+- The repair and ECO scripts that run 32 did not need stay in the tree at
+  main, outside CI: `flow/drc_repair.tcl` and `flow/drc_steps.tcl` (the
+  first step of `make flow-drc`, which copies a clean route, as in runs 29,
+  31 and 32) and the timing ECO (`make flow-eco`, `flow/eco*.tcl`).
+  Incremental detailed routes on this block stopped with DRT-1231 in their
   third pass (runs 18 and 27); `flow/drc_steps.tcl` skips that pass's
-  offset. `make flow-drc` has completed only on clean routes (runs 29 and
-  31), which it copies; its repair passes have not completed on a route with
-  violations, nor has the timing ECO (`make flow-eco`).
-- Run time: run 31's route took 2 h 47 min on 14 threads (run 29's
-  1 h 47 min), its flow about four hours to the final database without
-  its stop and restart, and its sign-off 80 minutes, so
-  `make signoff` from an empty folder takes about five hours.
-- `make signoff` of run 25 did not end inside the session: after sign-off
-  and the floorplan check, the checks of ours that follow were cut off by
-  the landing; they ran by hand beside it instead, and pass.
+  offset. The repair passes have not completed on a route with violations,
+  nor has the timing ECO.
+- Run time: `make signoff` from an empty folder took 5 h 43 min in run 32
+  (flow 3 h 50 min with a route of 2 h 32 min on 14 threads, the views
+  22 minutes one at a time, sign-off 79 minutes, our checks 12 minutes).
 - SRAM timing rests on the kit's typical-only model and is an estimate, and
   flat timing at a chip top can read hold a few ps worse than the block
   alone.
@@ -245,7 +224,7 @@ Open:
 | `--release` | not run: it admits nothing open, and `rtl` is open |
 | Views delivered | at ee848b3 in `views/`, equal to run 25's (`rebuilt`): `craton_gmp.lef`, `craton_gmp_slow.lib`, `craton_gmp_typical.lib`, `craton_gmp_fast.lib`, `craton_gmp_func.sdc`, `craton_gmp_shift.sdc`, `craton_gmp_pins.txt`; built by `make views` only: `craton_gmp.gds`, `craton_gmp.v`, `craton_gmp_pg.v`, `craton_gmp_{slow,typical,fast}.spef` |
 | Our checks | pass on run 25's database: floorplan and scan targets inside `make signoff`; clock report, scan shift (16 chains), four-state check, clone check and port timing (1,540 arcs a corner, none differing) run by hand beside it, since the landing cut `make signoff` off after the floorplan check |
-| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; a request cut by `rst_cfg_n` can be performed with values driven after `cfg_req` fell; no shift-mode timing models. Mended in main at 7217f8e and a556faa and laid out clean in run 31, whose sign-off is open on `rtl` alone and whose clock report misses clk_h's insertion and skew; `views/` in main now holds run 31's views, not release 1.0's |
+| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; a request cut by `rst_cfg_n` can be performed with values driven after `cfg_req` fell; no shift-mode timing models. Mended in main at 7217f8e and a556faa and laid out in run 32, whose sign-off fails clock slew at TT (61.47 ps) and is open on `rtl`; `views/` in main now holds run 32's views, not release 1.0's |
 | Open | `rtl` (two `tool:` rows; `make clones` stands in); hold +0.5 ps at FF on an SRAM read address (met, thin; typical-only SRAM model); run time over six hours on this machine; the ECO stage not completed (no violation for it on this database) |
 
 ### RTL freeze and outline
@@ -273,20 +252,20 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, every corner, OCV | no negative slack | +20.8 ps SS, +128.9 ps TT, +191.3 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 31 (33cca41) |
-| Hold, every corner | no negative slack | met in both modes: func +28.9 ps SS, +15.1 ps TT, +5.7 ps FF; shift +15.8 ps SS, +15.1 ps TT, +5.7 ps FF; sign-off | run 31 |
-| Signal slew | 320 ps | met at every corner in both modes (sign-off `electrical`; run 24: worst 286 ps SS) | run 31 |
-| Clock slew at TT | 60 ps | met: no clock pin over, worst 59.0 ps | run 31 |
-| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports: no arc over 5 ps or 5% (largest difference -12.9 ps on a scan output, within 5%) | run 31, `scripts/port_timing.sh` |
-| Insertion delay | clk_core 350 ps, divided 420 ps | missed on clk_h: 337.3, 430.5, 401.5 ps (slow, func, routed); fast 215.5, 290.3, 281.9 ps (run 29: 336.6, 407.7, 403.7 ps slow) | run 31, `make clocks` |
-| Skew per domain | 80 ps | missed on clk_h: 39.4, 94.6, 65.4 ps (slow, routed); fast 27.1, 73.5, 67.0 ps | run 31 |
-| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -79.8 ps slow (clk_core to clk_q), -69.6 ps fast | run 31 |
+| Setup, every corner, OCV | no negative slack | +22.6 ps SS, +129.7 ps TT, +191.9 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 32 (2af1003) |
+| Hold, every corner | no negative slack | met in both modes: func +27.6 ps SS, +14.1 ps TT, +6.7 ps FF; shift +15.6 ps SS, +14.1 ps TT, +6.7 ps FF; sign-off | run 32 |
+| Signal slew | 320 ps | met at every corner in both modes (sign-off `electrical`; run 24: worst 286 ps SS) | run 32 |
+| Clock slew at TT | 60 ps | missed: 3 of 13,272 clock pins over, worst 61.47 ps (`g_lane[12].u_am_lock.countdown_q[1]`); run 31: 59.0 ps | run 32, sign-off `clocks` |
+| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports: no arc over 5 ps or 5% (largest difference -10.2 ps on a scan output, within 5%) | run 32, `scripts/port_timing.sh` |
+| Insertion delay | clk_core 350 ps, divided 420 ps | met: clk_core, clk_h, clk_q 337.3, 399.2, 402.9 ps (slow, func, routed); fast 218.2, 271.4, 283.1 ps (run 31: clk_h 430.5 ps slow) | run 32, `make clocks` |
+| Skew per domain | 80 ps | met: 36.9, 62.7, 68.6 ps (slow, routed); fast 27.3, 54.3, 68.7 ps (run 31: clk_h 94.6 ps slow) | run 32 |
+| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -54.9 ps slow (clk_q to clk_h), +42.8 ps fast (run 31: -79.8 ps slow) | run 32 |
 | SLVT share | at most 28% of cells | 12.7% of 89,803 cells | run 14 |
 | Starting utilization, outline | 52%, near-square | 52.1%, die 156.06 x 156.06 um; 64.5% placed, 65% after routing | run 20 |
-| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 31) | run 31 |
+| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 32) | run 32 |
 | Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7 with no violation, 813 of 2,438 M7 tracks kept free; sign-off `routing`, `lvs` and `drc` pass | run 20 |
-| Static IR drop | at most 3% per rail | met: VDD 2.64% (18.5 mV), VSS 1.89% (13.3 mV), with the M5 straps of `flow/pdn_strips.tcl` (run 29 without them: VSS 3.015%) | run 31, sign-off `ir` |
-| Placed instances | planned about 50,000 | 72,513 placed (run 8); 88,428 cells after routing in run 31 (sign-off's count), with 10,808 hold buffers made on the way | runs 8 and 31 |
+| Static IR drop | at most 3% per rail | met: VDD 2.62% (18.3 mV), VSS 1.89% (13.2 mV), with the M5 straps of `flow/pdn_strips.tcl` (run 29 without them: VSS 3.015%) | run 32, sign-off `ir` |
+| Placed instances | planned about 50,000 | 72,513 placed (run 8); 88,323 cells after routing in run 32 (sign-off's count), with 10,693 hold buffers made on the way | runs 8 and 32 |
 
 ## Tools
 
