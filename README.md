@@ -152,9 +152,9 @@ Closed:
   (setup) and 20 ps (hold) inside the port budgets (33cca41).
 - Static IR drop with the grid's M5 straps over rows out of the core
   grid's reach (`flow/pdn_strips.tcl`; run 32: VDD 2.62%, VSS 1.89%).
-- CI (`make ci`, bench beside the flow) passed in 1,164 s on a clone of
-  156c415 with an empty HOME, beside a flow run on 14 threads (1,001 s
-  alone on 6df8295).
+- CI (`make ci`, bench beside the flow, and the test of the own checks'
+  pending rule) passed in 1,002 s on a clone of 335d6c1 with an empty
+  HOME.
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner, and shift-mode timing models since
