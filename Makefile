@@ -86,9 +86,12 @@ own-check-test:
 # unless that key is listed, and a listed key whose check passes fails it.
 # The views come first, since sign-off compares the committed ones with them.
 OWN = bash scripts/own_check.sh
+# The views' sessions (one a corner and mode) run side by side: in run 32,
+# one at a time, they took 22 minutes
+VIEWS_JOBS ?= 4
 signoff: flow-drc
 	status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(OWN) floorplan $(MAKE) --no-print-directory floorplan-check FLOW_CHECK_ODB=$(FINAL_OUT)/6_final.odb || status=1; \
 	$(OWN) xcheck bash tests/xcheck/run.sh $(FLOW_OUT)/1_2_yosys.v || status=1; \

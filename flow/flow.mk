@@ -95,6 +95,16 @@ GRT_PORT_MARGINS = FLOW_PORT_SETUP_MARGIN=25 FLOW_PORT_HOLD_MARGIN=20
 # corners, with every limit tightened by GRT_CLOCK_MARGIN ps (its report in
 # build/flow/clocks_grt); otherwise the flow stops there.
 GRT_CLOCK_MARGIN = 5
+# A register or SRAM clock pin more than CLOCK_FAR um (Manhattan) from its
+# leaf net's driver gets a buffer of its own in the first clock session, and
+# the groups session moves no register onto a net that far without pads:
+# the global route's parasitics give such pins a sharp edge that the routed
+# wire does not keep. Run 32 routed three registers 60.7 to 69.2 um from
+# their drivers at 60.9 to 61.5 ps of clock slew at TT (sign-off's limit
+# 60; the first session had read 41 ps at slow for the 69 um one), and
+# every pin over 55 ps lay 57 um or more away, while no pin within 55 um
+# read over 52.8 ps. Up to run 32 the rule was 70 um.
+CLOCK_FAR = 55
 HOLD_GRT_STEPS = slow:func:5_1_clock_groups:5_1_design_slow \
                  fast:func:5_1_design_slow:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
                  typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
@@ -109,7 +119,7 @@ flow-grt: flow-cts
 	if [ ! $(FLOW_OUT)/5_1_clock.odb -nt $(FLOW_OUT)/5_1_grt_global.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock \
 	    CORNERS=slow HOLD_INPUT=5_1_grt_global.odb HOLD_OUTPUT=5_1_clock.odb \
-	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_CLOCK_FAR=70 || exit 1; \
+	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_CLOCK_FAR=$(CLOCK_FAR) || exit 1; \
 	fi
 	if [ ! $(FLOW_OUT)/5_1_clock_clones.odb -nt $(FLOW_OUT)/5_1_clock.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock_clones \
@@ -122,7 +132,8 @@ flow-grt: flow-cts
 	    CORNERS=slow HOLD_INPUT=5_1_clock_clones.odb HOLD_OUTPUT=5_1_clock_groups.odb \
 	    CLOCK_GRT_SKEW=45 CLOCK_GRT_PAD_STEP=20 CLOCK_GRT_TRIM=3 CLOCK_GRT_OFFSET=60 \
 	    CLOCK_GRT_CAP=425 CLOCK_GRT_CORE_LEAD=30 CLOCK_GRT_CORE_CAP=385 \
-	    CLOCK_GRT_LATE=445 CLOCK_GRT_CORE_LATE=370 CLOCK_GRT_MOVE_MOST=2 || exit 1; \
+	    CLOCK_GRT_LATE=445 CLOCK_GRT_CORE_LATE=370 CLOCK_GRT_MOVE_MOST=2 \
+	    CLOCK_GRT_MOVE_FAR=$(CLOCK_FAR) || exit 1; \
 	fi
 	for step in $(HOLD_GRT_STEPS); do \
 	  IFS=: read corner mode input output <<< "$$step"; \

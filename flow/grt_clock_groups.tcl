@@ -84,7 +84,9 @@ proc eco_clock_is_register {sink} {
 # plus 0.3 ps a um of wire to the register, among the nets whose driver
 # lies within 25 um of the register (or the nearest one), and at most
 # CLOCK_GRT_MOVE_MOST registers join one net, so that the load added to a
-# net above others moves their arrivals little. A net earlier than "low"
+# net above others moves their arrivals little; a net whose driver lies
+# more than CLOCK_GRT_MOVE_FAR um away serves only with pads, which stand
+# by the register. A net earlier than "low"
 # serves with pads (CLOCK_GRT_PAD_STEP ps each) between it and the
 # register, as few as bring the register to "low" or later; each pad
 # counts as 5 ps off the target. In run 31 the leaf nets near the late
@@ -179,6 +181,9 @@ proc eco_clock_move_pick {block iterm low high target} {
       set predicted [expr {$predicted + $pads * $step}]
     }
     if {$predicted > $high} continue
+    # Without pads the register hangs on the net's wire itself, and a far
+    # one sees a slow edge (the first clock session's far rule)
+    if {$pads == 0 && $distance > $::env(CLOCK_GRT_MOVE_FAR)} continue
     set cost [expr {abs($predicted - $target) + 5.0 * $pads}]
     if {$best eq {} || $cost < $best_cost} {
       set best [list $tree_net $predicted $pads]

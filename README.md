@@ -18,9 +18,15 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. On main's layout (run 32) sign-off fails
-`clocks` on three clock pins at 61.47 ps of slew at TT against at most 60,
-and `rtl` stays open on its two `tool:` rows; our own checks pass.
+The block is not signed off. On the layout of run 32 (2af1003) sign-off
+fails `clocks` on three clock pins at 61.47 ps of slew at TT against at
+most 60, and `rtl` stays open on its two `tool:` rows; our own checks
+pass. Main's flow (the commit after 6e7f456) mends the slew miss with a
+far rule of 55 um in place of 70 (`CLOCK_FAR` in `flow/flow.mk`), and
+lays its views out in four sessions side by side; run 33, a `make
+signoff` of that commit from a clean checkout, is the test of it, and
+until its results land the figures below are run 32's, and
+`signoff/pending` lists `rebuilt` for it.
 
 Main's RTL mends three faults of release 1.0, each with a bench run that
 fails on release 1.0's RTL and passes now:
