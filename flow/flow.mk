@@ -23,7 +23,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-grt flow-route flow-final flow-drc-repair flow-drc flow-eco
+.PHONY: flow-synth flow-floorplan flow-place flow-gp flow-cts flow-grt flow-route flow-final flow-drc-repair flow-setup-vt flow-drc flow-eco
 .PHONY: flow-ci flow-check floorplan-check flow-clean
 
 flow-synth:
@@ -226,10 +226,37 @@ flow-drc-repair: flow-final
 	  fi; \
 	fi
 
-# The repaired route through the finish stage: the block's final database
-flow-drc: flow-drc-repair
-	if [ ! $(ECO_OUT)/6_final.odb -nt $(ECO_OUT)/eco_r.odb ]; then \
-	  cp $(ECO_OUT)/eco_r.odb $(ECO_OUT)/5_route.odb; \
+# Setup on the repaired route: the routed database's extraction, then the
+# threshold swaps of flow/setup_vt.tcl at the slow corner in func (RVT cells
+# to their LVT twins, same footprint, so the route stands) for every
+# endpoint under VT_SETUP_MARGIN ps, and a check in each mode at the fast
+# corner that the hold slack through every swapped cell is at least
+# VT_HOLD_MARGIN ps; a session that fails stops the flow. Run 33's route
+# read -3.5 ps at SS there, as sign-off did, and +23.3 ps after one swap.
+VT_ARGS = VT_SETUP_MARGIN=10 VT_HOLD_MARGIN=10 VT_ROUNDS=5
+flow-setup-vt: flow-drc-repair
+	if [ ! $(ECO_OUT)/eco_v_r.spef -nt $(ECO_OUT)/eco_r.odb ]; then \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_v_extract \
+	    CORNERS=slow ECO_INPUT=eco_r.odb ECO_SPEF=eco_v_r.spef || exit 1; \
+	fi
+	if [ ! $(ECO_OUT)/eco_v.odb -nt $(ECO_OUT)/eco_v_r.spef ]; then \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/setup_vt.tcl RUN_LOG_NAME_STEM=eco_v \
+	    CORNERS=slow VT_MODE=func VT_INPUT=eco_r.odb VT_SPEF=eco_v_r.spef VT_OUTPUT=eco_v.odb $(VT_ARGS) || exit 1; \
+	fi
+	for mode in func shift; do \
+	  if [ ! $(ECO_OUT)/eco_v_hold_$$mode.log -nt $(ECO_OUT)/eco_v.odb ]; then \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/setup_vt.tcl RUN_LOG_NAME_STEM=eco_v_hold_$$mode \
+	      CORNERS=fast VT_MODE=$$mode VT_CHECK=1 VT_INPUT=eco_v.odb VT_SPEF=eco_v_r.spef VT_OUTPUT=eco_v.odb \
+	      $(VT_ARGS) > $(ECO_OUT)/eco_v_hold_$$mode.tmp 2>&1 || { tail -5 $(ECO_OUT)/eco_v_hold_$$mode.tmp; exit 1; }; \
+	    mv $(ECO_OUT)/eco_v_hold_$$mode.tmp $(ECO_OUT)/eco_v_hold_$$mode.log; \
+	  fi; \
+	done
+
+# The repaired route with its swaps through the finish stage: the block's
+# final database
+flow-drc: flow-setup-vt
+	if [ ! $(ECO_OUT)/6_final.odb -nt $(ECO_OUT)/eco_v.odb ]; then \
+	  cp $(ECO_OUT)/eco_v.odb $(ECO_OUT)/5_route.odb; \
 	  cp $(FLOW_OUT)/5_route.sdc $(FLOW_OUT)/scan_chains.txt $(ECO_OUT)/; \
 	  $(ORFS) FLOW_VARIANT=eco do-finish || exit 1; \
 	  $(ORFS) FLOW_VARIANT=eco do-gds || exit 1; \
