@@ -122,6 +122,8 @@ proc eco_clock_split {block prefix} {
     set driver_slew [get_property [get_pins $driver] slew_max]
     lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     set slow {}
+    set near {}
+    set any_far 0
     set worst 0.0
     foreach load $loads {
       set slew [get_property [get_pins [lindex $load 0]] slew_max]
@@ -133,10 +135,28 @@ proc eco_clock_split {block prefix} {
       if {[info exists ::env(ECO_CLOCK_FAR)] && [lindex $load 4] == $sink_limit} {
         set distance [expr {(abs([lindex $load 1] * $dbu - $driver_x) + abs([lindex $load 2] * $dbu - $driver_y)) / $dbu}]
         set far [expr {$distance > $::env(ECO_CLOCK_FAR)}]
+        set any_far [expr {$any_far || $far}]
       }
       if {($slew > [lindex $load 4] && $slew - $driver_slew > 25.0) || $far} {
         lappend slow $load
         set worst [expr {max($worst, $slew)}]
+      } elseif {[info exists ::env(ECO_CLOCK_FAR)] && [info exists ::env(ECO_CLOCK_NEAR)]
+                && [lindex $load 4] == $sink_limit && $distance > $::env(ECO_CLOCK_NEAR)} {
+        lappend near $load
+      }
+    }
+    # A far load's buffer stands at the far end of the net's wire, and the
+    # registers left on the wire before it see its slow edge: run 33 split
+    # the loads past 55 um of clknet_3_2__leaf_g_lane[18].u_am_lock.data_clk
+    # onto grt_clkbuf_63, 61 um from the driver, and routed the four left
+    # 49 to 53 um away, 10 um short of it, at 66.3 to 67.8 ps at TT (limit
+    # 60), where registers as far on nets without a far load read up to
+    # 53.0 ps. On a net with a far load, every register or SRAM clock pin
+    # past ECO_CLOCK_NEAR um joins the far ones.
+    if {$any_far} {
+      foreach load $near {
+        lappend slow $load
+        set worst [expr {max($worst, [get_property [get_pins [lindex $load 0]] slew_max])}]
       }
     }
     if {[llength $slow] == 0} {

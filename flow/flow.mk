@@ -103,8 +103,13 @@ GRT_CLOCK_MARGIN = 5
 # their drivers at 60.9 to 61.5 ps of clock slew at TT (sign-off's limit
 # 60; the first session had read 41 ps at slow for the 69 um one), and
 # every pin over 55 ps lay 57 um or more away, while no pin within 55 um
-# read over 52.8 ps. Up to run 32 the rule was 70 um.
+# read over 52.8 ps. Up to run 32 the rule was 70 um. On a net with a far
+# pin, every register or SRAM clock pin past CLOCK_NEAR um joins the far
+# ones (flow/eco_clock.tcl): run 33 routed four registers left 49 to 53 um
+# from their driver, 10 um short of a far pins' buffer on the same wire, at
+# up to 67.8 ps.
 CLOCK_FAR = 55
+CLOCK_NEAR = 40
 HOLD_GRT_STEPS = slow:func:5_1_clock_groups:5_1_design_slow \
                  fast:func:5_1_design_slow:5_1_hold_fast fast:shift:5_1_hold_fast:5_1_hold_shift \
                  typical:func:5_1_hold_shift:5_1_hold_typical slow:func:5_1_hold_typical:5_1_hold_slow
@@ -119,7 +124,8 @@ flow-grt: flow-cts
 	if [ ! $(FLOW_OUT)/5_1_clock.odb -nt $(FLOW_OUT)/5_1_grt_global.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock \
 	    CORNERS=slow HOLD_INPUT=5_1_grt_global.odb HOLD_OUTPUT=5_1_clock.odb \
-	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_CLOCK_FAR=$(CLOCK_FAR) || exit 1; \
+	    ECO_CLOCK_SLEW=50 ECO_CLOCK_TREE_SLEW=150 ECO_CLOCK_FAR=$(CLOCK_FAR) \
+	    ECO_CLOCK_NEAR=$(CLOCK_NEAR) || exit 1; \
 	fi
 	if [ ! $(FLOW_OUT)/5_1_clock_clones.odb -nt $(FLOW_OUT)/5_1_clock.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_clock_clones \
