@@ -43,6 +43,8 @@ Run  Stage reached         Commit             WNS (ps)  TNS      Hold (ps)     H
 30   global route          32168da, 2fbb81a   n/a       n/a      n/a           n/a        0 (GRT)   n/a     n/a          grid strips; clk_h 430.9 ps fails
 31   sign-off (routed)     8029280, 33cca41   +20.8     0        +5.7 (FF)     10,808     0 (GRT)   0       15,273       port margins; clk_h 430.5 ps fails
 32   sign-off (make)       2af1003            +22.6     0        +6.7 (FF)     10,693     0 (GRT)   0       15,262       clocks met; clock slew 61.47 fails
+33   sign-off (make)       deafc66            -3.5      -3.5     +5.9 (FF)     10,654     0 (GRT)   0       15,264       clock slew 67.80, setup fail
+33b  sign-off (swaps)      37ffafd            +23.4     0        +5.9 (FF)     10,654     0 (GRT)   0       15,264       setup met; clock slew fails
 ===  ====================  =================  ========  =======  ============  =========  ========  ======  ===========  ======================
 
 RTL freeze: the RTL was frozen at 7962aa0, the RTL of runs 8 and 9. It
@@ -153,3 +155,9 @@ design area.
 Run 32 is one ``make signoff`` from a clean clone of 2af1003 with an
 empty build folder (``r32_late_registers.rst``), counted as run 31; its
 clock report passes, and sign-off fails clock slew at TT on three pins.
+Run 33 is one ``make signoff`` from a clean clone of deafc66 with an empty
+build folder (``r33_far_rule.rst``), counted as run 31; sign-off fails
+clock slew at TT on four pins and setup at SS on one path. Run 33b is
+``make signoff`` of 37ffafd on a copy of run 33's build folder, in which
+only the setup swaps on the routed database and what follows them ran
+(same record); its setup passes and its clock slew fails as run 33's.

@@ -9,7 +9,7 @@ It is one flat block, `craton_gmp`, in ASAP7 at 1.125 GHz (SS, 0.63 V,
 100 C), with eight 128x64 two-port SRAMs, taken from SystemVerilog to layout
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Run 32 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r32_overview.png)
+![Run 33 after routing, 156 x 156 um: the eight SRAMs grey (deskew left of centre, FIFO to the east), the units' registers by colour (ingress blue, deskew orange, adaptation green, mapper red, FIFO purple, clock and reset yellow), the clock trunk from the north pin in thick black and the branches in thin grey; drawn by make overview](runs/r33_overview.png)
 
 The documents are in `doc/`: the specification with its floorplan and
 clocking (`spec.rst`), the ports and registers (`interface.rst`), the review
@@ -18,15 +18,16 @@ Run records are in `runs/`.
 
 ## Status
 
-The block is not signed off. On the layout of run 32 (2af1003) sign-off
-fails `clocks` on three clock pins at 61.47 ps of slew at TT against at
-most 60, and `rtl` stays open on its two `tool:` rows; our own checks
-pass. Main's flow (the commit after 6e7f456) mends the slew miss with a
-far rule of 55 um in place of 70 (`CLOCK_FAR` in `flow/flow.mk`), and
-lays its views out in four sessions side by side; run 33, a `make
-signoff` of that commit from a clean checkout, is the test of it, and
-until its results land the figures below are run 32's, and
-`signoff/pending` lists `rebuilt` for it.
+The block is not signed off. Run 33, one `make signoff` of deafc66 from a
+clean checkout, fails sign-off's `clocks` on four clock pins at 67.80 ps
+of slew at TT against at most 60, and `slack` on one path at -3.5 ps of
+setup at SS; `rtl` stays open on its two `tool:` rows, and our own checks
+pass. Run 33b, `make signoff` of 37ffafd on run 33's build folder (only
+the new setup stage on the routed database and what follows it ran),
+passes `slack` (setup +23.4 ps SS) and fails `clocks` as run 33. Main
+(d0f63e9) adds a mend of the slew miss (`CLOCK_NEAR` in `flow/flow.mk`),
+tried on the global route only; its layout and sign-off are the next
+run. `signoff/pending` lists the slew miss and `rebuilt`.
 
 Main's RTL mends three faults of release 1.0, each with a bench run that
 fails on release 1.0's RTL and passes now:
@@ -39,57 +40,55 @@ fails on release 1.0's RTL and passes now:
   `cfg_req` (`cfg_cut_values`: FILL_WINDOW read 0xC3 in 8 of 40 cuts on
   the old RTL). The handshake model checks it too (38380db).
 
-Run 32 (`runs/r32_late_registers.rst`) is main's layout: one
-`make signoff FLOW_CORES=14 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` from
-a clean clone of 2af1003 with an empty build folder and the locked limits
-beside it, from 06:25 to 12:08 on this machine, with nothing run by hand
-inside it. It exited with an error, from sign-off's `clocks` alone. The
-commits after 2af1003 change only the README, the run records, `views/`,
-`runs/signoff.csv` and `signoff/pending`; the flow, the constraints, the
-RTL and the checks are the run's.
-- Sign-off (80 minutes): `SIGNOFF FAIL craton_gmp (not signed off): 26
-  passed; failed: clocks; open: rtl, rebuilt; not applicable: frozen,
-  antenna, levels, faults, record`.
-  - `clocks` fails on clock slew at TT in both modes: 61.47 ps at
-    `g_lane[12].u_am_lock.countdown_q[1]`, 3 of 13,272 clock pins over 60
-    (run 31: 59.0 ps). Its leaf net's driver lies 69 um away, inside the
-    70 um far rule of the first clock session on the global route, which
-    left it on the net. `signoff/pending` lists it now.
-  - `rebuilt` was open on its pending row: the committed views were run
-    31's, 8 of 10 differed (the SDCs and the six timing models; LEF and
-    pin order equal). `views/` now holds run 32's views, and the row is
-    gone.
-  - `rtl`: its two `tool:` rows, the same 491 registers and 22 SRAM
-    inputs as run 31.
-  - `ir`: VDD 2.62% (18.3 mV), VSS 1.89% (13.2 mV); `power` 59.2 mW;
-    `routing`, `drc`, `lvs`, `equiv`, `crossings`, `electrical`,
-    `gatesim`, `bench`, `coverage`, `mutants`, `goals` and the rest pass.
-- Timing is met in both modes at every corner: setup +22.6 ps SS (the
-  block filter's clock gate enable, as in run 31), +129.7 ps TT,
-  +191.9 ps FF; hold +27.6, +14.1 and +6.7 ps in func and +15.6, +14.1
-  and +6.7 ps in shift (FF: a deskew hold register to SRAM 1's data
-  input); shift setup +4.31 ns SS.
-- Our clock report passes on sign-off's parasitics in both modes at both
-  corners: clk_core 337.3 ps with 36.9 ps of skew, clk_h 399.2 ps with
-  62.7 ps, clk_q 402.9 ps with 68.6 ps at slow (limits 350, 420 and 420,
-  skew 80); worst crossing offset -54.9 ps at slow (clk_q to clk_h) and
-  +42.8 ps at fast (limit 80).
-- Our other checks pass: scan shift (16 chains, 958 cycles), four-state
-  (2,208 cycles), floorplan and scan targets, the clone check (140 copies)
-  and port timing in both modes (1,540 func and 212 shift arcs a corner,
-  none differing; largest -10.2 ps, `scan_out[7]` setup at fast).
-- `views/` holds its views, and `runs/signoff.csv` its figures (written by
-  `--record`).
-- The flow since run 31 (3812597): the last clock session on the global
-  route first moves every register past its clock's late limit, and the
-  later register of a crossing that no pad brings within its offset, onto
-  another tree net of its own gate (`flow/grt_clock_groups.tcl`); the flow
-  stops after global routing unless the clock report passes on its result
-  with every limit 5 ps tighter (`GRT_CLOCK_MARGIN`; run 32: clk_h 398.3 ps,
-  skew 55.8 ps, worst offset -55.0 ps at slow); and `make signoff` runs
-  each own check under its key in `signoff/pending`
-  (`scripts/own_check.sh`): a failing check fails the target unless its
-  key is listed there, and a listed key whose check passes fails it.
+Run 33 (`runs/r33_far_rule.rst`) is the last layout from a clean
+checkout: one `make signoff FLOW_CORES=14 SIGNOFF_CORES=12
+SIGNOFF_FLAGS=--record` from a clean clone of deafc66 with an empty build
+folder and the locked limits beside it, from 13:06 to 17:24 on this
+machine (4 h 18 min; route 1 h 55 min, views 4 min, sign-off 54 min),
+with nothing run by hand inside it. It exited with an error from
+sign-off's `slack` and `clocks`.
+- Sign-off: `SIGNOFF FAIL craton_gmp (not signed off): 25 passed; failed:
+  slack, clocks; open: rtl, rebuilt; not applicable: frozen, antenna,
+  levels, faults, record`.
+  - `clocks` fails on clock slew at TT in both modes: 67.80 ps at
+    `g_lane[18].u_am_lock.block_out[48]`, 4 of 13,272 clock pins over. The
+    four are registers that the first clock session left 49 to 53 um from
+    their leaf buffer, 10 um short of the buffer it gave the same net's
+    loads past 55 um, on the same wire. Run 32's three pins (61.47 ps) are
+    mended by the 55 um far rule of deafc66.
+  - `slack` fails setup at SS: -3.5 ps on `u_fifo.empty` to itself (run
+    32: +35.8 ps), from 2 to 4 fF more on the path's RVT drivers after
+    the route. Hold +26.8, +15.6 and +5.9 ps in func (SS, TT, FF), +11.3,
+    +15.6 and +5.9 ps in shift.
+  - `rebuilt` is open on its row (the committed views were run 32's);
+    `rtl` on its two `tool:` rows (491 registers, 22 SRAM inputs).
+  - `ir`: VDD 2.46% (17.2 mV), VSS 1.89%; `power` 59.3 mW; `routing`,
+    `drc`, `lvs`, `equiv`, `crossings`, `electrical`, `gatesim`, `bench`,
+    `coverage`, `mutants`, `goals` and the rest pass.
+- Our checks inside it: all `OWN PASS` (floorplan and scan targets,
+  four-state, scan shift of 16 chains, the clock report, port timing, the
+  clone check with 142 copies). The clock report on sign-off's
+  parasitics: clk_core 339.3 ps with 37.4 ps of skew, clk_h 403.9 / 66.8,
+  clk_q 404.4 / 67.5 at slow (limits 350, 420, 420, skew 80); worst
+  offset -59.9 ps slow, -44.1 ps fast (limit 80).
+- Run 33b (in the same record): `make signoff FLOW_CORES=14
+  SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` of 37ffafd in a copy of run
+  33's build folder, its checkout's files dated before the build's, so
+  that only `make flow-setup-vt` (`flow/setup_vt.tcl`: one cell,
+  `_111977_`, OR3x1 from RVT to LVT; hold through it 113.7 ps at fast in
+  both modes), the finish stage, the views, sign-off and our checks ran,
+  from 17:09 to 18:17. `SIGNOFF FAIL craton_gmp (not signed off): 26
+  passed; failed: clocks; open: rtl, rebuilt`: `slack` passes 36 of 36
+  (setup +23.4 ps SS, +127.7 ps TT, +190.3 ps FF; hold as run 33), and
+  `clocks` fails as in run 33; our checks pass. It is not a run from a
+  clean checkout. `views/` holds its views, and `runs/signoff.csv` its
+  figures (written by `--record`).
+- Main's flow since (d0f63e9): on a net with a clock pin past the far rule,
+  every register or SRAM clock pin past 40 um joins the far ones in the
+  first clock session. On a copy of run 33's databases up to its global
+  route, the global route's chain with it passes the clock report at
+  global routing (clk_h 400.2 ps, skew 58.5 ps, worst offset -56.8 ps at
+  slow); it has not been routed and signed off.
 
 Earlier runs, and what each decided, are in `runs/runs.rst`.
 
@@ -149,44 +148,47 @@ Closed:
   to at most 425 ps as planned, and clk_core is padded up to the divided
   clocks. Since 3812597 that session first brings back every register past
   its clock's late limit, and the flow stops after global routing unless
-  the clock report passes there with 5 ps to spare. Run 32 meets every
+  the clock report passes there with 5 ps to spare. Run 33 meets every
   insertion, skew and offset target of the clock report at both corners
-  (clk_h 399.2 ps, skew 62.7 ps; worst offset -54.9 ps slow).
+  (clk_h 403.9 ps, skew 66.8 ps; worst offset -59.9 ps slow).
 - Hold at every corner in both modes, and setup, under sign-off on the
-  routed database (run 32: setup +22.6 ps SS, hold +6.7 ps FF in both
-  modes). The repair sessions on the global route keep port paths 25 ps
-  (setup) and 20 ps (hold) inside the port budgets (33cca41).
+  routed database after the threshold swaps of 37ffafd (run 33b: setup
+  +23.4 ps SS, hold +5.9 ps FF in both modes; run 33 without them: setup
+  -3.5 ps SS). The repair sessions on the global route keep port paths
+  25 ps (setup) and 20 ps (hold) inside the port budgets (33cca41).
 - Static IR drop with the grid's M5 straps over rows out of the core
-  grid's reach (`flow/pdn_strips.tcl`; run 32: VDD 2.62%, VSS 1.89%).
+  grid's reach (`flow/pdn_strips.tcl`; run 33: VDD 2.46%, VSS 1.89%).
 - CI (`make ci`, bench beside the flow, and the test of the own checks'
   pending rule) passed in 1,055 s on a clone of deafc66 with an empty
   HOME.
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
   for both modes, one session a corner, and shift-mode timing models since
-  c99c855. The text views in `views/` are run 32's, and
-  `scripts/port_timing.sh` passes on them in both modes.
+  c99c855, four sessions at a time inside `make signoff` (deafc66). The
+  text views in `views/` are run 33b's, and `scripts/port_timing.sh`
+  passes on them in both modes.
 
 Open:
-- Clock slew at TT on run 32: sign-off's `clocks` fails at 61.47 ps
-  against at most 60 (3 of 13,272 clock pins, worst
-  `g_lane[12].u_am_lock.countdown_q[1]`, 69 um from its leaf buffer). The
-  first clock session on the global route buffers registers more than
-  70 um from their driver or over 50 ps at slow there; this one was at
-  neither, and neither the flow's sessions nor its clock report at global
-  routing judges clock slew at TT. `signoff/pending` lists it. Not mended:
-  a new layout and sign-off take about six hours.
-- Sign-off's `rtl` on run 32: open on its two `tool:` rows, with 491
+- Clock slew at TT on run 33 (and 33b): sign-off's `clocks` fails at
+  67.80 ps against at most 60 (4 of 13,272 clock pins, worst
+  `g_lane[18].u_am_lock.block_out[48]`). The flow's global-route
+  parasitics read such far leaf wires far too fast (48 ps at slow for this
+  net), so the sessions there judge clock pins by distance; the rule of
+  d0f63e9 (`CLOCK_NEAR`) is tried on the global route only. No check on
+  the global route or in the flow judges clock slew at TT. `signoff/pending`
+  lists it.
+- Sign-off's `rtl` on run 33: open on its two `tool:` rows, with 491
   registers and 22 SRAM inputs unmatched (release 1.0: 470); `make clones`
-  pairs the 140 gate copies with their gates and passes.
-- Thin margins on run 32: hold +6.7 ps FF on a deskew register to SRAM 1's
-  data input (typical-only SRAM model); clk_q's skew 68.6 ps at slow
-  against 80.
-- Shift mode: the trees reach 424.2 ps (clk_h) and 427.9 ps (clk_q) at slow
-  in shift (func 399.2 and 402.9 ps); the clock report judges insertion in
-  func only.
-- Port timing on run 32 notes that the flat netlist drives `ln_data[97]`
-  up to 32.8 ps (slow) and `ln_data[33]` up to 16.8 ps (fast) before the
+  pairs the 142 gate copies with their gates and passes.
+- Thin margins on run 33: hold +5.9 ps FF on a deskew register to SRAM 1's
+  data input (typical-only SRAM model); clk_q's skew 70.8 ps at fast
+  against 80. Setup at SS rests on the threshold swaps on the routed
+  database (run 33b: +23.4 ps; run 33 without them: -3.5 ps).
+- Shift mode: the trees reach 429.9 ps (clk_h) and 430.5 ps (clk_q) at slow
+  in shift on run 33 (func 403.9 and 404.4 ps); the clock report judges
+  insertion in func only.
+- Port timing on run 33 notes that the flat netlist drives `ln_data[84]`
+  up to 39.1 ps (slow) and `ln_data[74]` up to 19.4 ps (fast) before the
   models' clock-to-output, so a chip top that times hold on the line data
   with the models reads it up to that much better than on the flat
   netlist.
@@ -203,19 +205,20 @@ Open:
   that first takes a request breaks that rule: the held registers, the
   request register and the gate's enable would then sample independently,
   and the access could take a mix of values. No test covers such a master.
-- Sign-off's `rtl` `tool:` rows (runs 17 to 32); the block cannot be
+- Sign-off's `rtl` `tool:` rows (runs 17 to 33); the block cannot be
   signed off while they stand, so `--release` has not been run.
-- The repair and ECO scripts that run 32 did not need stay in the tree at
+- The repair and ECO scripts that run 33 did not need stay in the tree at
   main, outside CI: `flow/drc_repair.tcl` and `flow/drc_steps.tcl` (the
   first step of `make flow-drc`, which copies a clean route, as in runs 29,
-  31 and 32) and the timing ECO (`make flow-eco`, `flow/eco*.tcl`).
+  31, 32 and 33) and the timing ECO (`make flow-eco`, `flow/eco*.tcl`).
   Incremental detailed routes on this block stopped with DRT-1231 in their
   third pass (runs 18 and 27); `flow/drc_steps.tcl` skips that pass's
   offset. The repair passes have not completed on a route with violations,
   nor has the timing ECO.
-- Run time: `make signoff` from an empty folder took 5 h 43 min in run 32
-  (flow 3 h 50 min with a route of 2 h 32 min on 14 threads, the views
-  22 minutes one at a time, sign-off 79 minutes, our checks 12 minutes).
+- Run time: `make signoff` from an empty folder took 4 h 18 min in run 33
+  (flow 3 h 11 min with a route of 1 h 55 min on 14 threads, the views
+  4 minutes four at a time, sign-off 54 minutes, our checks 9 minutes);
+  run 32 took 5 h 43 min on the same machine.
 - SRAM timing rests on the kit's typical-only model and is an estimate, and
   flat timing at a chip top can read hold a few ps worse than the block
   alone.
@@ -230,7 +233,7 @@ Open:
 | `--release` | not run: it admits nothing open, and `rtl` is open |
 | Views delivered | at ee848b3 in `views/`, equal to run 25's (`rebuilt`): `craton_gmp.lef`, `craton_gmp_slow.lib`, `craton_gmp_typical.lib`, `craton_gmp_fast.lib`, `craton_gmp_func.sdc`, `craton_gmp_shift.sdc`, `craton_gmp_pins.txt`; built by `make views` only: `craton_gmp.gds`, `craton_gmp.v`, `craton_gmp_pg.v`, `craton_gmp_{slow,typical,fast}.spef` |
 | Our checks | pass on run 25's database: floorplan and scan targets inside `make signoff`; clock report, scan shift (16 chains), four-state check, clone check and port timing (1,540 arcs a corner, none differing) run by hand beside it, since the landing cut `make signoff` off after the floorplan check |
-| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; a request cut by `rst_cfg_n` can be performed with values driven after `cfg_req` fell; no shift-mode timing models. Mended in main at 7217f8e and a556faa and laid out in run 32, whose sign-off fails clock slew at TT (61.47 ps) and is open on `rtl`; `views/` in main now holds run 32's views, not release 1.0's |
+| Known faults | JC sent without II and DI (G.709 Annex D, Table D.2); `cfg_ack` can fall under a held request after `rst_cfg_n` cut the one before; a request cut by `rst_cfg_n` can be performed with values driven after `cfg_req` fell; no shift-mode timing models. Mended in main at 7217f8e and a556faa and laid out in runs 32 and 33, whose sign-off fails clock slew at TT (67.80 ps on run 33) and is open on `rtl`; `views/` in main now holds run 33b's views, not release 1.0's |
 | Open | `rtl` (two `tool:` rows; `make clones` stands in); hold +0.5 ps at FF on an SRAM read address (met, thin; typical-only SRAM model); run time over six hours on this machine; the ECO stage not completed (no violation for it on this database) |
 
 ### RTL freeze and outline
@@ -258,20 +261,20 @@ Figures name the run and commit that made them; run records are in `runs/`.
 |---|---|---|---|
 | Client throughput | at least 103.0 Gb/s | 103.08 Gb/s | bench `workload`, sign-off, c6a23fc |
 | Line word after request | at most 4 cycles | 3 cycles in every run | bench, sign-off, c6a23fc |
-| Setup, every corner, OCV | no negative slack | +22.6 ps SS, +129.7 ps TT, +191.9 ps FF (func); shift +4.31 ns SS; sign-off on the routed database (no ECO) | run 32 (2af1003) |
-| Hold, every corner | no negative slack | met in both modes: func +27.6 ps SS, +14.1 ps TT, +6.7 ps FF; shift +15.6 ps SS, +14.1 ps TT, +6.7 ps FF; sign-off | run 32 |
-| Signal slew | 320 ps | met at every corner in both modes (sign-off `electrical`; run 24: worst 286 ps SS) | run 32 |
-| Clock slew at TT | 60 ps | missed: 3 of 13,272 clock pins over, worst 61.47 ps (`g_lane[12].u_am_lock.countdown_q[1]`); run 31: 59.0 ps | run 32, sign-off `clocks` |
-| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports: no arc over 5 ps or 5% (largest difference -10.2 ps on a scan output, within 5%) | run 32, `scripts/port_timing.sh` |
-| Insertion delay | clk_core 350 ps, divided 420 ps | met: clk_core, clk_h, clk_q 337.3, 399.2, 402.9 ps (slow, func, routed); fast 218.2, 271.4, 283.1 ps (run 31: clk_h 430.5 ps slow) | run 32, `make clocks` |
-| Skew per domain | 80 ps | met: 36.9, 62.7, 68.6 ps (slow, routed); fast 27.3, 54.3, 68.7 ps (run 31: clk_h 94.6 ps slow) | run 32 |
-| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -54.9 ps slow (clk_q to clk_h), +42.8 ps fast (run 31: -79.8 ps slow) | run 32 |
+| Setup, every corner, OCV | no negative slack | +23.4 ps SS, +127.7 ps TT, +190.3 ps FF (func); shift +4.31 ns SS; sign-off on the routed database after the threshold swaps (run 33 without them: -3.5 ps SS on one path) | run 33b (37ffafd on run 33's route) |
+| Hold, every corner | no negative slack | met in both modes: func +26.8 ps SS, +15.6 ps TT, +5.9 ps FF; shift +11.3 ps SS, +15.6 ps TT, +5.9 ps FF; sign-off | runs 33 and 33b |
+| Signal slew | 320 ps | met at every corner in both modes (sign-off `electrical`; run 24: worst 286 ps SS) | runs 33 and 33b |
+| Clock slew at TT | 60 ps | missed: 4 of 13,272 clock pins over, worst 67.80 ps (`g_lane[18].u_am_lock.block_out[48]`); run 32: 61.47 ps, 3 pins | run 33, sign-off `clocks` |
+| Port budgets | client 1,600 ps, framer 400 ps, line 450 ps, register 4 ns | in the SDC at the mean clock arrival; sign-off `sdc` and `constrained` pass; model against flat ports: no arc over 5 ps or 5% (largest difference -10.2 ps on a scan output, within 5%) | run 33, `scripts/port_timing.sh` |
+| Insertion delay | clk_core 350 ps, divided 420 ps | met: clk_core, clk_h, clk_q 339.3, 403.9, 404.4 ps (slow, func, routed); fast 220.0, 272.7, 286.5 ps (run 31: clk_h 430.5 ps slow) | run 33, `make clocks` |
+| Skew per domain | 80 ps | met: 37.4, 66.8, 67.5 ps (slow, routed); fast 28.0, 54.9, 70.8 ps (run 31: clk_h 94.6 ps slow) | run 33 |
+| Tree offsets at crossings | 80 ps | all six within 80 ps at both corners; worst -59.9 ps slow (clk_q to clk_h), -44.1 ps fast (run 31: -79.8 ps slow) | run 33 |
 | SLVT share | at most 28% of cells | 12.7% of 89,803 cells | run 14 |
 | Starting utilization, outline | 52%, near-square | 52.1%, die 156.06 x 156.06 um; 64.5% placed, 65% after routing | run 20 |
-| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 32) | run 32 |
+| Pin sides | client west, line east, register and clocks north | held by `scripts/check_floorplan.tcl` (passes on run 33) | run 33 |
 | Routing layers | signals M2 to M7, every third M7 track free | routed on M2 to M7 with no violation, 813 of 2,438 M7 tracks kept free; sign-off `routing`, `lvs` and `drc` pass | run 20 |
-| Static IR drop | at most 3% per rail | met: VDD 2.62% (18.3 mV), VSS 1.89% (13.2 mV), with the M5 straps of `flow/pdn_strips.tcl` (run 29 without them: VSS 3.015%) | run 32, sign-off `ir` |
-| Placed instances | planned about 50,000 | 72,513 placed (run 8); 88,323 cells after routing in run 32 (sign-off's count), with 10,693 hold buffers made on the way | runs 8 and 32 |
+| Static IR drop | at most 3% per rail | met: VDD 2.46% (17.2 mV), VSS 1.89% (13.3 mV), with the M5 straps of `flow/pdn_strips.tcl` (run 29 without them: VSS 3.015%) | run 33, sign-off `ir` |
+| Placed instances | planned about 50,000 | 72,513 placed (run 8); 88,324 cells after routing in run 33 (sign-off's count), with 10,654 hold buffers made on the way | runs 8 and 33 |
 
 ## Tools
 
@@ -291,7 +294,7 @@ package `rumur`).
 | `make model` | Murphi models of the deskew and the register handshake (outside CI) |
 | `make model-test`, `make cases` | Reference model self-test; regenerate `tests/cases` |
 | `make flow-synth` ... `make flow-final` | The flow by stage, into `build/flow`; `flow-cts` and `flow-grt` include their hold sessions, `flow-grt` also the two clock sessions (`flow/grt_clock.tcl`: far and slow clock loads split, then register groups balanced, `flow/grt_clock_groups.tcl`), the scan-input hold buffers and the last slew session (`flow/grt_signal.tcl`), then the clock report on the result at global routing with a 5 ps margin (into `build/flow/clocks_grt`), which stops the flow when it fails; `flow-grt` stops after global routing |
-| `make flow-drc` | The block's final database: repair of the violations that the route left after its 16 passes (`flow/drc_repair.tcl`: the cells around them spread and their nets routed again), then the finish stage, into the variant `eco`; where the route left none, the repair copies the database |
+| `make flow-drc` | The block's final database: repair of the violations that the route left after its 16 passes (`flow/drc_repair.tcl`: the cells around them spread and their nets routed again), then the setup swaps (`make flow-setup-vt`, `flow/setup_vt.tcl`: RVT cells on paths under 10 ps of setup at SS to their LVT twins, with a hold check through them at fast in both modes), then the finish stage, into the variant `eco`; where the route left no violations, the repair copies the database |
 | `make flow-eco` | The timing ECO after that repair, one corner and mode a session, into the same variant (not on the sign-off path; its route has not completed) |
 | `make overview` | The picture above, from the final database (`OVERVIEW_ODB` for another) |
 | `make views` | Hand-off views from the final database into `build/views`; `make views-update` copies the small text views into `views/` |
