@@ -159,7 +159,7 @@ Closed:
 - Static IR drop with the grid's M5 straps over rows out of the core
   grid's reach (`flow/pdn_strips.tcl`; run 33: VDD 2.46%, VSS 1.89%).
 - CI (`make ci`, bench beside the flow, and the test of the own checks'
-  pending rule) passed in 1,055 s on a clone of deafc66 with an empty
+  pending rule) passed in 535 s on a clone of 1222784 with an empty
   HOME.
 - Hand-off views: `make views` writes GDS, LEF, the pin order, Liberty and
   SPEF for the slow, typical and fast corners, netlists and stand-alone SDC
