@@ -242,3 +242,13 @@ Not done
   part of this run; run 33b passes with it, but on run 33's build folder,
   not from a clean checkout.
 - Hold at FF is +5.9 ps on an SRAM data input (typical-only SRAM model).
+- The global route of ``CLOCK_NEAR`` (above) was sent on to detailed
+  routing in its copy at 17:45, beside run 33b's sign-off and CI; the
+  kernel's out-of-memory killer stopped the router at 18:07 in its second
+  pass (32.1 GB resident), so the rule has no routed figure. A route of
+  this block needs about 33 GB, and beside a sign-off run it does not fit
+  in 48 GB.
+- The flow's own extraction of the routed database (the setup stage's) with
+  the TT libraries reads the same clock slew as sign-off on run 33b's
+  route (67.8 ps at ``block_out[48]``), so a routed clock slew check can
+  stand in the flow; none does yet.

@@ -88,7 +88,8 @@ sign-off's `slack` and `clocks`.
   first clock session. On a copy of run 33's databases up to its global
   route, the global route's chain with it passes the clock report at
   global routing (clk_h 400.2 ps, skew 58.5 ps, worst offset -56.8 ps at
-  slow); it has not been routed and signed off.
+  slow); it has not been routed and signed off (its trial route beside a
+  sign-off run ran out of memory).
 
 Earlier runs, and what each decided, are in `runs/runs.rst`.
 
